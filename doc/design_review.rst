@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and worked only from the requirements and the plan. Each finding is a
+case that fails on the plan as it stood. The DR rows come from the first
+review. The R2 rows come from a second review of the plan after the DR
+fixes. The covering runs are the bench runs (``+test=NAME``), the model
+tests in ``tests/model``, the floorplan check, ``signoff run --early`` in
+CI and ``make signoff`` outside CI. A row marked "open" names a cover that
+is not yet in place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - DR-1
+     - At gather depth 2, the foreground of bank ``pe`` has a displacement
+       of +0.5 pixel in block 0 and +7.5 in block 1. Pixel 7 needs words 1
+       and 2, pixel 8 needs words 3 and 4, and only one read slot lies
+       between them, so word 4 arrives two slots late.
+     - major
+     - The read scheduler looks one block ahead and fetches into a spare
+       entry, which covers depths 3 and 4. At depth 2 the miss remains. The
+       stand-in rule of the interface specification defines the result,
+       the model follows it and each lane counts the events.
+     - bench run ``jumps`` (pixels and ``STANDIN_COUNTN`` equal to the
+       model), model tests
+   * - DR-2
+     - With ``k`` = 3 and a seed step from 0 to 255, the integer matte
+       runs 0, 31, 59 and stops at 248, because (255 - 248) >> 3 = 0. A
+       falling step reaches 0.
+     - major
+     - The matte state carries fraction bits and is rounded at the output
+       (8 bits since R2-3).
+     - bench run ``matte``, model tests
+   * - DR-3
+     - On line 0 with a source row of -0.5, the taps fall in row -1 (odd
+       bank) and row 0 (even bank). Clamping the odd bank's address gives
+       row 1, so the pixel mixes rows 0 and 1. The last row and the left
+       edge of lane 0 fail the same way.
+     - major
+     - The source position is clamped before the tap split, taps outside
+       the picture get weight 0, and window words outside the picture are
+       written as zero.
+     - bench run ``edges``. Open: the four-state reset simulation is not
+       yet written.
+   * - DR-4
+     - A 1,024-word march runs on all 20 SRAMs. At address 256 a vector
+       SRAM reads its word 0, which the element has already written, so a
+       good macro fails.
+     - major
+     - The vector SRAMs take part at addresses 0 to 255 only.
+     - bench runs ``bist`` (all 20 fail bits clear) and ``bist_fault``
+       (a planted stuck bit flags only its macro)
+   * - DR-5
+     - A source one frame ahead sends the next frame's row 0 in the write
+       phase after line 1,071. It lands in slot 0 of the even bank, where
+       row 1,072 sits, so lines 1,072 to 1,079 read the wrong frame.
+     - major
+     - The readies stay 0 from the frame's last row until its last active
+       line has been read. The next frame is primed from its first word,
+       and an early first word is counted with a defined outcome.
+     - bench run ``ahead``
+   * - DR-6
+     - BIST starts during a read phase. ``A_BIST_EN`` reaches a lane while
+       its ``A_MEN`` is 1, and after BIST the schedule reads in the next
+       cycle. Rows accepted during BIST are lost and march data leaves as
+       valid pixels.
+     - major
+     - A BIST start is a halt. The readies drop, line starts stop,
+       ``A_MEN`` is forced low in all lanes, two idle cycles are kept at
+       each ``A_BIST_EN`` edge, and the window is void until the streams
+       restart at a first word.
+     - bench run ``bist_midline``, assertion in the SRAM wrappers
+   * - DR-7
+     - With ``k`` = 3, seed 0 up to pixel 471 and 255 after it, lane 0
+       reaches 164 at pixel 479, but lane 1 starts cold from its own first
+       seed. The matte steps at x = 480.
+     - major
+     - The top runs the same recursion over each block row ahead of use
+       and sends lanes 1 to 3 their carry-in with the line start.
+     - bench run ``matte`` (matte edge just left of each seam, model run
+       over the whole row)
+   * - DR-8
+     - ``rst_n`` is low for N cycles while the search-window bus streams.
+       The reset clears the bus stages and N + 3 estimator words are lost,
+       and the bus has no ready to hold them back.
+     - major
+     - The bus registers have no reset, and ``swb_out`` follows ``swb_in``
+       three edges later whatever the reset does.
+     - bench run ``reset`` (each bus word checked)
+   * - DR-9
+     - The chain passes from the last top flop (top tree) to the lane's
+       first scan flop (lane tree) without a latch. The hold margin at the
+       fast corner is 0 to 0.15 ns across the two separate trees.
+     - major
+     - A lockup latch on the top's clock ends each top segment.
+       ``scan_en`` is left free in the flow's SDC so that shift paths get
+       hold repair.
+     - shift-mode hold at the fast corner in ``make signoff``. Open: the
+       scan shift simulation through all 16 chains is not yet written.
+   * - DR-10
+     - 9.876 - 7.72 - 0.30 - 0.50 - 0.33 = 1.03 ns are left on the SRAM
+       read path, not the 1.2 ns planned. The SRAM inputs need 1.1 to 1.4
+       ns of hold at the slow corner against a 0.30 ns clock-to-output,
+       which was not planned.
+     - major
+     - The SRAM clock runs ahead of the capture registers by at least
+       0.85 ns at the slow corner (about 0.42 ns at the fast corner).
+     - hold at both corners in ``make signoff``. Open: the macro margin
+       check (0.5 ns setup on all functional macro paths) is not yet
+       written.
+   * - DR-11
+     - A lane of 1,600 x 1,130 um less four SRAMs and their 10 um halos
+       leaves 0.707 mm2, so 52% allows 0.368 mm2 of cells against an
+       estimate of 0.35 to 0.40 mm2.
+     - moderate
+     - The band height is derived from the synthesized cell area and the
+       halos.
+     - ``scripts/check_floorplan.py`` in CI (lane utilization at the
+       floorplan)
+   * - DR-12
+     - In ``shift`` the 369 functional outputs switch with no output
+       delay, and in ``func`` the path from the last chain flop to
+       ``scan_out`` has none. The setup check then fails in all modes.
+     - major
+     - The functional budgets hold in all modes, and the scan data pins
+       get 25% of the period in all modes.
+     - ``signoff run --early`` on both levels in CI, ``make signoff``
+   * - R2-1
+     - BIST halts traffic while the vector source is one frame ahead of the
+       reference sources. Each stream takes its next first word, so the
+       vectors of frame N + 2 are rendered on the reference frames N + 1.
+     - major
+     - Each stream counts its frames in two bits, and all three restart at
+       the first frame that none of them has begun.
+     - bench run ``bist_midline``
+   * - R2-2
+     - With sources that do not stall, a line starts as soon as the previous
+       write phase ends. Nothing holds a line to 1,500 cycles, so the pixel
+       streams drift against the panel's line rate.
+     - major
+     - The line timer (1,500 cycles) and the frame timer
+       (``FRAME_LINES``) in ``mci_ref_dist`` start each line.
+     - bench run ``workload``, which requires ``line_cycles`` to be 1,500
+   * - R2-3
+     - With 7 fraction bits and ``k`` = 7, a seed step from 0 to 255 stops
+       127/128 of a code below the seed and rounds to 254.
+     - moderate
+     - The state has 8 fraction bits, one more than the largest ``k``, so
+       a rising step settles less than half a code below its seed.
+     - bench run ``matte``, model tests
+   * - R2-4
+     - ``PHASE`` or ``MATTE_SHIFT`` is written during a frame. The carry-in
+       pass and the lanes can take the new value on different lines, so
+       the stripes join with a seam for part of the frame.
+     - major
+     - Both values are latched when the frame's ``vec_first`` word is
+       accepted and travel with each line start of that frame.
+     - bench run ``regs``

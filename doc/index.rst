@@ -1,0 +1,16 @@
+Baraboo-MCI
+===========
+
+Baraboo-MCI is the compositing interpolator of a 1080p60 frame-rate
+converter, built in IHP SG13G2 at 101.25 MHz. Start with the specification
+for the design and its floorplan. The interface specification defines what
+you see at the ports and registers, the integration notes cover hand-off,
+BIST and scan, and the design review lists the faults found in the plan.
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review

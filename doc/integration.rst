@@ -1,0 +1,250 @@
+Integration notes
+=================
+
+You receive ``mci_top`` as one hardened block for the chip, with the four
+``mci_lane`` instances already placed and routed inside it. It has one
+clock, one asynchronous reset and 16 scan chains, and it tests its SRAMs
+with its own BIST, which you start through the register port. The ports
+and registers are defined in :doc:`interface`, and the floorplan
+derivations are in :doc:`specification`.
+
+Hand-off views
+--------------
+
+``make handoff`` builds both levels from a clean checkout if needed and
+collects the views in ``build/handoff/``. The top's flow reads the lane's
+views from ``build/views/``, where the lane's build leaves them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - View
+     - Files in ``build/handoff/``
+     - Notes
+   * - GDS
+     - ``mci_top.gds``, ``mci_lane.gds``
+     - the top's GDS refers to the lane's cell
+   * - LEF
+     - ``mci_top.lef``, ``mci_lane.lef``
+     - abstracts with pins, obstructions and supply pins
+   * - Liberty
+     - ``mci_top_slow.lib``, ``mci_top_typ.lib``, ``mci_top_fast.lib``,
+       and the same for ``mci_lane``
+     - timing models of the routed levels
+   * - netlist
+     - ``mci_top.v``, ``mci_lane.v``
+     - final netlists with scan and clock tree
+   * - SPEF
+     - ``mci_top_CORNER.spef``, ``mci_lane_CORNER.spef``
+     - one file for each corner
+   * - SDC
+     - ``mci_top_func.sdc``, ``mci_top_bist.sdc``, ``mci_top_shift.sdc``
+     - copied from ``constraints/``, one for each mode
+
+Each Liberty view is written in a session that has only that corner
+loaded. With several corners loaded, each view would get the slow
+clock-to-output. The top's Liberty times the lanes through their
+views, and paths inside a lane are not part of it. Use a flat run with the
+netlists and SPEF files of both levels when you need those paths.
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C).
+
+Placing the block
+-----------------
+
+The block is a rectangle of about 7,236 x 1,237 um (estimate, it follows
+the lane's height). It routes signals on Metal1 to TopMetal2 and has its
+supply pins (``VDD``, ``VSS``) on TopMetal2 straps. The static drop limit
+of 3% per rail is measured from those pins, 1.5% in the top and 1.5% in
+each lane. The drop in your chip grid up to those pins comes on top of
+the 3%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Edge
+     - Pins
+     - Count
+   * - north
+     - ``ref_prev_*`` and ``ref_next_*`` above the west column,
+       ``swb_in_data[64i + 63:64i]`` above channel ``ci``, and
+       ``swb_in_valid``
+     - 134 + 257 = 391
+   * - west
+     - ``clk``, ``rst_n``, ``vec_*``, ``reg_*``, ``test_mode``,
+       ``scan_en``, ``scan_in[15:0]``
+     - 2 + 51 + 77 + 2 + 16 = 148
+   * - south
+     - ``pixN_*`` below lane N, ``scan_out[4N + 3:4N]`` below lane N,
+       ``swb_out_data[64i + 63:64i]`` below channel ``ci``, and
+       ``swb_out_valid``
+     - 76 + 16 + 257 = 349
+   * - east
+     - none
+     - 0
+
+Place the search-window bus source to the north and its receiver to the
+south. The bus is registered at entry and exit, so each side has 4.4 ns of
+the 9.876 ns period. The top's other port budgets are listed in
+:doc:`specification`.
+
+Clock and reset
+---------------
+
+``clk`` is the only clock. The top's tree is balanced to the lanes'
+insertion delay, and the Liberty view gives the block's clock arrival, so
+your tree balances to the block as to any hard macro.
+
+``rst_n`` is asserted asynchronously and released through the top's
+two-stage synchronizer, so the block leaves reset two rising edges after
+``rst_n`` rises. You can reset this block alone while the rest of the chip
+runs. Its ports accept nothing while it is in reset, and the search-window
+bus keeps flowing because its registers have no reset. The SRAMs keep their
+contents. The reference and vector sources must restart together at the
+same frame after a reset.
+
+Lane abstract
+-------------
+
+``mci_lane`` is built once and placed four times. Its index comes from the
+``lane_id`` input, which the top ties. All four instances use the same
+views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - outline
+     - 1,598.88 x 1,156.68 um (estimate, the height is set from the
+       synthesized area)
+   * - signal layers
+     - Metal1 to Metal5, obstructed over the whole outline
+   * - supply
+     - Metal1 rails, TopMetal1 straps (pins ``VDD``, ``VSS``) and Metal5
+       straps over the SRAMs
+   * - SRAMs
+     - ``u_bank_pe`` and ``u_bank_ne`` on top in R0, ``u_bank_po`` and
+       ``u_bank_no`` below in MX
+   * - west pins (453)
+     - ``clk``, ``rst_n``, ``lane_id``, ``fwd_in``, ``ret_out``,
+       ``pix_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - east pins (420)
+     - ``fwd_out``, ``ret_in``
+   * - north and south edges
+     - no pins
+
+All pins are placed at band height on Metal3. Each east pin is level with
+its partner on the west edge, so the pins of one lane face those of its
+neighbour across the 40 um channel. The top routes no signal across a
+lane, and TopMetal2 over the lanes carries only the top's supply straps.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+The lane's budgets are derived from the top floorplan and are not locked.
+They are set in ``constraints/mci_lane_ports.sdc``, apply in all modes
+(9.876 ns in ``func`` and ``bist``, 40 ns in ``shift``) and count from the
+mean clock arrival at the lane's registers. Every minimum delay is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 22 42
+
+   * - Port
+     - Edge
+     - Budget
+     - Reason
+   * - ``fwd_in``, ``ret_in``
+     - west, east
+     - input 4.9 ns
+     - driven by a register in the neighbour across the channel
+   * - ``fwd_out``, ``ret_out``
+     - east, west
+     - output 4.9 ns
+     - captured by a register in the neighbour across the channel
+   * - ``pix_data``, ``pix_valid``, ``pix_sol``, ``pix_eol``
+     - west
+     - output 5.0 ns
+     - the top's 4.0 ns plus 1.0 ns for about 700 um down channel ``ci``
+       and the top's port buffer
+   * - ``rst_n``, ``lane_id``
+     - west
+     - input 5.0 ns
+     - from the top's west column, up to 5 mm away
+   * - ``test_mode``, ``scan_en``
+     - west
+     - input 25% of the period + 2.5 ns
+     - from the chip's test pins, across up to 5 mm of the top
+   * - ``scan_in``, ``scan_out``
+     - west
+     - 25% of the period
+     - the same as the top's scan pins
+
+A link path runs from a register in one lane to a register in the next.
+With 4.9 ns on each side, each lane has 9.876 - 0.30 - 4.9 = 4.68 ns for
+its part of the path, and 9.576 - 2 x 4.68 = 0.22 ns remain for the 40 um
+channel and the skew between the two lanes' trees. Note that the top's
+lockup latch passes scan data only after the falling clock edge, so data
+reaches ``scan_in`` later than its 25% budget assumes. In ``shift`` that
+still leaves about 19 ns for the short path to the lane's first flop. The
+flat timing run across both levels checks these paths with extracted
+parasitics.
+
+Memory BIST
+-----------
+
+BIST is started and read back through the register port at the core clock.
+It tests all 20 SRAMs at once with March C- through their BIST ports. To
+run it:
+
+1. Write 1 to ``BIST_CTRL`` (0x008). You do not need to stop the sources,
+   because the start halts traffic by itself.
+2. Poll ``BIST_STATUS`` (0x009) until bit 1 (done) is 1. A run takes about
+   10,300 cycles (102 us at 101.25 MHz) and must finish within 20,000.
+3. Read ``BIST_FAIL`` (0x00A). Zero means that all SRAMs passed. The bit
+   of each SRAM is given in the interface specification.
+4. Restart the sources from a first-of-frame word. The three streams
+   resume together at the first frame that none of them had begun.
+
+During the halt the line in progress is abandoned, so a pixel stream can
+end without ``eol``. A write to ``BIST_CTRL`` while a run is busy is
+ignored. The SRAMs' contents are lost, and the reference window and vector
+buffers are void after the run.
+
+Scan
+----
+
+The block has 16 scan chains. Chain ``n`` runs from ``scan_in[n]`` to
+``scan_out[n]``. For lane ``i`` and ``k`` = 0 to 3, chain ``4i + k`` holds
+a segment of top flops, a lockup latch (``sg13g2_dllrq_1``, open while the
+clock is low) and the lane's chain ``k``. The latch adds no shift cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Signal
+     - Setting
+   * - ``test_mode``
+     - 1 during the whole test. It enables all clock gates and bypasses
+       the reset synchronizer.
+   * - ``scan_en``
+     - 1 to shift, 0 to capture
+   * - ``clk``
+     - at most 25 MHz (40 ns)
+   * - ``rst_n``
+     - controls the asynchronous reset directly. Hold it at 1 while you
+       shift.
+
+Only shift is timed as a separate mode. Apply the capture pulse at the
+shift period too. Each chain is about 850 flops long (estimate), and
+the chains are within 10% of each other. The flow writes the order of
+each chain after stitching, and ``build/handoff/`` contains it as
+``mci_top_chains.txt``. The search-window bus registers are in the chains
+and have no reset. The SRAMs are tested by BIST only and their outputs are
+unknown in capture, so treat them as black boxes in pattern generation.

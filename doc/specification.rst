@@ -1,0 +1,742 @@
+Baraboo-MCI specification
+=========================
+
+Baraboo-MCI is the compositing interpolator of a 1080p60 frame-rate
+converter. For each output pixel it fetches a foreground and a background
+layer from the previous and the next frame at the interpolated phase,
+weights each layer toward the frame in which it is visible, and mixes the
+two layers by a matte to remove halos. The block is built in IHP SG13G2 at
+101.25 MHz (9.876 ns), which gives 1,500 cycles for each 67.5 kHz output
+line.
+
+The design has two levels. ``mci_top`` holds four instances
+(``u_lane0`` to ``u_lane3``) of one hardened partition, ``mci_lane``. Each
+lane renders a 480-pixel stripe of the output line. The top feeds the
+lanes, holds the vector rows, sequences memory BIST, holds the register
+port and carries the motion estimator's search-window bus across the
+block. The ports, data formats, pixel equations, stand-in rule and
+registers are defined in :doc:`interface`, and this document does not
+repeat them.
+
+Units
+-----
+
+Each unit is one module in a file of the same name. SRAMs, clock gates
+and synchronizers are used only through the wrappers in ``rtl/common/``
+(``mci_sram_1024x64``, ``mci_sram_256x48``, ``mci_clock_gate``,
+``mci_sync``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 62
+
+   * - Level
+     - Unit
+     - Function
+   * - lane
+     - ``mci_lane_link``
+     - forward link register (west in, east out) and return link
+   * - lane
+     - ``mci_lane_ctrl``
+     - line sequencing, read slots and write phase, stand-in counter
+   * - lane
+     - ``mci_ref_writer``
+     - writes the lane's window words into the banks
+   * - lane
+     - ``mci_vec_expander``
+     - block words to per-pixel vectors, seeds and occlusion codes
+   * - lane
+     - ``mci_matte_filter``
+     - matte recursion along the stripe, a loop of one cycle
+   * - lane
+     - ``mci_addr_gen``
+     - source positions, clamps, bank addresses and read schedule
+   * - lane
+     - ``mci_bank`` (``u_bank_pe``, ``u_bank_po``, ``u_bank_ne``,
+       ``u_bank_no``)
+     - SRAM wrapper with capture register and BIST collar
+   * - lane
+     - ``mci_gather`` (two instances)
+     - gather buffer, tap select and bilinear interpolation
+   * - lane
+     - ``mci_temporal_blend``
+     - blend of the two frames by phase and occlusion code
+   * - lane
+     - ``mci_compositor``
+     - matte mix of the layers and the pixel stream
+   * - top
+     - ``mci_regs``
+     - register port, configuration and status
+   * - top
+     - ``mci_ref_dist``
+     - line and frame timers, reference streams, priming, line starts
+   * - top
+     - ``mci_vec_buffer``
+     - vector SRAMs ``u_vrow0`` to ``u_vrow3``, vector distribution and
+       the matte carry-in pass
+   * - top
+     - ``mci_bist_seq``
+     - March C- sequencer and collection of the fail bits
+   * - top
+     - ``mci_swb_stage``
+     - one register stage of a search-window bus slice, without reset
+
+The bank instance names encode frame and row parity: ``pe`` and ``po`` hold
+the previous frame's even and odd rows, ``ne`` and ``no`` those of the next
+frame. ``u_vrowN`` is an ``mci_bank`` with ``DATA_W = 48`` and
+``ADDR_W = 8``. The vector SRAMs thus have the same capture register and
+BIST collar as the lane banks. The bank macro of each instance is
+``u_bank_pe/u_sram/u_macro`` and so on.
+
+Data flow
+---------
+
+Reference window
+~~~~~~~~~~~~~~~~
+
+Each lane keeps a window of 16 rows per frame and 512 pixels per row (its
+own 480 and 16 on each side), that is 128 words of each row. Row ``r`` is
+held in the even or odd bank of its frame by ``r & 1``, in slot
+``(r >> 1) & 7``, at words ``128 * slot`` to ``128 * slot + 127``. Eight
+slots of 128 words fill the 1,024 words of a bank. Line ``y`` reads
+rows ``y - 7`` to ``y + 8``, and the write phase after line ``y`` puts row
+``y + 9`` in the slot of row ``y - 7``. Because ``y + 9`` and ``y - 7``
+differ by 16, the new row keeps the bank and slot of the row that it
+replaces.
+
+The top broadcasts each accepted reference word on the forward link with
+its row and word number. A lane writes the words that fall in its window
+and ignores the rest. Words of the window that lie outside the picture are
+written as zero so that a tap of weight 0 still reads a defined value.
+
+Vectors and matte
+~~~~~~~~~~~~~~~~~
+
+Block words are written into the next free vector SRAM, one block row of
+240 words in each. The source can thus run up to three block rows ahead.
+During each line the top reads the current block row once and sends each
+lane its 60 blocks in pixel order. The lane's expander gives each pixel
+its block's vectors, seed and occlusion codes.
+
+The matte recursion is a loop of one cycle (a subtract, a programmable
+shift and an add). Its state has 8 fraction bits, one more
+than the largest shift of 7. To join the stripes without a seam, the top
+runs the same recursion over each block row before the row is used and
+sends lanes 1 to 3 their carry-in with the line start. The pass starts as
+soon as the block row is complete in its vector SRAM and makes one
+recursion step per pixel up to pixel 1,439, with a few more cycles per
+block to read the seeds. A source that keeps one block row ahead gives it
+the eight lines (12,000 cycles) of the previous block row, which is ample.
+
+``PHASE`` and ``MATTE_SHIFT`` are latched once per frame, when that frame's
+``vec_first`` word is accepted. The latched values travel with each line
+start of the frame. The carry-in pass and all four lanes then use the
+same values on all lines of the frame.
+
+Gather, blend and compositor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane makes one pixel every two cycles. The foreground layer reads all
+four banks in the even cycle and the background layer in the odd cycle.
+The address generator forms the source positions for both frames, clamps
+them as the interface specification requires, and schedules the reads.
+Each gather unit keeps ``GATHER_DEPTH`` words per bank and layer and
+interpolates horizontally, then vertically between the even and odd bank.
+The temporal blend weighs the two frames, and the compositor mixes the
+layers by the matte and drives the pixel stream.
+
+``GATHER_DEPTH`` is a parameter of ``mci_lane`` (2 to 4), set only as the
+module default. Throughput does not depend on it. At depth 2 a pixel at a
+block boundary can miss its second word, and the stand-in rule of the
+interface specification then applies. At depth 3 or 4 no word is missed.
+
+Link
+~~~~
+
+The top drives the forward link into ``u_lane0``. Each lane registers the
+link once and passes the registered copy to the next lane at its east
+edge. Status returns east to west on the return link. No top net crosses
+a lane, and each link connection joins two neighbours across a 40 um
+channel. The field layout is defined in ``rtl/common/mci_pkg.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Group
+     - Bits
+     - Fields
+   * - previous-frame reference word
+     - 0 to 84
+     - valid, row (11), word (9), data (64)
+   * - next-frame reference word
+     - 85 to 169
+     - valid, row (11), word (9), data (64)
+   * - block word
+     - 170 to 220
+     - valid, target lane (2), data (48)
+   * - line start
+     - 221 to 318
+     - valid, line ``y`` (11), last active row (11), phase (8),
+       shift (3), matte carry-in (64, lane ``j`` in bits ``16j + 15`` to
+       ``16j`` of the field)
+   * - halt, BIST and clear
+     - 319 to 339
+     - halt, BIST enable, memory enable, write, address (10),
+       background, compare, clear, stand-in clear (4, one per lane)
+   * - return link, per lane
+     - 20 each
+     - fail bits (4: pe, po, ne, no), stand-in count (16)
+
+A lane drives ``ret_out`` with ``{ret_in[59:0], status}`` from a register,
+so lane ``i``'s status reaches the top in bits ``20i + 19`` to ``20i``.
+
+Line schedule
+-------------
+
+The line timer in ``mci_ref_dist`` counts 1,500 cycles, and the frame timer
+counts ``FRAME_LINES`` lines (1,125 by default). The line timer's tick is
+line cycle 0. All times below are line cycles at the top's link output.
+All link fields see the same top pipeline delay, and lane ``j`` holds a
+field in its link register ``j + 1`` cycles after the field appears at
+lane 0's input. Inside a lane, the schedule is therefore the same as at the
+top, shifted by a fixed delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Line cycle
+     - Event
+   * - 0
+     - line start with ``y``, settings and carry-in
+   * - ``4k`` (k = 0 to 239)
+     - block word ``k``. Word ``k = 4b + j`` is block ``60j + b`` of the
+       row (lane ``j``'s block ``b``). Lane ``j`` gets block ``b`` at line
+       cycle ``16b + 4j``
+   * - ``R`` to ``R + 967``
+     - read phase, counted from the line start as the lane sees it, with
+       4 priming slots and 480 pixel slots of two cycles each
+   * - 1,010 to 1,489
+     - write window in active lines (0 to 1,489 in blanking lines)
+   * - 1,490 to 1,499
+     - drain before the next line start
+
+The line budget is derived as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Cycles
+   * - pixel slots, 480 x 2
+     - 960
+   * - priming slots, 4 x 2
+     - 8
+   * - write window, one word per cycle for 480 words
+     - 480
+   * - read start offset ``R`` and turnaround before the window
+     - 42
+   * - drain after the window
+     - 10
+   * - line
+     - 1,500
+
+The two reference streams are written side by side, and a row of 480
+words takes 480 cycles. The lane starts its first read slot ``R`` cycles
+after it sees the line start. Its last read must be issued before the
+first word of the write window reaches it. This gives
+``R + 968 <= 1,010``, and ``R`` is at most 42. ``R`` must also be large
+enough for the read scheduler's one-block lookahead to find its block
+words after the expander and address pipeline. Block ``b + 1`` reaches
+lane ``j`` at line cycle ``16b + 16 + 4j``, which is 12 cycles later in
+lane 3 than in lane 0. The lane asserts that no bank write arrives while
+it reads.
+
+The reference readies are 1 only in the write window, and a word that is
+accepted in line cycle ``t`` reaches each lane on the same schedule as the
+line start. A source that does not stall delivers one row per stream in
+each active line. The line timer alone sets the line rate of 1,500
+cycles.
+
+Frames and priming
+~~~~~~~~~~~~~~~~~~
+
+Before the first frame, and after the last active row of a frame has been
+read, the next frame's rows 0 to 8 are primed. That is 9 x 480 = 4,320
+words per stream. A blanking line has a write window of 1,490 cycles,
+and priming fits in three blanking lines (3 x 1,490 = 4,470 cycles).
+``FRAME_LINES`` of at least ``ACTIVE_LINES + 4`` leaves one blanking line
+in hand for a source that starts late. At the default of 1,125 lines there
+are 45 blanking lines.
+
+A frame starts on a frame-timer tick only when rows 0 to 8 of both streams
+and block row 0 are in place. The timers start at line 0 once the first
+frame after a reset or a BIST run is primed and then run freely.
+
+Each stream keeps a two-bit count of the frames that it has begun. After a
+BIST halt each stream waits for a first word, and all three restart at the
+first frame that none of them has begun. This keeps the vectors and both
+reference streams on the same frame even when the vector source was a
+frame ahead when the halt came. After a reset the counts are cleared, so
+the sources must restart together at the same frame.
+
+Clocks and modes
+----------------
+
+There is one clock, ``clk`` (SDC clock ``core_clk``). The block has three
+timing modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 38 40
+
+   * - Mode
+     - Period
+     - Held constant
+     - What it times
+   * - ``func``
+     - 9.876 ns
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - functional paths and the SRAMs' functional ports
+   * - ``bist``
+     - 9.876 ns
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``A_BIST_EN`` = 1 on all
+       SRAMs
+     - the BIST ports at the full clock
+   * - ``shift``
+     - 40 ns
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - scan shift at 25 MHz and the lockup latches
+
+Uncertainty is 0.30 ns for setup and 0.05 ns for hold in all modes, and
+cells and nets are derated by 5%. Setup and hold are met at the slow corner
+(1.08 V, 125 C) and hold also at the fast corner (1.32 V, -40 C). Note that
+the SRAM's fast Liberty is characterized at -55 C and is used with the
+-40 C cell library.
+
+The SDC files used by the flow leave ``scan_en`` free instead of holding it
+by case analysis, so that shift paths also get hold repair. The sign-off
+SDC files hold it in each mode as the table shows.
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's port budgets are external delays. They are the same in all
+modes, and no port is left unconstrained in ``shift``. Budgets count from the
+mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 18 44
+
+   * - Interface
+     - Edge
+     - Budget in and out
+     - Ports
+   * - reference rows
+     - north, above the column
+     - 4.9 ns
+     - ``ref_prev_*``, ``ref_next_*``
+   * - block vectors
+     - west
+     - 4.0 ns
+     - ``vec_*``
+   * - register port
+     - west
+     - 5.4 ns
+     - ``reg_*``
+   * - pixel streams
+     - south, below each lane
+     - 4.0 ns (out)
+     - ``pix0_*`` to ``pix3_*``
+   * - search-window bus
+     - north in, south out
+     - 4.4 ns
+     - ``swb_*``
+   * - test pins
+     - west in, south out
+     - 25% of the period (10 ns in ``shift``)
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+   * - reset
+     - west
+     - 5.0 ns to every reset pin, no hold check
+     - ``rst_n`` (asynchronous)
+
+Inputs are driven by ``sg13g2_buf_4`` and outputs see 20 fF. The lane's
+budgets follow from the top floorplan and are listed in :doc:`integration`.
+
+Search-window bus
+~~~~~~~~~~~~~~~~~
+
+The bus is split into four 64-bit slices, one in each channel, each slice
+with a copy of ``swb_in_valid``. A slice has three register stages:
+the entry register at the north end of its channel, a station at
+mid-height and the exit register at the south end. ``swb_out`` therefore
+equals ``swb_in`` three edges later, and the estimator's word takes four
+cycles from launch to capture at the receiver. Each stage loads its data
+through a clock gate enabled by its incoming valid, and the valid bit
+itself is loaded on each cycle. The stages have no reset because the bus has
+no ready and must keep flowing while this block alone is in reset.
+
+Floorplan
+---------
+
+Lane
+~~~~
+
+The lane places its four SRAMs as two pairs around one central logic band.
+The previous-frame banks are on the west half and the next-frame banks on
+the east half. The even banks (``u_bank_pe``, ``u_bank_ne``) are on top in
+R0 with their pins facing down into the band, and the odd banks
+(``u_bank_po``, ``u_bank_no``) are below in MX with their pins facing up.
+Bit ``i`` of an even bank then sits directly above bit ``i`` of its odd
+bank, and the vertical interpolation stays local. The capture registers
+and BIST collars form a row along each pin edge, and the address
+generator, blend and compositor sit in the middle of the band.
+
+The SRAM ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` is 784.48 x 336.46 um. It
+has all signal pins on one long edge (Metal2) and blocks Metal1 to Metal4.
+Each SRAM gets a 10 um halo. The SRAMs sit flush with the core corners,
+and the two halos meet between the pairs. The core starts ten sites
+(4.80 um) and one row (3.78 um) in from the outline. The width follows
+from two SRAMs side by side:
+
+.. code-block:: text
+
+   core width = 2 x 784.48 + 2 x 10 = 1,588.96 um, 1,589.28 um on the site grid
+   W          = 1,589.28 + 2 x 4.80 = 1,598.88 um
+
+The band is sized for 52% utilization, measured as cell area over the
+lane core less the SRAMs and their halos, which here is the band between
+the halos. The usable band width is the core width. With ``A`` the lane's
+standard-cell area, scan flops included:
+
+.. code-block:: text
+
+   band        = A / (0.52 x 1,589.28 um) + 2 x 10 um
+   core height = 2 x 336.46 + band, rounded up to whole rows of 3.78 um
+   H           = core height + 2 x 3.78
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Cell area ``A`` (estimate)
+     - Band between halos
+     - Core rows
+     - Lane height ``H``
+   * - 0.350 mm2
+     - 426.0 um
+     - 296
+     - 1,126.44 um
+   * - 0.375 mm2 (planned)
+     - 456.2 um
+     - 304
+     - 1,156.68 um
+   * - 0.400 mm2
+     - 486.4 um
+     - 312
+     - 1,186.92 um
+
+The planned outline is therefore 1,598.88 x 1,156.68 um. It is an
+estimate from 17,000 cells at about 22 um2 each, and ``flow/lane/outline.py``
+sets the band again from the area of each synthesis. Each extra word of
+gather depth adds 512 scan flops (64 bits x 4 banks x 2 layers) of
+63.5 um2, about 32,500 um2, which raises the band by 39 um.
+
+The lane has no pins on its north and south edges. The west edge carries
+``fwd_in``, ``ret_out``, the pixel stream, the scan ports, ``clk``,
+``rst_n``, ``lane_id``, ``test_mode`` and ``scan_en``, 453 pins in all. The
+east edge carries ``fwd_out`` and ``ret_in``, 420 pins, each level with
+its partner on the west edge so that neighbours connect straight across
+the channel. All pins are on Metal3 at band height. At one track
+(0.42 um) per pin the 453 west pins need 190 um, and the 456 um band of
+the planned outline places them two tracks (0.84 um) apart.
+
+Top
+~~~
+
+The top places a column on the west with the vector SRAMs, the register
+port, the distributor and the BIST sequencer. East of it the four lanes
+stand in a row, each with a plain channel of 40 um on its west side
+(``c0`` to ``c3``). A strip of 30 um along the north and south edges
+carries the top's east-west nets (clock, reset, test controls and scan
+segments) to the channels, and a 20 um strip follows lane 3 on the east.
+The core is inset 10.08 um from the die. Lane ``i``'s pixel stream and
+scan ports run down channel ``ci`` to the south pins below it.
+
+.. code-block:: text
+
+   column and lane row = 640 + 4 x (40 + 1,598.88) = 7,195.52 um
+   die width           = 7,195.52 + 2 x 10.08 + 20  = 7,236.00 um
+   die height          = 1,156.68 + 2 x 40.32       = 1,237.32 um
+
+The die width is rounded up to the 0.48 um site grid. The 40.32 um above
+and below the lane row are the strip and the core inset, placed on the
+0.42 um Metal3 track grid. All three figures follow
+the lane outline and are estimates until the lane's height is set from its
+synthesized area. ``flow/top/die_area.py`` computes them from the lane's
+LEF.
+
+The column is 640 um wide. An SRAM ``RM_IHPSG13_1P_256x48_c2_bm_bist`` is
+596.48 x 118.78 um, 616.48 um wide with its halos. The four vector SRAMs
+take 4 x (118.78 + 20) = 555 um of the column's height, which leaves about
+640 x 600 um (0.38 mm2) for logic. The top's 12,000 cells are about
+0.26 mm2 (estimate), of which about 0.05 mm2 are the 780 bus flops in the
+channels. The column logic then runs near 55% (estimate).
+
+Each channel holds one bus slice of 65 flops per stage. Its 65 north pins
+need 33 x 0.84 um = 28 um on each of Metal2 and Metal4 at two tracks per
+pin, which fits the 40 um channel width.
+
+Power grid and IR drop
+----------------------
+
+The lanes use Metal1 to Metal5 for signals. Their grid has Metal1 rails
+and TopMetal1 straps, which are also the lane's supply pins. Metal5 straps
+are laid over the SRAMs only, where they cross the SRAMs' Metal4 supply
+pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and the band keeps Metal5 for
+signals. The top adds TopMetal2 straps, joins the lanes' TopMetal1 pins
+through them, and is fed over its TopMetal2 pins.
+
+The static drop limit of 3% per rail is split between the levels, because
+the lane's drop adds to the drop of the top grid that feeds its pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Level
+     - Limit
+     - Measured from
+   * - ``mci_lane``
+     - 1.5% (18 mV at 1.20 V)
+     - the lane's TopMetal1 pins to its cells and SRAMs
+   * - ``mci_top``
+     - 1.5% (18 mV at 1.20 V)
+     - the top's TopMetal2 pins to its cells, SRAMs and lane pins
+   * - sum
+     - 3.0%
+     - the top's TopMetal2 pins to the cells in a lane
+
+Clock tree
+----------
+
+Each lane builds a tree from its ``clk`` pin. The top tree drives the
+four lane pins, the top's flops and the vector SRAMs, and is balanced to
+the lanes' insertion delay as their timing views give it. Leaf clusters
+keep within the library's fanout limit of 8.
+
+SRAM clock offset
+~~~~~~~~~~~~~~~~~
+
+``A_DOUT`` arrives 7.35 ns after the SRAM clock at the slow corner, 7.72
+ns with the 5% derate. The capture register is a scan flop
+(``sg13g2_sdfrbpq_1``) with 0.33 ns of setup, and 0.5 ns of setup slack is
+kept on all functional paths into and out of a macro. With both clocks
+equal, the time left on the read path for wire and skew is
+
+.. code-block:: text
+
+   9.876 - 7.72 - 0.30 - 0.50 - 0.33 = 1.03 ns
+
+which is too little to reach 64 capture flops per bank reliably.
+The SRAM inputs also need about 1.1 ns of hold at the slow corner (about
+0.4 ns at the fast corner), against a flop's clock-to-output of 0.30 ns
+(0.12 ns fast).
+
+The SRAM clock pins are therefore hung on the tree ahead of the capture
+registers by an offset ``X``:
+
+.. code-block:: text
+
+   hold at the SRAM inputs:  X >= 1.10 + 0.05 - 0.30 = 0.85 ns   (slow)
+                             X >= 0.40 + 0.05 - 0.12 = 0.33 ns   (fast)
+   read path:                1.03 + 0.95 X = 1.84 ns at X = 0.85 ns
+
+An offset built as 0.85 ns at the slow corner shrinks to about 0.42 ns at
+the fast corner, which still covers the fast hold. The SRAM inputs give up
+``X`` of their roughly 5 ns of spare setup. Keep the transition at the SRAM
+clock pin near 0.2 ns, because the Liberty's hold requirement grows with
+it (to 1.22 ns at a 0.6 ns clock edge). Each ``A_DOUT`` bit must still go
+directly to its capture flop. The same offset applies to ``u_vrow0`` to
+``u_vrow3`` in the top.
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released through the top's
+two-stage synchronizer built from ``mci_sync``. The lanes receive the
+synchronized reset on their ``rst_n`` pins. ``test_mode`` bypasses the
+synchronizer so that the reset is controlled from the pin during scan.
+The SRAMs and the search-window bus registers are not reset. While the
+logic is in reset, no port accepts a transfer.
+
+Memory BIST
+-----------
+
+``mci_bist_seq`` runs March C- over all 20 SRAMs at once through their BIST
+ports, at the core clock and with solid backgrounds. It sends address,
+operation and background over the forward link. Each ``mci_bank`` drives
+``A_BIST_DIN`` with the background, compares the captured word of each
+read that is marked for compare and keeps a sticky fail bit. The fail bits
+return on the return link. The vector SRAMs take part at addresses 0 to 255
+only, because a higher address would alias onto a word that the element
+has already written.
+
+March C- has six elements with 10 operations per word:
+
+.. code-block:: text
+
+   up or down (w0), up (r0, w1), up (r1, w0),
+   down (r0, w1), down (r1, w0), up or down (r0)
+
+One operation is issued per cycle, and the march takes 10 x 1,024 = 10,240
+cycles. The halt at the start (readies low, memory enables forced low, at
+least two idle cycles before ``A_BIST_EN`` rises in any lane) and the end
+(last compare, return link, two idle cycles after ``A_BIST_EN`` falls) add
+a few tens of cycles. A run takes about 10,300 cycles against the limit
+of 20,000.
+
+The SRAM must see ``A_MEN`` and ``A_BIST_MEN`` both at 0 in the cycle
+before and after each ``A_BIST_EN`` change. The halt and the idle cycles
+provide this, and the SRAM wrapper asserts it.
+
+Scan
+----
+
+There are 16 scan chains, as many as the chip's test pins. Each lane
+stitches four chains inside (``scan_in[3:0]`` to ``scan_out[3:0]``). Chain
+``4i + k`` runs from ``scan_in[4i + k]`` through a segment of top flops, a
+lockup latch and lane ``i``'s chain ``k`` to ``scan_out[4i + k]``. The
+lockup latch is an ``sg13g2_dllrq_1`` on the top's clock, open while the
+clock is low. It sits at the end of each top segment, where the chain
+passes from the top's tree to the lane's tree, because the two trees have
+no common branch and the fast-corner hold margin there is close to zero. Clock
+gates are ``sg13g2_slgcp_1`` behind ``mci_clock_gate`` with ``test_mode``
+on the test enable.
+
+The top's flops, the bus stages among them, are spread evenly over the 16
+segments. With ``L`` scan flops in a lane and ``T`` in the top:
+
+.. code-block:: text
+
+   chain length = L / 4 + T / 16
+
+All four lanes are identical and the lane balances its four chains.
+The chain lengths therefore differ only by the rounding of ``T / 16`` and of
+``L / 4``, far inside the 10% limit. At an estimated 3,000 scan flops per
+lane and 1,600 in the top, a chain is about 850 flops long and one load
+takes 850 x 40 ns = 34 us (estimate).
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Cells (estimate)
+     - SRAMs
+   * - ``mci_lane``
+     - 17,000
+     - 4 x 1024x64
+   * - four lanes
+     - 68,000
+     - 16
+   * - ``mci_top`` own logic
+     - 12,000
+     - 4 x 256x48
+   * - total
+     - 80,000
+     - 20
+
+``GATHER_DEPTH`` moves the lane's size most. The cells are counted at the
+first synthesis, and the depth is then set within 2 to 4 to come nearest
+17,000 cells per lane. Until then each cell count and area in this
+document is an estimate.
+
+Verification plan
+-----------------
+
+The specification and the Python reference model in ``model/`` come
+before the RTL. The top's self-checking testbench is written from the
+specification, not from the RTL, and compares each pixel with the
+expected results that the model generates in ``tests/cases/``.
+The runs are selected with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - sustained traffic with sources that do not stall. It prints
+       ``FIGURE line_cycles N``, which must be 1,500, and gives the
+       activity for power.
+   * - ``bist``
+     - a BIST run through the register port with all 20 fail bits clear.
+       It prints ``FIGURE bist_cycles N`` (start write to done), at most
+       20,000.
+   * - ``bist_fault``
+     - a stuck bit planted in one SRAM model flags only that macro
+   * - ``jumps``
+     - a vector jump at every block boundary, pixels and stand-in count
+       equal to the model at the chosen depth
+   * - ``matte``
+     - rising and falling matte steps that reach their seed, and matte
+       edges just left of each stripe seam
+   * - ``edges``
+     - vectors pointing out of the picture at all four edges
+   * - ``ahead``
+     - sources a full frame ahead, and vectors three block rows ahead
+   * - ``bist_midline``
+     - a BIST start in mid-line, with the streams restarting on the same
+       frame
+   * - ``reset``
+     - reset alone in mid-traffic with the bus streaming, and an access in
+       the first cycle after reset
+   * - ``stalls``
+     - slow and stalling sources, ``LATE_COUNT`` and late lines
+   * - ``regs``
+     - every register, clear on write, and the per-frame latch of
+       ``PHASE`` and ``MATTE_SHIFT``
+
+The other checks are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Check
+     - Where it runs
+     - What it covers
+   * - model tests (``tests/model``)
+     - CI
+     - equations, matte, stand-in rule at each depth
+   * - ``scripts/check_floorplan.py``
+     - CI
+     - utilization, keep-outs, pin sides, macro orientation, chains,
+       routing layers
+   * - ``signoff run --early`` on both levels
+     - CI
+     - constraints of all ports in all modes
+   * - ``make signoff``
+     - outside CI
+     - the full sign-off of both levels
+   * - scan shift simulation through every chain
+     - outside CI
+     - chain order and lockup latches on the routed netlist (not yet written)
+   * - macro margin check
+     - outside CI
+     - 0.5 ns setup slack on all functional macro paths (not yet written)
+   * - flat timing across both levels
+     - outside CI
+     - link and channel paths with extracted parasitics (not yet written)
+   * - four-state reset simulation
+     - outside CI
+     - no control output unknown after reset (not yet written)
