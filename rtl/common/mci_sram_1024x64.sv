@@ -2,6 +2,7 @@
 
 module mci_sram_1024x64 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -19,6 +20,7 @@ module mci_sram_1024x64 (
   logic bist_en_q;
   logic enables_q;
   logic change_q;
+  logic [1:0] armed_q;
 
   // Tie masks and delay trim as the datasheet recommends
   RM_IHPSG13_1P_1024x64_c2_bm_bist u_macro (
@@ -42,14 +44,16 @@ module mci_sram_1024x64 (
   );
 
   // Check the idle cycles around an A_BIST_EN change
+  // The history flops have no reset, so the check waits two cycles after reset.
   always_ff @(posedge clk) begin
+    armed_q <= {armed_q[0], rst_n};
     bist_en_q <= bist_en;
     enables_q <= men | bist_men;
     change_q <= bist_en ^ bist_en_q;
-    if ((bist_en ^ bist_en_q) === 1'b1) begin
+    if (armed_q[1] && (bist_en ^ bist_en_q)) begin
       assert (!(men | bist_men) && !enables_q);
     end
-    if (change_q === 1'b1) begin
+    if (armed_q[1] && change_q) begin
       assert (!(men | bist_men));
     end
   end

@@ -38,6 +38,7 @@ module mci_bank #(
   if (DATA_W == 64 && ADDR_W == 10) begin : g_size
     mci_sram_1024x64 u_sram (
       .clk(clk),
+      .rst_n(rst_n),
       .men(men),
       .wen(wen),
       .ren(ren),
@@ -54,6 +55,7 @@ module mci_bank #(
   end else begin : g_size
     mci_sram_256x48 u_sram (
       .clk(clk),
+      .rst_n(rst_n),
       .men(men),
       .wen(wen),
       .ren(ren),

@@ -1,0 +1,1543 @@
+// Baraboo-MCI top-level testbench
+
+// The clock period comes from +period_ns, so every delay is a variable
+/* verilator lint_off ZERODLY */
+
+module mci_tb;
+
+  // Keep picosecond precision whatever timescale the cell models leave behind
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Register map
+  localparam logic [9:0] ADDR_ID = 10'h000;
+  localparam logic [9:0] ADDR_PHASE = 10'h001;
+  localparam logic [9:0] ADDR_MATTE_SHIFT = 10'h002;
+  localparam logic [9:0] ADDR_ACTIVE_LINES = 10'h003;
+  localparam logic [9:0] ADDR_FRAME_LINES = 10'h004;
+  localparam logic [9:0] ADDR_BIST_CTRL = 10'h008;
+  localparam logic [9:0] ADDR_BIST_STATUS = 10'h009;
+  localparam logic [9:0] ADDR_BIST_FAIL = 10'h00A;
+  localparam logic [9:0] ADDR_STATUS = 10'h010;
+  localparam logic [9:0] ADDR_LATE_COUNT = 10'h011;
+  localparam logic [9:0] ADDR_FIRST_ERRORS = 10'h012;
+  localparam logic [9:0] ADDR_STANDIN = 10'h014;
+  localparam logic [31:0] ID_VALUE = 32'h4D43_4901;
+
+  // Picture and line schedule
+  localparam int LANES = 4;
+  localparam int LANE_PIXELS = 480;
+  localparam int ROW_WORDS = 480;
+  localparam int ROW_BLOCKS = 240;
+  localparam int LINE_CYCLES = 1500;
+  localparam int PRIME_ROWS = 9;
+  localparam int VECTOR_BUFFERS = 4;
+
+  // Bench limits
+  localparam longint DRAIN_CYCLES = 16;
+  localparam longint HALT_CYCLES = 4;
+  localparam longint LANE_SKEW_MAX = 32;
+  localparam longint BIST_LIMIT = 20000;
+  localparam int STANDIN_DELAY = 32;
+  localparam int ERROR_LIMIT = 20;
+
+  // Case files
+  localparam int EXPECTED_MAX = 4096;
+  localparam int VECTOR_MAX = 8192;
+  localparam int HEADER_WORDS = 6;
+  localparam logic [31:0] CASE_MAGIC = 32'h4D43_4943;
+
+  // DUT ports
+  logic         clk;
+  logic         rst_n;
+  logic [63:0]  ref_prev_data;
+  logic         ref_prev_first;
+  logic         ref_prev_valid;
+  logic         ref_prev_ready;
+  logic [63:0]  ref_next_data;
+  logic         ref_next_first;
+  logic         ref_next_valid;
+  logic         ref_next_ready;
+  logic [47:0]  vec_data;
+  logic         vec_first;
+  logic         vec_valid;
+  logic         vec_ready;
+  logic         reg_req;
+  logic         reg_we;
+  logic [9:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic [15:0]  pix0_data;
+  logic         pix0_valid;
+  logic         pix0_sol;
+  logic         pix0_eol;
+  logic [15:0]  pix1_data;
+  logic         pix1_valid;
+  logic         pix1_sol;
+  logic         pix1_eol;
+  logic [15:0]  pix2_data;
+  logic         pix2_valid;
+  logic         pix2_sol;
+  logic         pix2_eol;
+  logic [15:0]  pix3_data;
+  logic         pix3_valid;
+  logic         pix3_sol;
+  logic         pix3_eol;
+  logic [255:0] swb_in_data;
+  logic         swb_in_valid;
+  logic [255:0] swb_out_data;
+  logic         swb_out_valid;
+  logic         test_mode;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  mci_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ref_prev_data(ref_prev_data),
+    .ref_prev_first(ref_prev_first),
+    .ref_prev_valid(ref_prev_valid),
+    .ref_prev_ready(ref_prev_ready),
+    .ref_next_data(ref_next_data),
+    .ref_next_first(ref_next_first),
+    .ref_next_valid(ref_next_valid),
+    .ref_next_ready(ref_next_ready),
+    .vec_data(vec_data),
+    .vec_first(vec_first),
+    .vec_valid(vec_valid),
+    .vec_ready(vec_ready),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .pix0_data(pix0_data),
+    .pix0_valid(pix0_valid),
+    .pix0_sol(pix0_sol),
+    .pix0_eol(pix0_eol),
+    .pix1_data(pix1_data),
+    .pix1_valid(pix1_valid),
+    .pix1_sol(pix1_sol),
+    .pix1_eol(pix1_eol),
+    .pix2_data(pix2_data),
+    .pix2_valid(pix2_valid),
+    .pix2_sol(pix2_sol),
+    .pix2_eol(pix2_eol),
+    .pix3_data(pix3_data),
+    .pix3_valid(pix3_valid),
+    .pix3_sol(pix3_sol),
+    .pix3_eol(pix3_eol),
+    .swb_in_data(swb_in_data),
+    .swb_in_valid(swb_in_valid),
+    .swb_out_data(swb_out_data),
+    .swb_out_valid(swb_out_valid),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Lane views of the pixel ports
+  logic [15:0] pix_data [LANES];
+  logic        pix_valid [LANES];
+  logic        pix_sol [LANES];
+  logic        pix_eol [LANES];
+
+  assign pix_data[0] = pix0_data;
+  assign pix_data[1] = pix1_data;
+  assign pix_data[2] = pix2_data;
+  assign pix_data[3] = pix3_data;
+  assign pix_valid[0] = pix0_valid;
+  assign pix_valid[1] = pix1_valid;
+  assign pix_valid[2] = pix2_valid;
+  assign pix_valid[3] = pix3_valid;
+  assign pix_sol[0] = pix0_sol;
+  assign pix_sol[1] = pix1_sol;
+  assign pix_sol[2] = pix2_sol;
+  assign pix_sol[3] = pix3_sol;
+  assign pix_eol[0] = pix0_eol;
+  assign pix_eol[1] = pix1_eol;
+  assign pix_eol[2] = pix2_eol;
+  assign pix_eol[3] = pix3_eol;
+
+  // Run state
+  string  test_name;
+  string  case_root;
+  real    period_ns;
+  bit     finished;
+  bit     judge;
+  longint cycle;
+  longint watchdog_limit;
+  int     errors;
+
+  // Case contents
+  logic [31:0] expected_words [EXPECTED_MAX];
+  logic [51:0] vector_words [VECTOR_MAX];
+  bit          case_loaded;
+  int          active_lines;
+  int          frame_lines;
+  int          case_frames;
+  int          case_depth;
+  int          block_rows;
+
+  // Run options
+  bit order_checks;
+  int compare_stop_line;
+  int settings_wait_line;
+  int vec_stall_percent;
+  int prime_stall_percent;
+  int early_prev_count;
+  int early_next_count;
+  int early_vec_count;
+
+  // Wrap up the run and print the verdict last
+  task automatic finish_run();
+    finished = 1'b1;
+  endtask
+
+  task automatic fail(input string message);
+    if (!finished) begin
+      errors++;
+      $display("[%0d] ERROR %s", cycle, message);
+      if (errors >= ERROR_LIMIT) begin
+        $display("[%0d] stopping after %0d errors", cycle, errors);
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic note(input string message);
+    $display("[%0d] %s: %s", cycle, test_name, message);
+  endtask
+
+  // Clock and verdict
+  // The loop looks at finished only after the first half period, when the
+  // main sequence has set it, and the verdict is printed after the last edge
+  initial begin
+    real half_period;
+    if (!$value$plusargs("period_ns=%f", half_period)) half_period = 9.876;
+    half_period = half_period / 2.0;
+    clk = 1'b0;
+    #(half_period * 1ns);
+    while (!finished) begin
+      clk = 1'b1;
+      #(half_period * 1ns);
+      clk = 1'b0;
+      #(half_period * 1ns);
+    end
+    $display("[%0d] %s: %0d cycles simulated in %0.3f us, %0d errors", cycle, test_name, cycle, $realtime / 1000.0,
+             errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+  end
+
+  // Cycle count and watchdog
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!finished && cycle >= watchdog_limit) begin
+      fail($sformatf("watchdog: run did not finish within %0d cycles", watchdog_limit));
+      finish_run();
+    end
+  end
+
+  // Deterministic random numbers
+  function automatic logic [31:0] xorshift(input logic [31:0] state);
+    logic [31:0] x;
+    x = state;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    return x;
+  endfunction
+
+  // Reference picture, same hash as tests/gen_cases.py
+  function automatic logic [15:0] pattern(input int frame, input int row, input int pixel);
+    logic [31:0] h;
+    h = 32'(frame) * 32'h9E37_79B1 + 32'(row) * 32'h85EB_CA77 + 32'(pixel) * 32'hC2B2_AE3D;
+    h = h ^ (h >> 16);
+    h = h * 32'h7FEB_352D;
+    h = h ^ (h >> 15);
+    h = h * 32'h846C_A68B;
+    h = h ^ (h >> 16);
+    return h[15:0];
+  endfunction
+
+  function automatic logic [63:0] reference_word(input int frame, input int row, input int word);
+    logic [63:0] data;
+    for (int p = 0; p < 4; p++) data[16*p +: 16] = pattern(frame, row, 4 * word + p);
+    return data;
+  endfunction
+
+  // CRC-32 of a line, pixels sent low byte first
+  function automatic logic [31:0] crc_byte(input logic [31:0] crc, input logic [7:0] data);
+    logic [31:0] c;
+    c = crc ^ {24'd0, data};
+    for (int i = 0; i < 8; i++) c = c[0] ? ((c >> 1) ^ 32'hEDB8_8320) : (c >> 1);
+    return c;
+  endfunction
+
+  function automatic logic [31:0] crc_pixel(input logic [31:0] crc, input logic [15:0] pixel);
+    return crc_byte(crc_byte(crc, pixel[7:0]), pixel[15:8]);
+  endfunction
+
+  // Case file layout
+  function automatic int frame_base(input int frame);
+    return HEADER_WORDS + frame * (2 + 4 * active_lines + 4);
+  endfunction
+
+  function automatic logic [7:0] frame_phase(input int frame);
+    return expected_words[frame_base(frame)][7:0];
+  endfunction
+
+  function automatic logic [2:0] frame_shift(input int frame);
+    return expected_words[frame_base(frame) + 1][2:0];
+  endfunction
+
+  function automatic logic [31:0] expected_crc(input int frame, input int line, input int lane);
+    return expected_words[frame_base(frame) + 2 + 4 * line + lane];
+  endfunction
+
+  function automatic int expected_standin(input int frame, input int lane);
+    return int'(expected_words[frame_base(frame) + 2 + 4 * active_lines + lane]);
+  endfunction
+
+  function automatic logic [47:0] block_word(input int frame, input int block_row, input int block);
+    return vector_words[(frame * block_rows + block_row) * ROW_BLOCKS + block][47:0];
+  endfunction
+
+  task automatic load_case(input int run_index);
+    string path;
+    int    fd;
+    int    vector_count;
+
+    // Read the expected results and check the header
+    path = {case_root, "/", test_name, "/expected.hex"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail({"cannot open ", path, " (run tests/gen_cases.py)"});
+      finish_run();
+      return;
+    end
+    $fclose(fd);
+    for (int i = 0; i < EXPECTED_MAX; i++) expected_words[i] = 32'hFFFF_FFFF;
+    $readmemh(path, expected_words);
+    active_lines = int'(expected_words[2]);
+    frame_lines = int'(expected_words[3]);
+    case_frames = int'(expected_words[4]);
+    case_depth = int'(expected_words[5]);
+    if (expected_words[0] != CASE_MAGIC || expected_words[1] != 32'(run_index)
+        || active_lines < 16 || active_lines > 1080 || active_lines % 8 != 0
+        || frame_lines < active_lines + 4 || frame_lines > 2047
+        || case_frames < 1 || frame_base(case_frames) >= EXPECTED_MAX
+        || expected_words[frame_base(case_frames)] != CASE_MAGIC) begin
+      fail({path, " is malformed or belongs to another run"});
+      finish_run();
+      return;
+    end
+    block_rows = active_lines / 8;
+
+    // Read the block words, each tagged with 1 above bit 47
+    path = {case_root, "/", test_name, "/vectors.hex"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail({"cannot open ", path, " (run tests/gen_cases.py)"});
+      finish_run();
+      return;
+    end
+    $fclose(fd);
+    for (int i = 0; i < VECTOR_MAX; i++) vector_words[i] = '0;
+    $readmemh(path, vector_words);
+    vector_count = case_frames * block_rows * ROW_BLOCKS;
+    if (vector_count > VECTOR_MAX) begin
+      fail({path, " holds more frames than the bench can store"});
+      finish_run();
+      return;
+    end
+    for (int i = 0; i < vector_count; i++) begin
+      if (vector_words[i][51:48] != 4'h1) begin
+        fail($sformatf("%s is short or malformed at word %0d", path, i));
+        finish_run();
+        return;
+      end
+    end
+    case_loaded = 1'b1;
+    note($sformatf("case loaded: ACTIVE_LINES %0d, FRAME_LINES %0d, %0d frames, expected for GATHER_DEPTH %0d",
+                   active_lines, frame_lines, case_frames, case_depth));
+  endtask
+
+  // Fixed inputs
+  initial begin
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+  end
+
+  // Register master
+
+  // The master drives a short time after the edge, so a request issued
+  // straight after an acknowledge follows it without an idle cycle
+  bit     reg_lock;
+  longint request_cycle;
+  real    edge_time;
+  real    drive_time;
+
+  always @(posedge clk) edge_time = $realtime;
+
+  task automatic drive_point();
+    if ($realtime != drive_time || drive_time < edge_time) begin
+      @(posedge clk);
+      #(period_ns * 1ns / 8.0);
+      drive_time = $realtime;
+    end
+  endtask
+
+  task automatic reg_access(input bit write, input logic [9:0] address, input logic [31:0] data,
+                            output logic [31:0] result);
+    int waited;
+    while (reg_lock) @(posedge clk);
+    reg_lock = 1'b1;
+    drive_point();
+    request_cycle = cycle;
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < 64 && !finished);
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("register %s of 0x%03h got no acknowledge in 64 cycles", write ? "write" : "read", address));
+    end
+    result = reg_rdata;
+    #(period_ns * 1ns / 8.0);
+    drive_time = $realtime;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    reg_lock = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [9:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic reg_read(input logic [9:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, '0, data);
+  endtask
+
+  task automatic reg_expect(input logic [9:0] address, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== value) fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, value));
+  endtask
+
+  // Reset and register port monitor
+
+  bit     reset_at_1;
+  bit     reset_at_2;
+  bit     req_open;
+  bit     req_seen;
+  longint req_seen_cycle;
+
+  always @(posedge clk) begin
+    bit in_reset;
+    bit logic_running;
+    in_reset = !(reset_at_1 && reset_at_2);
+    logic_running = reset_at_1 && reset_at_2;
+    if (judge && !finished) begin
+
+      // Check the outputs that reset holds at 0
+      if (in_reset) begin
+        if (ref_prev_ready !== 1'b0 || ref_next_ready !== 1'b0 || vec_ready !== 1'b0) begin
+          fail($sformatf("ready during reset: prev %b next %b vec %b", ref_prev_ready, ref_next_ready, vec_ready));
+        end
+        if (reg_ack !== 1'b0) fail("reg_ack during reset");
+        for (int l = 0; l < LANES; l++) begin
+          if (pix_valid[l] !== 1'b0) fail($sformatf("pix%0d_valid during reset", l));
+        end
+      end
+
+      // Check acknowledge rules
+      if (reg_ack === 1'b1 && reg_req !== 1'b1) fail("reg_ack while reg_req is 0");
+      if (reg_ack !== 1'b1 && reg_rdata !== 32'd0) fail($sformatf("reg_rdata 0x%08h without reg_ack", reg_rdata));
+
+      // Time each transfer from the cycle the running logic first sees it
+      if (reg_req === 1'b1 && !req_open) begin
+        req_open = 1'b1;
+        req_seen = 1'b0;
+      end
+      if (req_open && !req_seen && logic_running) begin
+        req_seen = 1'b1;
+        req_seen_cycle = cycle;
+      end
+      if (reg_ack === 1'b1 && req_open) begin
+        if (!req_seen || cycle - req_seen_cycle != 2) begin
+          fail($sformatf("reg_ack %0d cycles after the request was seen, expected 2",
+                         req_seen ? cycle - req_seen_cycle : -1));
+        end
+        req_open = 1'b0;
+      end
+    end
+    reset_at_2 = reset_at_1;
+    reset_at_1 = rst_n;
+  end
+
+  // Search-window bus
+
+  logic [31:0]  swb_random;
+  logic [255:0] swb_in_history [3];
+  logic         swb_valid_history [3];
+  logic [255:0] swb_out_last;
+  int           swb_samples;
+  longint       swb_words;
+
+  always @(posedge clk) begin
+    logic [255:0] data;
+
+    // Compare the output with the input of three edges ago
+    if (judge && !finished && swb_samples >= 4) begin
+      if (swb_out_valid !== swb_valid_history[2]) begin
+        fail($sformatf("swb_out_valid %b, expected %b", swb_out_valid, swb_valid_history[2]));
+      end else if (swb_out_valid === 1'b1 && swb_out_data !== swb_in_history[2]) begin
+        fail("swb_out_data differs from swb_in_data of three edges before");
+      end else if (swb_out_valid !== 1'b1 && swb_out_data !== swb_out_last) begin
+        fail("swb_out_data changed while swb_out_valid is 0");
+      end
+      if (swb_out_valid === 1'b1) swb_words++;
+    end
+    swb_out_last = swb_out_data;
+    swb_in_history[2] = swb_in_history[1];
+    swb_valid_history[2] = swb_valid_history[1];
+    swb_in_history[1] = swb_in_history[0];
+    swb_valid_history[1] = swb_valid_history[0];
+    swb_in_history[0] = swb_in_data;
+    swb_valid_history[0] = swb_in_valid;
+    if (swb_samples < 4) swb_samples++;
+
+    // Drive a new random word, valid three times in four
+    for (int i = 0; i < 8; i++) begin
+      swb_random = xorshift(swb_random);
+      data[32*i +: 32] = swb_random;
+    end
+    swb_random = xorshift(swb_random);
+    swb_in_data <= data;
+    swb_in_valid <= (swb_random[1:0] != 2'b00);
+  end
+
+  // Pixel monitor
+
+  bit          line_open [LANES];
+  int          line_pixels [LANES];
+  logic [31:0] line_crc [LANES];
+  longint      last_pixel_cycle [LANES];
+  longint      last_sol_cycle [LANES];
+  int          last_sol_global [LANES];
+  int          mon_frame [LANES];
+  int          mon_line [LANES];
+  int          sol_global [LANES];
+  int          eol_global [LANES];
+  int          lines_matched [LANES];
+  int          lines_skipped [LANES];
+  int          lane_offset [LANES];
+  bit          lane_offset_known [LANES];
+  longint      lane0_sol_cycle [2];
+  int          lane0_sol_line [2];
+  bit          mon_halted;
+  bit          mon_restart;
+  longint      halt_cycle;
+  int          drained_pixels;
+  longint      last_drain_cycle;
+  int          line_period_max;
+  int          line_period_count;
+  bit          lateness_reported;
+
+  task automatic abandon_lines(input string reason);
+    mon_halted = 1'b1;
+    mon_restart = 1'b0;
+    halt_cycle = cycle;
+    drained_pixels = 0;
+    for (int l = 0; l < LANES; l++) begin
+      if (line_open[l]) note($sformatf("lane %0d abandons frame %0d line %0d after %0d pixels (%s)",
+                                       l, mon_frame[l], mon_line[l], line_pixels[l], reason));
+      line_open[l] = 1'b0;
+      last_sol_global[l] = -1;
+    end
+  endtask
+
+  task automatic expect_restart(input int frame);
+    for (int l = 0; l < LANES; l++) begin
+      mon_frame[l] = frame;
+      mon_line[l] = 0;
+    end
+    mon_restart = 1'b1;
+  endtask
+
+  task automatic close_line(input int l);
+    int global_line;
+    global_line = mon_frame[l] * active_lines + mon_line[l];
+    if (line_pixels[l] != LANE_PIXELS) begin
+      fail($sformatf("frame %0d line %0d lane %0d: eol after %0d pixels", mon_frame[l], mon_line[l], l, line_pixels[l]));
+    end else if (mon_frame[l] < case_frames && global_line < compare_stop_line) begin
+      if (~line_crc[l] === expected_crc(mon_frame[l], mon_line[l], l)) begin
+        lines_matched[l]++;
+      end else begin
+        fail($sformatf("frame %0d line %0d lane %0d: CRC 0x%08h, model 0x%08h", mon_frame[l], mon_line[l], l,
+                       ~line_crc[l], expected_crc(mon_frame[l], mon_line[l], l)));
+      end
+    end else begin
+      lines_skipped[l]++;
+      if (global_line >= compare_stop_line && !lateness_reported) begin
+        lateness_reported = 1'b1;
+        note($sformatf("pixel comparison stops at frame %0d line %0d, the first late line", mon_frame[l], mon_line[l]));
+      end
+    end
+    eol_global[l] = global_line;
+    line_open[l] = 1'b0;
+    mon_line[l]++;
+    if (mon_line[l] == active_lines) begin
+      mon_line[l] = 0;
+      mon_frame[l]++;
+      if (l == LANES - 1) note($sformatf("frame %0d done, %0d lines matched so far", mon_frame[l] - 1,
+                                         lines_matched[0] + lines_matched[1] + lines_matched[2] + lines_matched[3]));
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (judge && !finished && case_loaded) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (pix_valid[l] === 1'b1) begin
+          if (mon_halted && !(mon_restart && pix_sol[l] === 1'b1)) begin
+
+            // Pixels of the abandoned line may drain for a few cycles only
+            if (cycle - halt_cycle > DRAIN_CYCLES) begin
+              fail($sformatf("pix%0d_valid %0d cycles after the halt", l, cycle - halt_cycle));
+            end else begin
+              drained_pixels++;
+              last_drain_cycle = cycle;
+            end
+          end else if (pix_sol[l] === 1'b1) begin
+            int global_line;
+            if (mon_halted) begin
+              mon_halted = 1'b0;
+              note($sformatf("streams restart with frame %0d", mon_frame[l]));
+            end
+            if (line_open[l]) fail($sformatf("pix%0d_sol inside a line", l));
+            global_line = mon_frame[l] * active_lines + mon_line[l];
+
+            // Check the line period on the free-running timer
+            if (last_sol_global[l] >= 0) begin
+              longint period;
+              period = cycle - last_sol_cycle[l];
+              if (global_line == last_sol_global[l] + 1 && mon_line[l] != 0) begin
+                if (period != longint'(LINE_CYCLES)) begin
+                  fail($sformatf("lane %0d: line %0d started %0d cycles after the previous line", l, mon_line[l], period));
+                end
+                if (l == 0) begin
+                  line_period_count++;
+                  if (int'(period) > line_period_max) line_period_max = int'(period);
+                end
+              end else if (period % longint'(LINE_CYCLES) != 0) begin
+                fail($sformatf("lane %0d: frame %0d started %0d cycles after the previous line", l, mon_frame[l], period));
+              end
+            end
+            last_sol_cycle[l] = cycle;
+            last_sol_global[l] = global_line;
+            sol_global[l] = global_line;
+
+            // Check the lane offset against lane 0
+            if (l == 0) begin
+              lane0_sol_cycle[1] = lane0_sol_cycle[0];
+              lane0_sol_line[1] = lane0_sol_line[0];
+              lane0_sol_cycle[0] = cycle;
+              lane0_sol_line[0] = global_line;
+            end else begin
+              longint offset;
+              offset = -1000000;
+              if (lane0_sol_line[0] == global_line) offset = cycle - lane0_sol_cycle[0];
+              else if (lane0_sol_line[1] == global_line) offset = cycle - lane0_sol_cycle[1];
+              if (offset == -1000000) begin
+                fail($sformatf("lane %0d starts frame %0d line %0d before lane 0", l, mon_frame[l], mon_line[l]));
+              end else if (offset > LANE_SKEW_MAX || offset < -LANE_SKEW_MAX) begin
+                fail($sformatf("lane %0d starts %0d cycles after lane 0", l, offset));
+              end else if (!lane_offset_known[l]) begin
+                lane_offset_known[l] = 1'b1;
+                lane_offset[l] = int'(offset);
+              end else if (lane_offset[l] != int'(offset)) begin
+                fail($sformatf("lane %0d offset to lane 0 changed from %0d to %0d", l, lane_offset[l], offset));
+              end
+            end
+            line_open[l] = 1'b1;
+            line_pixels[l] = 1;
+            line_crc[l] = crc_pixel(32'hFFFF_FFFF, pix_data[l]);
+            last_pixel_cycle[l] = cycle;
+            if (pix_eol[l] === 1'b1) close_line(l);
+          end else if (!line_open[l]) begin
+            fail($sformatf("pix%0d_valid outside a line", l));
+          end else begin
+            if (cycle - last_pixel_cycle[l] != 2) begin
+              fail($sformatf("frame %0d line %0d lane %0d: pixel %0d came %0d cycles after the previous one",
+                             mon_frame[l], mon_line[l], l, line_pixels[l], cycle - last_pixel_cycle[l]));
+            end
+            line_pixels[l]++;
+            line_crc[l] = crc_pixel(line_crc[l], pix_data[l]);
+            last_pixel_cycle[l] = cycle;
+            if (pix_eol[l] === 1'b1) close_line(l);
+            else if (line_pixels[l] == LANE_PIXELS) fail($sformatf("lane %0d: no eol on pixel %0d", l, LANE_PIXELS));
+          end
+        end else if (line_open[l] && !mon_halted && cycle - last_pixel_cycle[l] > 2) begin
+          fail($sformatf("frame %0d line %0d lane %0d: stream stopped after %0d pixels",
+                         mon_frame[l], mon_line[l], l, line_pixels[l]));
+          line_open[l] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Sources
+
+  // Index 0 is the previous-frame stream and 1 the next-frame stream
+  bit          sources_on;
+  int          last_frame;
+  int          ref_frame [2];
+  int          ref_row [2];
+  int          ref_word [2];
+  int          ref_begun [2];
+  bit          ref_hold [2];
+  bit          ref_holding [2];
+  longint      ref_hold_cycle [2];
+  logic        ref_valid_q [2];
+  logic        ref_first_q [2];
+  logic [63:0] ref_data_q [2];
+  logic        ref_junk_q [2];
+  logic        ref_ready_w [2];
+  int          ref_junk_left [2];
+  int          vec_frame;
+  int          vec_row;
+  int          vec_block;
+  int          vec_begun;
+  int          vec_rows_done;
+  int          vec_lead_max;
+  int          vec_last_frame;
+  int          start_line;
+  logic        vec_valid_q;
+  logic        vec_first_q;
+  logic [47:0] vec_data_q;
+  logic        vec_junk_q;
+  int          vec_junk_left;
+  int          settings_frame;
+  logic [31:0] stall_random;
+
+  assign ref_prev_valid = ref_valid_q[0];
+  assign ref_prev_first = ref_first_q[0];
+  assign ref_prev_data = ref_data_q[0];
+  assign ref_next_valid = ref_valid_q[1];
+  assign ref_next_first = ref_first_q[1];
+  assign ref_next_data = ref_data_q[1];
+  assign ref_ready_w[0] = ref_prev_ready;
+  assign ref_ready_w[1] = ref_next_ready;
+  assign vec_valid = vec_valid_q;
+  assign vec_first = vec_first_q;
+  assign vec_data = vec_data_q;
+
+  // Early first words planted for the FIRST_ERRORS check
+  function automatic bit early_first_ref(input int stream, input int frame, input int row, input int word);
+    if (frame != 0) return 1'b0;
+    if (stream == 0) return early_prev_count > 0 && row == 10 && word == 7;
+    return (early_next_count > 0 && row == 4 && word == 100) || (early_next_count > 1 && row == 12 && word == 0);
+  endfunction
+
+  function automatic bit early_first_vec(input int frame, input int block_row, input int block);
+    if (frame != 0 || block_row != 1) return 1'b0;
+    return (early_vec_count > 0 && block == 3) || (early_vec_count > 1 && block == 100)
+           || (early_vec_count > 2 && block == 200);
+  endfunction
+
+  function automatic bit stall_now(input int percent);
+    stall_random = xorshift(stall_random);
+    return int'(stall_random % 100) < percent;
+  endfunction
+
+  function automatic int seen_line();
+    return sol_global[0];
+  endfunction
+
+  task automatic restart_sources(input int frame);
+    for (int s = 0; s < 2; s++) begin
+      ref_frame[s] = frame;
+      ref_row[s] = 0;
+      ref_word[s] = 0;
+      ref_begun[s] = frame - 1;
+    end
+    vec_frame = frame;
+    vec_row = 0;
+    vec_block = 0;
+    vec_begun = frame - 1;
+    vec_rows_done = frame * block_rows;
+    sources_on = 1'b1;
+  endtask
+
+  always @(posedge clk) begin
+    if (!sources_on || finished) begin
+      for (int s = 0; s < 2; s++) ref_valid_q[s] <= 1'b0;
+      vec_valid_q <= 1'b0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        bit offer;
+
+        // Take the transfer and move to the next word
+        if (ref_valid_q[s] === 1'b1 && ref_ready_w[s] === 1'b1 && ref_junk_q[s]) begin
+          ref_junk_left[s]--;
+        end else if (ref_valid_q[s] === 1'b1 && ref_ready_w[s] === 1'b1) begin
+          if (ref_row[s] == 0 && ref_word[s] == 0) ref_begun[s] = ref_frame[s];
+          if (order_checks && ref_word[s] == 0) begin
+            int needed;
+            needed = (ref_row[s] >= PRIME_ROWS) ? ref_frame[s] * active_lines + ref_row[s] - PRIME_ROWS
+                                                : ref_frame[s] * active_lines - 1;
+            if (seen_line() < needed) begin
+              fail($sformatf("%s row %0d of frame %0d taken before line %0d was started",
+                             s == 0 ? "ref_prev" : "ref_next", ref_row[s], ref_frame[s], needed));
+            end
+          end
+          if (ref_holding[s]) begin
+            ref_holding[s] = 1'b0;
+            ref_hold_cycle[s] = cycle;
+          end
+          ref_word[s]++;
+          if (ref_word[s] == ROW_WORDS) begin
+            ref_word[s] = 0;
+            ref_row[s]++;
+            if (ref_row[s] == active_lines) begin
+              ref_row[s] = 0;
+              ref_frame[s]++;
+            end
+          end
+        end
+
+        // Offer a word unless the source holds back
+        if (ref_valid_q[s] === 1'b1 && ref_ready_w[s] !== 1'b1) begin
+          offer = 1'b0;
+        end else begin
+          offer = ref_frame[s] <= last_frame && !ref_hold[s];
+          if (offer && prime_stall_percent > 0 && ref_frame[s] == 0 && ref_row[s] < PRIME_ROWS) begin
+            offer = !stall_now(prime_stall_percent);
+          end
+          ref_valid_q[s] <= offer;
+          ref_junk_q[s] <= offer && ref_junk_left[s] > 0;
+          if (offer && ref_junk_left[s] > 0) begin
+            stall_random = xorshift(stall_random);
+            ref_data_q[s] <= {stall_random, ~stall_random};
+            ref_first_q[s] <= 1'b0;
+          end else if (offer) begin
+            ref_data_q[s] <= reference_word(ref_frame[s] + s, ref_row[s], ref_word[s]);
+            ref_first_q[s] <= (ref_row[s] == 0 && ref_word[s] == 0)
+                              || early_first_ref(s, ref_frame[s], ref_row[s], ref_word[s]);
+          end else begin
+            ref_first_q[s] <= 1'b0;
+          end
+        end
+      end
+
+      // Vector source
+      begin
+        bit offer;
+        if (vec_valid_q === 1'b1 && vec_ready === 1'b1 && vec_junk_q) begin
+          vec_junk_left--;
+        end else if (vec_valid_q === 1'b1 && vec_ready === 1'b1) begin
+          int global_row;
+          global_row = vec_frame * block_rows + vec_row;
+          if (vec_row == 0 && vec_block == 0) vec_begun = vec_frame;
+          if (order_checks && vec_block == 0 && global_row >= VECTOR_BUFFERS) begin
+            if (seen_line() < 8 * (global_row - VECTOR_BUFFERS) + 7) begin
+              fail($sformatf("block row %0d of frame %0d taken before its buffer was free", vec_row, vec_frame));
+            end
+          end
+          vec_block++;
+          if (vec_block == ROW_BLOCKS) begin
+            vec_block = 0;
+            vec_row++;
+            vec_rows_done = global_row + 1;
+            begin
+              int in_use;
+              in_use = (seen_line() > start_line ? seen_line() : start_line) / 8;
+              if (vec_rows_done - 1 - in_use > vec_lead_max) vec_lead_max = vec_rows_done - 1 - in_use;
+            end
+            if (vec_row == block_rows) begin
+              vec_row = 0;
+              vec_frame++;
+            end
+          end
+        end
+        if (vec_valid_q === 1'b1 && vec_ready !== 1'b1) begin
+          offer = 1'b0;
+        end else begin
+          offer = vec_frame <= vec_last_frame;
+
+          // Hold a frame's first block word until its settings are written
+          if (offer && vec_row == 0 && vec_block == 0 && vec_frame > settings_frame && vec_junk_left == 0) offer = 1'b0;
+          if (offer && vec_stall_percent > 0) offer = !stall_now(vec_stall_percent);
+          vec_valid_q <= offer;
+          vec_junk_q <= offer && vec_junk_left > 0;
+          if (offer && vec_junk_left > 0) begin
+            stall_random = xorshift(stall_random);
+            vec_data_q <= {stall_random[15:0], stall_random};
+            vec_first_q <= 1'b0;
+          end else if (offer) begin
+            vec_data_q <= block_word(vec_frame, vec_row, vec_block);
+            vec_first_q <= (vec_row == 0 && vec_block == 0) || early_first_vec(vec_frame, vec_row, vec_block);
+          end else begin
+            vec_first_q <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Write each frame's PHASE and MATTE_SHIFT once the previous frame's
+  // first block word is taken and, if asked, once that frame has reached
+  // a given line, then release the frame's first block word
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (sources_on && case_loaded && !finished && settings_frame < vec_last_frame && vec_begun == settings_frame
+          && (settings_wait_line < 0 || seen_line() >= settings_frame * active_lines + settings_wait_line)) begin
+        int next_frame;
+        next_frame = settings_frame + 1;
+        if (frame_phase(next_frame) != frame_phase(settings_frame)) begin
+          note($sformatf("PHASE 0x%02h for frame %0d", frame_phase(next_frame), next_frame));
+          reg_write(ADDR_PHASE, {24'd0, frame_phase(next_frame)});
+        end
+        if (frame_shift(next_frame) != frame_shift(settings_frame)) begin
+          note($sformatf("MATTE_SHIFT %0d for frame %0d", frame_shift(next_frame), next_frame));
+          reg_write(ADDR_MATTE_SHIFT, {29'd0, frame_shift(next_frame)});
+        end
+        settings_frame = next_frame;
+      end
+    end
+  end
+
+  // Halt monitor for BIST
+
+  // Readies may rise once the run ends, which the bench sees only when
+  // its next BIST_STATUS read returns done, so note the first rise here
+  bit     halt_expected;
+  bit     halt_released;
+  longint halt_from;
+  longint halt_release_cycle;
+
+  always @(posedge clk) begin
+    if (judge && !finished && halt_expected && !halt_released && cycle > halt_from) begin
+      if (ref_prev_ready !== 1'b0 || ref_next_ready !== 1'b0 || vec_ready !== 1'b0) begin
+        halt_released = 1'b1;
+        halt_release_cycle = cycle;
+      end
+    end
+  end
+
+  // Run steps
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_line_start(input int frame, input int line);
+    while (!finished && sol_global[0] < frame * active_lines + line) @(posedge clk);
+  endtask
+
+  task automatic wait_frame_done(input int frame);
+    while (!finished && eol_global[LANES - 1] < frame * active_lines + active_lines - 1) @(posedge clk);
+    wait_cycles(16);
+  endtask
+
+  task automatic configure(input int frame);
+    reg_write(ADDR_ACTIVE_LINES, 32'(active_lines));
+    reg_write(ADDR_FRAME_LINES, 32'(frame_lines));
+    reg_write(ADDR_PHASE, {24'd0, frame_phase(frame)});
+    reg_write(ADDR_MATTE_SHIFT, {29'd0, frame_shift(frame)});
+    settings_frame = frame;
+    note($sformatf("configured ACTIVE_LINES %0d, FRAME_LINES %0d, PHASE 0x%02h, MATTE_SHIFT %0d",
+                   active_lines, frame_lines, frame_phase(frame), frame_shift(frame)));
+  endtask
+
+  task automatic start_traffic(input int first, input int last);
+    last_frame = last;
+    vec_last_frame = last;
+    start_line = first * active_lines;
+    expect_restart(first);
+    restart_sources(first);
+    note($sformatf("sources start at frame %0d, last frame %0d", first, last));
+  endtask
+
+  // Compare the stand-in counters with the model for the frames rendered
+  task automatic check_standin(input int first, input int last);
+    logic [31:0] data;
+    for (int l = 0; l < LANES; l++) begin
+      int expected;
+      expected = 0;
+      for (int f = first; f <= last; f++) expected += expected_standin(f, l);
+      if (expected > 65535) expected = 65535;
+      reg_read(ADDR_STANDIN + 10'(l), data);
+      note($sformatf("STANDIN_COUNT%0d %0d, model %0d", l, data, expected));
+      if (data !== 32'(expected)) fail($sformatf("STANDIN_COUNT%0d is %0d, model %0d", l, data, expected));
+    end
+  endtask
+
+  task automatic check_quiet_counters();
+    reg_expect(ADDR_LATE_COUNT, 32'd0, "no late line");
+    reg_expect(ADDR_FIRST_ERRORS, 32'd0, "no early first word");
+  endtask
+
+  task automatic check_lines(input int count);
+    int matched;
+    matched = lines_matched[0] + lines_matched[1] + lines_matched[2] + lines_matched[3];
+    note($sformatf("%0d lines matched the model, %0d expected", matched, count));
+    if (matched != count) fail($sformatf("%0d lines matched, expected %0d", matched, count));
+  endtask
+
+  // Start BIST and return the cycles until done is read
+  int halt_ref_begun [2];
+  int halt_vec_begun;
+
+  task automatic run_bist(input bit restart_midway, output longint cycles);
+    logic [31:0] data;
+    longint      start;
+    bit          done;
+    reg_write(ADDR_BIST_CTRL, 32'd1);
+    start = request_cycle;
+    abandon_lines("BIST start");
+    halt_from = cycle + HALT_CYCLES;
+    halt_expected = 1'b1;
+    halt_released = 1'b0;
+    note("BIST started");
+
+    // Record the frames each stream has begun once the readies are down
+    wait_cycles(int'(HALT_CYCLES));
+    halt_ref_begun[0] = ref_begun[0];
+    halt_ref_begun[1] = ref_begun[1];
+    halt_vec_begun = vec_begun;
+    reg_read(ADDR_BIST_STATUS, data);
+    if (data[0] !== 1'b1) fail($sformatf("BIST_STATUS 0x%08h after the start, busy expected", data));
+    reg_read(ADDR_STATUS, data);
+    if (data[1] !== 1'b1) fail($sformatf("STATUS 0x%08h during BIST, halt expected", data));
+    if (restart_midway) begin
+      wait_cycles(4000);
+      note("second BIST start while busy");
+      reg_write(ADDR_BIST_CTRL, 32'd1);
+    end
+    done = 1'b0;
+    while (!done && !finished) begin
+      reg_read(ADDR_BIST_STATUS, data);
+      done = data[1:0] == 2'b10;
+      if (cycle - start > BIST_LIMIT + 1000) begin
+        fail($sformatf("BIST not done after %0d cycles", cycle - start));
+        finish_run();
+      end
+    end
+    cycles = cycle - start;
+    halt_expected = 1'b0;
+    note($sformatf("BIST done after %0d cycles, BIST_STATUS 0x%08h", cycles, data));
+    if (halt_released && cycle - halt_release_cycle > 6) begin
+      fail($sformatf("readies rose %0d cycles before BIST_STATUS showed done", cycle - halt_release_cycle));
+    end
+  endtask
+
+  task automatic check_readies_open();
+    wait_cycles(16);
+    if (ref_prev_ready !== 1'b1 || ref_next_ready !== 1'b1 || vec_ready !== 1'b1) begin
+      fail($sformatf("readies after BIST: prev %b next %b vec %b, all expected 1", ref_prev_ready, ref_next_ready,
+                     vec_ready));
+    end
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    configure(0);
+    start_traffic(0, 1);
+    wait_frame_done(1);
+    $display("FIGURE line_cycles %0d", line_period_max);
+    if (line_period_count < 2 * (active_lines - 1) || line_period_max != LINE_CYCLES) begin
+      fail($sformatf("line period %0d over %0d lines, expected %0d", line_period_max, line_period_count, LINE_CYCLES));
+    end
+    check_lines(2 * active_lines * LANES);
+    check_standin(0, 1);
+    check_quiet_counters();
+  endtask
+
+  task automatic run_bist_test(input bit with_fault);
+    longint      cycles;
+    longint      cycles_again;
+    logic [31:0] data;
+    string       macro;
+    int          expected_bit;
+    expected_bit = -1;
+    if (with_fault) begin
+      int lane;
+      int bank;
+      if (!$value$plusargs("fault_macro=%s", macro)) begin
+        fail("bist_fault needs +fault_macro=INSTANCE (for example u_lane2.u_bank_ne.u_sram.u_macro)");
+        return;
+      end
+
+      // Work out the BIST_FAIL bit of the named macro
+      for (int i = 0; i + 6 < macro.len(); i++) begin
+        if (macro.substr(i, i + 5) == "u_lane" && i + 16 < macro.len() && macro.substr(i + 8, i + 14) == "u_bank_") begin
+          lane = int'(macro.getc(i + 6)) - 48;
+          bank = -1;
+          case (macro.substr(i + 15, i + 16))
+            "pe": bank = 0;
+            "po": bank = 1;
+            "ne": bank = 2;
+            "no": bank = 3;
+            default: bank = -1;
+          endcase
+          if (lane >= 0 && lane < LANES && bank >= 0) expected_bit = 4 * lane + bank;
+        end
+        if (macro.substr(i, i + 5) == "u_vrow") begin
+          lane = int'(macro.getc(i + 6)) - 48;
+          if (lane >= 0 && lane < 4) expected_bit = 16 + lane;
+        end
+      end
+      if (expected_bit < 0) begin
+        fail({"cannot tell the BIST_FAIL bit of +fault_macro=", macro});
+        return;
+      end
+      note($sformatf("stuck bit planted in %s, BIST_FAIL bit %0d expected", macro, expected_bit));
+    end
+    reg_expect(ADDR_BIST_STATUS, 32'd0, "BIST_STATUS before BIST");
+    run_bist(1'b0, cycles);
+    reg_read(ADDR_BIST_FAIL, data);
+    note($sformatf("BIST_FAIL 0x%05h", data));
+    if (with_fault) begin
+      if (data !== (32'd1 << expected_bit)) fail($sformatf("BIST_FAIL 0x%08h, expected only bit %0d", data, expected_bit));
+      reg_expect(ADDR_BIST_STATUS, 32'h6, "BIST_STATUS with a fault");
+    end else begin
+      $display("FIGURE bist_cycles %0d", cycles);
+      if (cycles > BIST_LIMIT) fail($sformatf("BIST took %0d cycles, limit %0d", cycles, BIST_LIMIT));
+      if (data !== 32'd0) fail($sformatf("BIST_FAIL 0x%08h, expected 0", data));
+      reg_expect(ADDR_BIST_STATUS, 32'h2, "BIST_STATUS after a clean run");
+      reg_expect(ADDR_STATUS, 32'h0, "STATUS after BIST");
+      check_readies_open();
+
+      // Repeat with a second start while busy, which must not lengthen the run
+      run_bist(1'b1, cycles_again);
+      if (cycles_again > cycles + 6 || cycles_again + 6 < cycles) begin
+        fail($sformatf("BIST with an ignored second start took %0d cycles, first run %0d", cycles_again, cycles));
+      end
+      reg_expect(ADDR_BIST_FAIL, 32'd0, "BIST_FAIL after the second run");
+    end
+  endtask
+
+  task automatic run_frames(input int frames);
+    configure(0);
+    start_traffic(0, frames - 1);
+    wait_frame_done(frames - 1);
+    check_lines(frames * active_lines * LANES);
+    check_standin(0, frames - 1);
+    check_quiet_counters();
+  endtask
+
+  task automatic run_jumps();
+    run_frames(1);
+  endtask
+
+  // The vector source sends one frame more than the references, so the
+  // buffers have to hold it back
+  task automatic run_ahead();
+    configure(0);
+    start_traffic(0, case_frames - 2);
+    vec_last_frame = case_frames - 1;
+    wait_frame_done(case_frames - 2);
+    check_lines((case_frames - 1) * active_lines * LANES);
+    check_standin(0, case_frames - 2);
+    check_quiet_counters();
+    note($sformatf("vector source ran up to %0d block rows beyond the one in use", vec_lead_max));
+    if (vec_lead_max < VECTOR_BUFFERS - 1) begin
+      fail($sformatf("vector source got only %0d block rows ahead, %0d expected", vec_lead_max, VECTOR_BUFFERS - 1));
+    end
+  endtask
+
+  task automatic run_bist_midline();
+    longint cycles;
+    int     restart;
+    logic [31:0] data;
+    configure(0);
+    start_traffic(0, case_frames - 1);
+
+    // Start BIST in the read phase of line 5
+    wait_line_start(0, 5);
+    wait_cycles(300);
+    run_bist(1'b0, cycles);
+    note($sformatf("streams had begun frames: prev %0d, next %0d, vec %0d", halt_ref_begun[0], halt_ref_begun[1],
+                   halt_vec_begun));
+    if (halt_vec_begun <= halt_ref_begun[0]) fail("the vector source was not into the next frame at the BIST start");
+    if (drained_pixels > 0) begin
+      note($sformatf("%0d pixels drained after the halt, the last %0d cycles after the BIST_CTRL acknowledge",
+                     drained_pixels, last_drain_cycle - halt_cycle));
+    end
+    reg_expect(ADDR_BIST_FAIL, 32'd0, "BIST_FAIL");
+
+    // All three streams restart at the first frame none has begun
+    restart = halt_ref_begun[0];
+    if (halt_ref_begun[1] > restart) restart = halt_ref_begun[1];
+    if (halt_vec_begun > restart) restart = halt_vec_begun;
+    restart++;
+    note($sformatf("expecting the restart at frame %0d", restart));
+    if (restart >= case_frames) begin
+      fail($sformatf("restart frame %0d has no expected results", restart));
+      return;
+    end
+    expect_restart(restart);
+    wait_frame_done(restart);
+    check_lines(5 * LANES + active_lines * LANES);
+    check_quiet_counters();
+    reg_read(ADDR_STATUS, data);
+    if (data[1] !== 1'b0) fail("STATUS shows the halt after BIST");
+  endtask
+
+  task automatic run_reset();
+    logic [31:0] data;
+    configure(0);
+    start_traffic(0, 0);
+
+    // Assert rst_n alone between clock edges in line 3
+    wait_line_start(0, 3);
+    wait_cycles(200);
+    #(period_ns * 1ns / 4.0);
+    note("rst_n asserted");
+    rst_n = 1'b0;
+    sources_on = 1'b0;
+    abandon_lines("reset");
+    wait_cycles(20);
+    #(period_ns * 1ns / 4.0);
+    rst_n = 1'b1;
+    note("rst_n released, register read in the next cycle");
+
+    // Read ID in the first cycle after the release
+    reg_read(ADDR_ID, data);
+    if (data !== ID_VALUE) fail($sformatf("ID after reset 0x%08h", data));
+    reg_expect(ADDR_ACTIVE_LINES, 32'd1080, "ACTIVE_LINES after reset");
+
+    // Restart all sources together at frame 1, after words that must be discarded
+    configure(1);
+    ref_junk_left[0] = 100;
+    ref_junk_left[1] = 37;
+    vec_junk_left = 50;
+    start_traffic(1, 1);
+    wait_frame_done(1);
+    check_lines(3 * LANES + active_lines * LANES);
+    check_standin(1, 1);
+    check_quiet_counters();
+  endtask
+
+  task automatic run_stalls();
+    logic [31:0] data;
+    int          late_line;
+    vec_stall_percent = 30;
+    prime_stall_percent = 30;
+    configure(0);
+    start_traffic(0, 0);
+    wait_line_start(0, 2);
+    reg_expect(ADDR_LATE_COUNT, 32'd0, "LATE_COUNT with vector stalls");
+
+    // Hold the previous-frame source from the next word taken in line 3
+    wait_line_start(0, 3);
+    ref_hold[0] = 1'b1;
+    ref_holding[0] = 1'b1;
+    while (!finished && ref_holding[0]) @(posedge clk);
+    late_line = seen_line() + 1;
+    compare_stop_line = late_line;
+    note($sformatf("ref_prev stalls at cycle %0d, line %0d is the first that can be late", ref_hold_cycle[0], late_line));
+    wait_cycles(LINE_CYCLES + 500);
+    ref_hold[0] = 1'b0;
+    note("ref_prev resumes");
+    wait_frame_done(0);
+    reg_read(ADDR_LATE_COUNT, data);
+    note($sformatf("LATE_COUNT %0d", data));
+    if (data == 0 || data > 32'(active_lines)) fail($sformatf("LATE_COUNT %0d after the stall", data));
+    check_lines(late_line * LANES);
+    reg_expect(ADDR_FIRST_ERRORS, 32'd0, "no early first word");
+  endtask
+
+  task automatic run_regs();
+    logic [31:0] data;
+    logic [9:0]  unlisted [11];
+
+    // Check reset values
+    reg_expect(ADDR_ID, ID_VALUE, "ID reset value");
+    reg_expect(ADDR_PHASE, 32'h80, "PHASE reset value");
+    reg_expect(ADDR_MATTE_SHIFT, 32'd2, "MATTE_SHIFT reset value");
+    reg_expect(ADDR_ACTIVE_LINES, 32'd1080, "ACTIVE_LINES reset value");
+    reg_expect(ADDR_FRAME_LINES, 32'd1125, "FRAME_LINES reset value");
+    reg_expect(ADDR_BIST_CTRL, 32'd0, "BIST_CTRL read");
+    reg_expect(ADDR_BIST_STATUS, 32'd0, "BIST_STATUS reset value");
+    reg_expect(ADDR_BIST_FAIL, 32'd0, "BIST_FAIL reset value");
+    reg_expect(ADDR_STATUS, 32'd0, "STATUS reset value");
+    reg_expect(ADDR_LATE_COUNT, 32'd0, "LATE_COUNT reset value");
+    reg_expect(ADDR_FIRST_ERRORS, 32'd0, "FIRST_ERRORS reset value");
+    for (int l = 0; l < LANES; l++) reg_expect(ADDR_STANDIN + 10'(l), 32'd0, "STANDIN_COUNT reset value");
+    note("reset values checked");
+
+    // Write unlisted addresses, including aliases of listed ones
+    unlisted = '{10'h005, 10'h00B, 10'h013, 10'h018, 10'h3FF, 10'h201, 10'h101, 10'h081, 10'h041, 10'h021, 10'h208};
+    foreach (unlisted[i]) begin
+      reg_write(unlisted[i], 32'hFFFF_FFFE);
+      reg_expect(unlisted[i], 32'd0, "unlisted address");
+    end
+    reg_expect(ADDR_PHASE, 32'h80, "PHASE after writes to unlisted addresses");
+    reg_expect(ADDR_MATTE_SHIFT, 32'd2, "MATTE_SHIFT after writes to unlisted addresses");
+    reg_expect(ADDR_BIST_STATUS, 32'd0, "BIST_STATUS after writes to unlisted addresses");
+    note("unlisted addresses checked");
+
+    // Check field widths of the RW registers
+    reg_write(ADDR_PHASE, 32'hFFFF_FFFF);
+    reg_expect(ADDR_PHASE, 32'hFF, "PHASE field");
+    reg_write(ADDR_MATTE_SHIFT, 32'hFFFF_FFFF);
+    reg_expect(ADDR_MATTE_SHIFT, 32'h7, "MATTE_SHIFT field");
+    reg_write(ADDR_ACTIVE_LINES, 32'hFFFF_F800 | 32'(active_lines));
+    reg_expect(ADDR_ACTIVE_LINES, 32'(active_lines), "ACTIVE_LINES field");
+    reg_write(ADDR_FRAME_LINES, 32'hFFFF_F800 | 32'(frame_lines));
+    reg_expect(ADDR_FRAME_LINES, 32'(frame_lines), "FRAME_LINES field");
+
+    // Check that RO and WO registers ignore writes
+    reg_write(ADDR_ID, 32'hFFFF_FFFF);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    reg_write(ADDR_BIST_STATUS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_BIST_STATUS, 32'd0, "BIST_STATUS after a write");
+    reg_write(ADDR_BIST_FAIL, 32'hFFFF_FFFF);
+    reg_expect(ADDR_BIST_FAIL, 32'd0, "BIST_FAIL after a write");
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_STATUS, 32'd0, "STATUS after a write");
+    reg_write(ADDR_BIST_CTRL, 32'hFFFF_FFFE);
+    reg_expect(ADDR_BIST_CTRL, 32'd0, "BIST_CTRL read after a write");
+    reg_expect(ADDR_BIST_STATUS, 32'd0, "BIST_STATUS after writing 0 to BIST_CTRL bit 0");
+    note("access types checked");
+
+    // Run two frames with early first words, stand-ins and a PHASE change in frame 0
+    early_prev_count = 1;
+    early_next_count = 2;
+    early_vec_count = 3;
+    settings_wait_line = 2;
+    configure(0);
+    start_traffic(0, 1);
+    wait_line_start(0, 4);
+    reg_read(ADDR_STATUS, data);
+    if (data[0] !== 1'b1) fail($sformatf("STATUS 0x%08h while frame 0 renders", data));
+    reg_expect(ADDR_PHASE, {24'd0, frame_phase(1)}, "PHASE written during frame 0");
+    wait_frame_done(0);
+
+    // Read and clear the counters between the frames
+    reg_expect(ADDR_FIRST_ERRORS, 32'h0003_0201, "FIRST_ERRORS fields");
+    reg_write(ADDR_FIRST_ERRORS, 32'd0);
+    reg_expect(ADDR_FIRST_ERRORS, 32'd0, "FIRST_ERRORS after a write");
+    check_standin(0, 0);
+
+    // The lanes return their counts over the link, so give the clear time to come back
+    for (int l = 0; l < LANES; l++) reg_write(ADDR_STANDIN + 10'(l), 32'hFFFF_FFFF);
+    wait_cycles(STANDIN_DELAY);
+    for (int l = 0; l < LANES; l++) reg_expect(ADDR_STANDIN + 10'(l), 32'd0, "STANDIN_COUNT after a write");
+    if (expected_standin(0, 0) + expected_standin(0, 1) + expected_standin(0, 2) + expected_standin(0, 3) == 0) begin
+      note($sformatf("no stand-in at GATHER_DEPTH %0d, so the STANDIN_COUNT clear is not exercised", case_depth));
+    end
+
+    // Make frame 1 late from line 4 and clear LATE_COUNT after the frame
+    wait_line_start(1, 3);
+    ref_hold[1] = 1'b1;
+    ref_holding[1] = 1'b1;
+    while (!finished && ref_holding[1]) @(posedge clk);
+    compare_stop_line = seen_line() + 1;
+    note($sformatf("ref_next stalls, line %0d of frame 1 is the first that can be late", compare_stop_line - active_lines));
+    wait_cycles(LINE_CYCLES + 500);
+    ref_hold[1] = 1'b0;
+    wait_frame_done(1);
+    reg_read(ADDR_LATE_COUNT, data);
+    note($sformatf("LATE_COUNT %0d", data));
+    if (data == 0) fail("LATE_COUNT did not count the late lines");
+    reg_write(ADDR_LATE_COUNT, 32'd0);
+    reg_expect(ADDR_LATE_COUNT, 32'd0, "LATE_COUNT after a write");
+    check_lines(compare_stop_line * LANES);
+  endtask
+
+  // Set every bench variable, because gate-level runs start them at random
+  task automatic init_state();
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 9.876;
+    rst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    swb_in_data = '0;
+    swb_in_valid = 1'b0;
+    cycle = 0;
+    errors = 0;
+    finished = 1'b0;
+    judge = 1'b0;
+    watchdog_limit = 90000;
+    request_cycle = 0;
+    case_loaded = 1'b0;
+    active_lines = 16;
+    frame_lines = 20;
+    case_frames = 0;
+    case_depth = 0;
+    block_rows = 2;
+    order_checks = 1'b0;
+    compare_stop_line = 1 << 30;
+    settings_wait_line = -1;
+    vec_stall_percent = 0;
+    prime_stall_percent = 0;
+    early_prev_count = 0;
+    early_next_count = 0;
+    early_vec_count = 0;
+    reg_lock = 1'b0;
+    edge_time = 0.0;
+    drive_time = -1.0;
+    reset_at_1 = 1'b0;
+    reset_at_2 = 1'b0;
+    req_open = 1'b0;
+    req_seen = 1'b0;
+    req_seen_cycle = 0;
+    swb_random = 32'h1234_5678;
+    for (int i = 0; i < 3; i++) begin
+      swb_in_history[i] = '0;
+      swb_valid_history[i] = 1'b0;
+    end
+    swb_out_last = '0;
+    swb_samples = 0;
+    swb_words = 0;
+    for (int l = 0; l < LANES; l++) begin
+      line_open[l] = 1'b0;
+      line_pixels[l] = 0;
+      line_crc[l] = '0;
+      last_pixel_cycle[l] = 0;
+      last_sol_cycle[l] = 0;
+      last_sol_global[l] = -1;
+      mon_frame[l] = 0;
+      mon_line[l] = 0;
+      sol_global[l] = -1;
+      eol_global[l] = -1;
+      lines_matched[l] = 0;
+      lines_skipped[l] = 0;
+      lane_offset[l] = 0;
+      lane_offset_known[l] = 1'b0;
+    end
+    for (int i = 0; i < 2; i++) begin
+      lane0_sol_cycle[i] = 0;
+      lane0_sol_line[i] = -1;
+      ref_frame[i] = 0;
+      ref_row[i] = 0;
+      ref_word[i] = 0;
+      ref_begun[i] = -1;
+      ref_hold[i] = 1'b0;
+      ref_holding[i] = 1'b0;
+      ref_hold_cycle[i] = 0;
+      ref_valid_q[i] = 1'b0;
+      ref_first_q[i] = 1'b0;
+      ref_data_q[i] = '0;
+      ref_junk_q[i] = 1'b0;
+      ref_junk_left[i] = 0;
+      halt_ref_begun[i] = -1;
+    end
+    mon_halted = 1'b0;
+    mon_restart = 1'b0;
+    halt_cycle = 0;
+    drained_pixels = 0;
+    last_drain_cycle = 0;
+    line_period_max = 0;
+    line_period_count = 0;
+    lateness_reported = 1'b0;
+    sources_on = 1'b0;
+    last_frame = -1;
+    vec_frame = 0;
+    vec_row = 0;
+    vec_block = 0;
+    vec_begun = -1;
+    vec_rows_done = 0;
+    vec_lead_max = 0;
+    vec_last_frame = -1;
+    start_line = 0;
+    vec_valid_q = 1'b0;
+    vec_first_q = 1'b0;
+    vec_data_q = '0;
+    vec_junk_q = 1'b0;
+    vec_junk_left = 0;
+    settings_frame = 0;
+    stall_random = 32'h9ABC_DEF1;
+    halt_expected = 1'b0;
+    halt_released = 1'b0;
+    halt_from = 0;
+    halt_release_cycle = 0;
+    halt_vec_begun = -1;
+  endtask
+
+  // Main sequence
+  initial begin
+    int run_index;
+
+    // Power up with reset asserted and every input defined
+    init_state();
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
+    case (test_name)
+      "workload": run_index = 0;
+      "bist": run_index = 1;
+      "bist_fault": run_index = 2;
+      "jumps": run_index = 3;
+      "matte": run_index = 4;
+      "edges": run_index = 5;
+      "ahead": run_index = 6;
+      "bist_midline": run_index = 7;
+      "reset": run_index = 8;
+      "stalls": run_index = 9;
+      "regs": run_index = 10;
+      default: run_index = -1;
+    endcase
+    $display("[0] %s: period %0.3f ns", test_name, period_ns);
+    if (run_index < 0) begin
+      fail({"unknown run '", test_name, "', give +test=NAME"});
+      finish_run();
+    end else if (run_index != 1 && run_index != 2) begin
+      load_case(run_index);
+    end
+    if (run_index == 1 || run_index == 2) watchdog_limit = 30000;
+
+    // Hold reset, then release it between edges
+    wait_cycles(2);
+    judge = 1'b1;
+    wait_cycles(6);
+    #(period_ns * 1ns / 4.0);
+    rst_n = 1'b1;
+    wait_cycles(4);
+
+    if (!finished) begin
+      order_checks = run_index == 0 || run_index == 3 || run_index == 4 || run_index == 5 || run_index == 6;
+      case (run_index)
+        0: run_workload();
+        1: run_bist_test(1'b0);
+        2: run_bist_test(1'b1);
+        3: run_jumps();
+        4: run_frames(case_frames);
+        5: run_frames(case_frames);
+        6: run_ahead();
+        7: run_bist_midline();
+        8: run_reset();
+        9: run_stalls();
+        10: run_regs();
+        default: ;
+      endcase
+      if (lane_offset_known[1] && lane_offset_known[2] && lane_offset_known[3]) begin
+        note($sformatf("lanes 1 to 3 start %0d, %0d and %0d cycles after lane 0", lane_offset[1], lane_offset[2],
+                       lane_offset[3]));
+      end
+      note($sformatf("%0d search-window bus words checked", swb_words));
+    end
+    finish_run();
+  end
+
+endmodule
