@@ -327,21 +327,14 @@ module mci_addr_gen
     assign push[b] = p5_valid && added[b] != 2'd0;
 
     // Index of the pixel's first word, or the list size between pixels
-    always_comb begin
-      if (!p5_valid) begin
-        pixel_first[b] = count;
-        pixel_ring[b] = ring;
-      end else if (same[b]) begin
-        pixel_first[b] = count - 10'd1 - 10'(prior_two);
-        pixel_ring[b] = prior_two ? ring_dec(ring_back) : ring_back;
-      end else if (reuse[b]) begin
-        pixel_first[b] = count - 10'd1;
-        pixel_ring[b] = ring_back;
-      end else begin
-        pixel_first[b] = count;
-        pixel_ring[b] = ring;
-      end
-    end
+    assign pixel_first[b] = !p5_valid ? count
+                          : same[b] ? count - 10'd1 - 10'(prior_two)
+                          : reuse[b] ? count - 10'd1
+                          : count;
+    assign pixel_ring[b] = !p5_valid ? ring
+                         : same[b] ? (prior_two ? ring_dec(ring_back) : ring_back)
+                         : reuse[b] ? ring_back
+                         : ring;
 
     // Update the list and queue the new words
     for (genvar l = 0; l < 2; l++) begin : g_layer

@@ -41,8 +41,8 @@ module mci_compositor
   always_ff @(posedge clk) begin
     bg_luma <= in_luma;
     bg_chroma <= in_chroma;
-    luma_product <= ($signed({1'b0, fg_luma}) - $signed({1'b0, in_luma})) * $signed({1'b0, alpha});
-    chroma_product <= ($signed({1'b0, fg_chroma}) - $signed({1'b0, in_chroma})) * $signed({1'b0, alpha});
+    luma_product <= ($signed({10'd0, fg_luma}) - $signed({10'd0, in_luma})) * $signed({9'd0, alpha});
+    chroma_product <= ($signed({10'd0, fg_chroma}) - $signed({10'd0, in_chroma})) * $signed({9'd0, alpha});
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

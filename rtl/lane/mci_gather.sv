@@ -60,11 +60,12 @@ module mci_gather #(
   for (genvar p = 0; p < 2; p++) begin : g_bank
     logic [63:0] buffer [2][DEPTH];
     logic [63:0] word0;
-    logic [63:0] word1;
+    logic [15:0] word1_pixel;
+    logic [7:0]  word1_chroma;
     logic [15:0] pixel0;
     logic [15:0] pixel1;
     logic [15:0] pixel2;
-    logic [15:0] pixel3;
+    logic [7:0]  chroma3;
 
     // Store each captured word in its ring entry
     always_ff @(posedge clk) begin
@@ -75,29 +76,20 @@ module mci_gather #(
 
     // Select pixels e to e + 3 and their taps
     assign word0 = buffer[gather_layer][first_index[p]];
-    assign word1 = buffer[gather_layer][second_index[p]];
+    assign word1_pixel = buffer[gather_layer][second_index[p]][15:0];
+    assign word1_chroma = buffer[gather_layer][second_index[p]][31:24];
     assign pixel0 = two_words[p] ? word0[47:32] : word0[15:0];
     assign pixel1 = two_words[p] ? word0[63:48] : word0[31:16];
 
     // Stand in for a missing second word from pixels e and e + 1
-    always_comb begin
-      if (!two_words[p]) begin
-        pixel2 = word0[47:32];
-        pixel3 = word0[63:48];
-      end else if (stand_in[p]) begin
-        pixel2 = {pixel0[15:8], pixel1[7:0]};
-        pixel3 = pixel1;
-      end else begin
-        pixel2 = word1[15:0];
-        pixel3 = word1[31:16];
-      end
-    end
+    assign pixel2 = !two_words[p] ? word0[47:32] : stand_in[p] ? {pixel0[15:8], pixel1[7:0]} : word1_pixel;
+    assign chroma3 = !two_words[p] ? word0[63:56] : stand_in[p] ? pixel1[15:8] : word1_chroma;
 
     always_ff @(posedge clk) begin
       h_luma0[p] <= tap_odd ? pixel1[7:0] : pixel0[7:0];
       h_luma1[p] <= tap_odd ? pixel2[7:0] : pixel1[7:0];
       h_chroma0[p] <= chroma_odd ? pixel1[15:8] : pixel0[15:8];
-      h_chroma1[p] <= chroma_odd ? pixel3[15:8] : pixel2[15:8];
+      h_chroma1[p] <= chroma_odd ? chroma3 : pixel2[15:8];
     end
   end
 
@@ -133,8 +125,8 @@ module mci_gather #(
     logic signed [12:0] luma_step;
     logic signed [12:0] chroma_step;
 
-    assign luma_step = ($signed({1'b0, h_luma1[p]}) - $signed({1'b0, h_luma0[p]})) * $signed({1'b0, h_fx});
-    assign chroma_step = ($signed({1'b0, h_chroma1[p]}) - $signed({1'b0, h_chroma0[p]})) * $signed({1'b0, h_fc});
+    assign luma_step = ($signed({5'd0, h_luma1[p]}) - $signed({5'd0, h_luma0[p]})) * $signed({9'd0, h_fx});
+    assign chroma_step = ($signed({5'd0, h_chroma1[p]}) - $signed({5'd0, h_chroma0[p]})) * $signed({9'd0, h_fc});
 
     assign luma_row[p] = 12'($signed({1'b0, h_luma0[p], 4'h0}) + luma_step);
     assign chroma_row[p] = 12'($signed({1'b0, h_chroma0[p], 4'h0}) + chroma_step);
@@ -155,8 +147,8 @@ module mci_gather #(
     r_layer <= v_layer;
     r_luma_top <= v_luma_top;
     r_chroma_top <= v_chroma_top;
-    r_luma_rise <= ($signed({1'b0, v_luma_bottom}) - $signed({1'b0, v_luma_top})) * $signed({1'b0, v_fy});
-    r_chroma_rise <= ($signed({1'b0, v_chroma_bottom}) - $signed({1'b0, v_chroma_top})) * $signed({1'b0, v_fy});
+    r_luma_rise <= ($signed({6'd0, v_luma_bottom}) - $signed({6'd0, v_luma_top})) * $signed({14'd0, v_fy});
+    r_chroma_rise <= ($signed({6'd0, v_chroma_bottom}) - $signed({6'd0, v_chroma_top})) * $signed({14'd0, v_fy});
   end
 
   // Round to 8 bits

@@ -35,7 +35,7 @@ module mci_lane
   logic [2:0]                shift;
   logic                      select_valid;
   logic                      select_layer;
-  logic [8:0]                select_pixel;
+  logic [5:0]                select_block;
   logic                      issue_valid;
   logic                      issue_layer;
   logic [8:0]                issue_pixel;
@@ -112,7 +112,7 @@ module mci_lane
     .line_shift(link[F_LINE_SHIFT +: 3]),
     .line_carry(link[F_LINE_CARRY +: 64]),
     .halt(halt),
-    .clear_standin(link[F_CLR_STANDIN + lane_id]),
+    .clear_standin(link[F_CLR_STANDIN + 32'(lane_id)]),
     .write_seen(write_seen),
     .stand_in(miss_count_en),
     .line_start(line_start),
@@ -124,7 +124,7 @@ module mci_lane
     .shift(shift),
     .select_valid(select_valid),
     .select_layer(select_layer),
-    .select_pixel(select_pixel),
+    .select_block(select_block),
     .issue_valid(issue_valid),
     .issue_layer(issue_layer),
     .issue_pixel(issue_pixel),
@@ -144,10 +144,10 @@ module mci_lane
     .vec_data(link[F_VEC_DATA +: 48]),
     .select_valid(select_valid),
     .select_layer(select_layer),
-    .select_pixel(select_pixel),
+    .select_block(select_block),
     .issue_valid(issue_valid),
     .issue_layer(issue_layer),
-    .issue_pixel(issue_pixel),
+    .issue_offset(issue_pixel[2:0]),
     .vx(vx),
     .vy(vy),
     .occ(occ),

@@ -25,7 +25,7 @@ module mci_lane_ctrl
   output logic [2:0]  shift,
   output logic        select_valid,
   output logic        select_layer,
-  output logic [8:0]  select_pixel,
+  output logic [5:0]  select_block,
   output logic        issue_valid,
   output logic        issue_layer,
   output logic [8:0]  issue_pixel,
@@ -81,7 +81,7 @@ module mci_lane_ctrl
   // Select block fields one cycle ahead of the issue
   assign select_valid = running && line_phase_count >= 0 && line_phase_count < 12'(ISSUE_CYCLES);
   assign select_layer = line_phase_count[0];
-  assign select_pixel = line_phase_count[9:1];
+  assign select_block = line_phase_count[9:4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -91,7 +91,7 @@ module mci_lane_ctrl
     end else begin
       issue_valid <= select_valid && !halt;
       issue_layer <= select_layer;
-      issue_pixel <= select_pixel;
+      issue_pixel <= line_phase_count[9:1];
     end
   end
 

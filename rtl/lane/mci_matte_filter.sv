@@ -17,14 +17,14 @@ module mci_matte_filter (
 
   logic [15:0]               state;
   logic signed [16:0]        error;
-  logic signed [16:0]        correction;
+  logic [15:0]               correction;
   logic [8:0]                rounded;
   logic [8:0]                level;
   logic [ALPHA_STAGES-1:0][8:0] delay;
 
   // Move the state toward the seed by a 2^-k share of the error
   assign error = $signed({1'b0, seed, 8'h00}) - $signed({1'b0, state});
-  assign correction = error >>> shift;
+  assign correction = 16'(error >>> shift);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -32,7 +32,7 @@ module mci_matte_filter (
     end else if (line_start) begin
       state <= start_carry;
     end else if (step) begin
-      state <= state + correction[15:0];
+      state <= state + correction;
     end
   end
 

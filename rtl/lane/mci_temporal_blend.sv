@@ -51,8 +51,8 @@ module mci_temporal_blend (
     mix_layer <= in_layer;
     mix_luma <= prev_luma;
     mix_chroma <= prev_chroma;
-    luma_product <= ($signed({1'b0, next_luma}) - $signed({1'b0, prev_luma})) * $signed({1'b0, weight});
-    chroma_product <= ($signed({1'b0, next_chroma}) - $signed({1'b0, prev_chroma})) * $signed({1'b0, weight});
+    luma_product <= ($signed({10'd0, next_luma}) - $signed({10'd0, prev_luma})) * $signed({9'd0, weight});
+    chroma_product <= ($signed({10'd0, next_chroma}) - $signed({10'd0, prev_chroma})) * $signed({9'd0, weight});
   end
 
   always_ff @(posedge clk) begin

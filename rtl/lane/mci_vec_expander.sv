@@ -11,10 +11,10 @@ module mci_vec_expander (
   input  logic [47:0]       vec_data,
   input  logic              select_valid,
   input  logic              select_layer,
-  input  logic [8:0]        select_pixel,
+  input  logic [5:0]        select_block,
   input  logic              issue_valid,
   input  logic              issue_layer,
-  input  logic [8:0]        issue_pixel,
+  input  logic [2:0]        issue_offset,
   output logic signed [9:0] vx,
   output logic signed [7:0] vy,
   output logic [1:0]        occ,
@@ -49,7 +49,7 @@ module mci_vec_expander (
   end
 
   // Register the fields of the next pixel and layer
-  assign current = block[select_pixel[3]];
+  assign current = block[select_block[0]];
 
   always_ff @(posedge clk) begin
     vx <= select_layer ? current[27:18] : current[9:0];
@@ -64,14 +64,14 @@ module mci_vec_expander (
       finished <= '0;
     end else if (line_start) begin
       finished <= '0;
-    end else if (issue_valid && issue_layer && issue_pixel[2:0] == 3'd7) begin
+    end else if (issue_valid && issue_layer && issue_offset == 3'd7) begin
       finished <= finished + 6'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (select_valid && !line_start) begin
-      assert (received > 6'(select_pixel[8:3]));
+      assert (received > select_block);
     end
     if (running && own_word && !line_start && received >= 6'd2) begin
       assert (finished >= received - 6'd1);
