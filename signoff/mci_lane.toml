@@ -29,3 +29,50 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the lane's four chains are stitched after global placement"
+
+# Lane port budgets, derived from the top floorplan in constraints/mci_lane_ports.sdc
+[[timing.port]]
+name = "fwd_*"
+modes = ["func", "bist", "shift"]
+input_ns = [0.0, 4.9]
+output_ns = [0.0, 4.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ret_*"
+modes = ["func", "bist", "shift"]
+input_ns = [0.0, 4.9]
+output_ns = [0.0, 4.9]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "pix_*"
+modes = ["func", "bist", "shift"]
+output_ns = [0.0, 5.0]
+load_ff = 20
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "bist", "shift"]
+input_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "lane_id*"
+modes = ["func", "bist", "shift"]
+input_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist", "shift"]
+input_pct = [0.0, 25.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist", "shift"]
+output_pct = [0.0, 25.0]
+load_ff = 20

@@ -1,0 +1,6 @@
+# Rows around the banks
+
+# Cut the rows under the banks and their halos. The platform has no tap
+# or end cells.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
