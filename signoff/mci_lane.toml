@@ -76,3 +76,20 @@ name = "scan_out*"
 modes = ["func", "bist", "shift"]
 output_pct = [0.0, 25.0]
 load_ff = 20
+
+[[timing.port]]
+name = "clk"
+modes = ["func", "bist", "shift"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "bist", "shift"]
+input_ns = [0.0, 4.969]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func", "bist", "shift"]
+input_ns = [0.0, 4.969]
+driver = "sg13g2_buf_4"

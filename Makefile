@@ -1,0 +1,76 @@
+# Baraboo-MCI build and sign-off
+
+FLOW_HOME ?= /opt/orfs/flow
+CORES ?= 8
+export TMPDIR ?= /tmp
+
+LANE_CONFIG = $(CURDIR)/flow/lane/config.mk
+TOP_CONFIG = $(CURDIR)/flow/top/config.mk
+LANE_RESULTS = build/flow_lane/results/ihp-sg13g2/mci_lane/base
+TOP_RESULTS = build/flow_top/results/ihp-sg13g2/mci_top/base
+ORFS_LANE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LANE_CONFIG)
+ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG)
+
+.PHONY: ci test model-test bench bench-signoff lane-signoff-rtl reset-sim \
+        lane-synth lane-floorplan lane-place lane-check lane-early lane-picture \
+        top-synth top-floorplan top-place top-early top-picture
+
+# Continuous integration
+ci: test lane-place lane-check lane-early top-early
+
+# Tests of the RTL and the model
+test: model-test reset-sim bench-signoff lane-signoff-rtl
+
+model-test:
+	@echo "make: model tests"
+	python3 -m pytest -q tests/model
+
+reset-sim:
+	@echo "make: four-state reset simulation"
+	bash scripts/reset_sim.sh
+
+bench:
+	bash tests/run_bench.sh
+
+bench-signoff:
+	@echo "make: sign-off lock, design, bench, coverage and mutants of mci_top"
+	signoff run signoff/mci_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_rtl -j $(CORES)
+
+lane-signoff-rtl:
+	@echo "make: sign-off lock, design and bench of mci_lane"
+	signoff run signoff/mci_lane.toml --only lock,design,bench --out build/signoff/ci_lane_rtl -j $(CORES)
+
+# Lane flow
+lane-synth:
+	$(ORFS_LANE) synth
+
+lane-floorplan: lane-synth
+	$(ORFS_LANE) floorplan
+
+lane-place: lane-floorplan
+	$(ORFS_LANE) place
+
+lane-check:
+	python3 scripts/check_floorplan.py --level lane
+
+lane-early:
+	signoff run signoff/mci_lane.toml --early $(LANE_RESULTS)/3_place.odb --out build/signoff/mci_lane.early
+
+lane-picture:
+	openroad -python flow/common/layout_png.py $(LANE_RESULTS)/3_place.odb runs/mci_lane_placed.png
+
+# Top flow
+top-synth:
+	$(ORFS_TOP) synth
+
+top-floorplan: top-synth
+	$(ORFS_TOP) floorplan
+
+top-place: top-floorplan
+	$(ORFS_TOP) place
+
+top-early: top-synth
+	signoff run signoff/mci_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/mci_top.early
+
+top-picture:
+	openroad -python flow/common/layout_png.py $(TOP_RESULTS)/3_place.odb runs/mci_top_placed.png
