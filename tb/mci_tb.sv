@@ -32,6 +32,8 @@ module mci_tb;
   localparam int LINE_CYCLES = 1500;
   localparam int PRIME_ROWS = 9;
   localparam int VECTOR_BUFFERS = 4;
+  localparam int WRITE_OPEN = 1010;
+  localparam int WRITE_CLOSE = 1490;
 
   // Bench limits
   localparam longint DRAIN_CYCLES = 16;
@@ -40,6 +42,12 @@ module mci_tb;
   localparam longint BIST_LIMIT = 20000;
   localparam int STANDIN_DELAY = 32;
   localparam int ERROR_LIMIT = 20;
+
+  // Source gaps and the clear sweep
+  localparam int GAP_SPACING = 61;
+  localparam int GAP_CYCLES = 3;
+  localparam int SWEEP_TRIALS = 12;
+  localparam int SWEEP_BLOCK = 20;
 
   // Case files
   localparam int EXPECTED_MAX = 4096;
@@ -192,6 +200,11 @@ module mci_tb;
   int early_prev_count;
   int early_next_count;
   int early_vec_count;
+  bit valid_gaps;
+  int withhold_stream;
+  int withhold_frame;
+  int withhold_row;
+  bit clear_sweep;
 
   // Wrap up the run and print the verdict last
   task automatic finish_run();
@@ -381,6 +394,7 @@ module mci_tb;
   // straight after an acknowledge follows it without an idle cycle
   bit     reg_lock;
   longint request_cycle;
+  longint ack_cycle;
   real    edge_time;
   real    drive_time;
 
@@ -410,6 +424,7 @@ module mci_tb;
       @(posedge clk);
       waited++;
     end while (reg_ack !== 1'b1 && waited < 64 && !finished);
+    ack_cycle = cycle;
     if (reg_ack !== 1'b1) begin
       fail($sformatf("register %s of 0x%03h got no acknowledge in 64 cycles", write ? "write" : "read", address));
     end
@@ -445,24 +460,37 @@ module mci_tb;
   bit     req_open;
   bit     req_seen;
   longint req_seen_cycle;
+  int     reset_checks;
+
+  task automatic check_reset_outputs(input string when);
+    reset_checks++;
+    if (ref_prev_ready !== 1'b0 || ref_next_ready !== 1'b0 || vec_ready !== 1'b0) begin
+      fail($sformatf("ready %s: prev %b next %b vec %b", when, ref_prev_ready, ref_next_ready, vec_ready));
+    end
+    if (reg_ack !== 1'b0) fail({"reg_ack ", when});
+    for (int l = 0; l < LANES; l++) begin
+      if (pix_valid[l] !== 1'b0) fail($sformatf("pix%0d_valid %s", l, when));
+    end
+  endtask
+
+  // Reset is asserted asynchronously, so look at the outputs a moment
+  // after rst_n falls, before the next clock edge can mask a late reset
+  always @(negedge rst_n) begin
+    if (judge && !finished) begin
+      #(period_ns * 1ns / 16.0);
+      check_reset_outputs("just after rst_n fell");
+    end
+  end
 
   always @(posedge clk) begin
     bit in_reset;
     bit logic_running;
-    in_reset = !(reset_at_1 && reset_at_2);
+    in_reset = rst_n !== 1'b1 || !(reset_at_1 && reset_at_2);
     logic_running = reset_at_1 && reset_at_2;
     if (judge && !finished) begin
 
       // Check the outputs that reset holds at 0
-      if (in_reset) begin
-        if (ref_prev_ready !== 1'b0 || ref_next_ready !== 1'b0 || vec_ready !== 1'b0) begin
-          fail($sformatf("ready during reset: prev %b next %b vec %b", ref_prev_ready, ref_next_ready, vec_ready));
-        end
-        if (reg_ack !== 1'b0) fail("reg_ack during reset");
-        for (int l = 0; l < LANES; l++) begin
-          if (pix_valid[l] !== 1'b0) fail($sformatf("pix%0d_valid during reset", l));
-        end
-      end
+      if (in_reset) check_reset_outputs("during reset");
 
       // Check acknowledge rules
       if (reg_ack === 1'b1 && reg_req !== 1'b1) fail("reg_ack while reg_req is 0");
@@ -558,7 +586,28 @@ module mci_tb;
   int          line_period_count;
   bit          lateness_reported;
 
+  // Write window monitor state
+  bit     wait_on [2];
+  int     wait_frame;
+  bit     window_armed;
+  bit     window_locked;
+  longint window_sample;
+  longint window_armed_sample;
+  longint window_line_start;
+  int     window_timer_line;
+  int     window_sol_seen;
+  int     window_sol_at_open;
+  int     windows_checked;
+  int     wait_checks;
+  logic   window_ready [2][LINE_CYCLES];
+  int     window_row [2][LINE_CYCLES];
+  logic   ready_sampled [2];
+  logic   vec_ready_sampled;
+  logic   vec_valid_sampled;
+  int     vec_gap_checks;
+
   task automatic abandon_lines(input string reason);
+    stop_windows();
     mon_halted = 1'b1;
     mon_restart = 1'b0;
     halt_cycle = cycle;
@@ -577,6 +626,9 @@ module mci_tb;
       mon_line[l] = 0;
     end
     mon_restart = 1'b1;
+    wait_frame = frame;
+    wait_on[0] = 1'b1;
+    wait_on[1] = 1'b1;
   endtask
 
   task automatic close_line(input int l);
@@ -718,6 +770,8 @@ module mci_tb;
   logic        ref_junk_q [2];
   logic        ref_ready_w [2];
   int          ref_junk_left [2];
+  int          ref_gap_left [2];
+  int          ref_gap_word [2];
   int          vec_frame;
   int          vec_row;
   int          vec_block;
@@ -733,6 +787,10 @@ module mci_tb;
   int          vec_junk_left;
   int          settings_frame;
   logic [31:0] stall_random;
+  bit          vec_pause_on;
+  int          vec_pause_block;
+  longint      vec_resume_cycle;
+  longint      sweep_transfer_cycle;
 
   assign ref_prev_valid = ref_valid_q[0];
   assign ref_prev_first = ref_first_q[0];
@@ -755,8 +813,30 @@ module mci_tb;
 
   function automatic bit early_first_vec(input int frame, input int block_row, input int block);
     if (frame != 0 || block_row != 1) return 1'b0;
-    return (early_vec_count > 0 && block == 3) || (early_vec_count > 1 && block == 100)
+    if (clear_sweep && block >= SWEEP_BLOCK && block < SWEEP_BLOCK + 2 * SWEEP_TRIALS) return 1'b1;
+    return (early_vec_count > 0 && block == 150) || (early_vec_count > 1 && block == 100)
            || (early_vec_count > 2 && block == 200);
+  endfunction
+
+  // A stream withholds one row until the line that first needs it has started
+  function automatic bit withheld(input int stream);
+    return stream == withhold_stream && ref_frame[stream] == withhold_frame && ref_row[stream] == withhold_row
+           && ref_word[stream] == 0 && seen_line() < withhold_frame * active_lines + withhold_row - PRIME_ROWS + 1;
+  endfunction
+
+  // Short gaps in the rows that only priming and blanking lines take, where
+  // the window has room for them
+  function automatic bit gap_now(input int stream);
+    int position;
+    if (!valid_gaps || ref_row[stream] >= PRIME_ROWS || ref_word[stream] % GAP_SPACING != GAP_SPACING / 2) return 1'b0;
+    position = (ref_frame[stream] * active_lines + ref_row[stream]) * ROW_WORDS + ref_word[stream];
+    if (ref_gap_word[stream] != position) begin
+      ref_gap_word[stream] = position;
+      ref_gap_left[stream] = GAP_CYCLES;
+    end
+    if (ref_gap_left[stream] == 0) return 1'b0;
+    ref_gap_left[stream]--;
+    return 1'b1;
   endfunction
 
   function automatic bit stall_now(input int percent);
@@ -824,10 +904,11 @@ module mci_tb;
         if (ref_valid_q[s] === 1'b1 && ref_ready_w[s] !== 1'b1) begin
           offer = 1'b0;
         end else begin
-          offer = ref_frame[s] <= last_frame && !ref_hold[s];
+          offer = ref_frame[s] <= last_frame && !ref_hold[s] && !withheld(s);
           if (offer && prime_stall_percent > 0 && ref_frame[s] == 0 && ref_row[s] < PRIME_ROWS) begin
             offer = !stall_now(prime_stall_percent);
           end
+          if (offer && ref_junk_left[s] == 0) offer = !gap_now(s);
           ref_valid_q[s] <= offer;
           ref_junk_q[s] <= offer && ref_junk_left[s] > 0;
           if (offer && ref_junk_left[s] > 0) begin
@@ -853,6 +934,9 @@ module mci_tb;
           int global_row;
           global_row = vec_frame * block_rows + vec_row;
           if (vec_row == 0 && vec_block == 0) vec_begun = vec_frame;
+          if (vec_pause_on && vec_frame == 0 && vec_row == 1 && vec_block == vec_pause_block) begin
+            sweep_transfer_cycle = cycle;
+          end
           if (order_checks && vec_block == 0 && global_row >= VECTOR_BUFFERS) begin
             if (seen_line() < 8 * (global_row - VECTOR_BUFFERS) + 7) begin
               fail($sformatf("block row %0d of frame %0d taken before its buffer was free", vec_row, vec_frame));
@@ -881,6 +965,10 @@ module mci_tb;
 
           // Hold a frame's first block word until its settings are written
           if (offer && vec_row == 0 && vec_block == 0 && vec_frame > settings_frame && vec_junk_left == 0) offer = 1'b0;
+          if (offer && vec_pause_on && vec_frame == 0 && vec_row == 1
+              && ((vec_block == vec_pause_block && cycle < vec_resume_cycle) || vec_block == vec_pause_block + 2)) begin
+            offer = 1'b0;
+          end
           if (offer && vec_stall_percent > 0) offer = !stall_now(vec_stall_percent);
           vec_valid_q <= offer;
           vec_junk_q <= offer && vec_junk_left > 0;
@@ -938,6 +1026,146 @@ module mci_tb;
         halt_release_cycle = cycle;
       end
     end
+  end
+
+  // Write window monitor
+
+  // Sampled on the falling edge, where the readies, the source positions and
+  // the line starts seen so far all refer to the next rising edge. The line
+  // timing is learned from the first window that opens after a line start
+  // and then held, because the timers run freely until the next halt or reset.
+
+  function automatic int stream_row(input int stream);
+    return ref_frame[stream] * active_lines + ref_row[stream];
+  endfunction
+
+  function automatic string stream_name(input int stream);
+    return stream == 0 ? "ref_prev" : "ref_next";
+  endfunction
+
+  task automatic stop_windows();
+    window_armed = 1'b0;
+    window_locked = 1'b0;
+    wait_on[0] = 1'b0;
+    wait_on[1] = 1'b0;
+  endtask
+
+  // Judge one whole line against the window table
+  task automatic judge_line();
+    int  last_line;
+    bit  active;
+    int  frame;
+    int  limit;
+    int  open;
+    last_line = sol_global[0];
+    active = last_line != window_sol_at_open;
+    frame = last_line / active_lines;
+    if (active) begin
+      if (last_line % active_lines != window_timer_line) begin
+        fail($sformatf("frame %0d line %0d started on timer line %0d", frame, last_line % active_lines,
+                       window_timer_line));
+      end
+      limit = frame * active_lines + ((last_line % active_lines) + PRIME_ROWS + 1 < active_lines
+                                      ? (last_line % active_lines) + PRIME_ROWS + 1 : active_lines);
+      open = WRITE_OPEN;
+    end else begin
+      limit = (frame + 1) * active_lines + PRIME_ROWS;
+      open = 0;
+    end
+    for (int s = 0; s < 2; s++) begin
+      int wrong;
+      int first_wrong;
+      int last_wrong;
+      wrong = 0;
+      first_wrong = -1;
+      last_wrong = -1;
+      for (int p = 0; p < LINE_CYCLES; p++) begin
+        logic expected;
+        expected = p >= open && p < WRITE_CLOSE && window_row[s][p] < limit;
+
+        if (window_ready[s][p] !== expected) begin
+          wrong++;
+          if (first_wrong < 0) first_wrong = p;
+          last_wrong = p;
+        end
+      end
+      if (wrong > 0) begin
+        fail($sformatf("%s_ready wrong in %0d cycles of %s timer line %0d, cycles %0d to %0d (%b first, %s)",
+                       stream_name(s), wrong, active ? "active" : "blanking", window_timer_line, first_wrong,
+                       last_wrong, window_ready[s][first_wrong],
+                       $sformatf("next row: frame %0d row %0d", window_row[s][first_wrong] / active_lines,
+                                 window_row[s][first_wrong] % active_lines)));
+      end
+    end
+    windows_checked++;
+  endtask
+
+  always @(negedge clk) begin
+    window_sample++;
+    if (judge && !finished && case_loaded && rst_n === 1'b1 && !halt_expected) begin
+
+      // Check that a waiting stream takes words in every cycle
+      for (int s = 0; s < 2; s++) begin
+        if (wait_on[s]) wait_checks++;
+        if (wait_on[s] && stream_row(s) >= wait_frame * active_lines + PRIME_ROWS) begin
+          wait_on[s] = 1'b0;
+        end else if (wait_on[s] && ref_ready_w[s] !== 1'b1) begin
+          fail($sformatf("%s_ready %b while rows 0 to 8 of frame %0d are due", stream_name(s), ref_ready_w[s],
+                         wait_frame));
+          wait_on[s] = 1'b0;
+        end
+      end
+
+      // Learn the line timing, then record and judge every line
+      if (!window_locked) begin
+        if (!window_armed && sol_global[0] != window_sol_seen) begin
+          window_armed = 1'b1;
+          window_armed_sample = window_sample;
+        end else if (window_armed && ((ready_sampled[0] === 1'b0 && ref_ready_w[0] === 1'b1)
+                                      || (ready_sampled[1] === 1'b0 && ref_ready_w[1] === 1'b1))) begin
+          window_line_start = window_sample - WRITE_OPEN;
+          if (window_armed_sample < window_line_start) begin
+            fail($sformatf("a write window opened %0d cycles after pix0_sol, more than a line",
+                           window_sample - window_armed_sample));
+          end
+          note($sformatf("line timing found: pix0_sol comes %0d cycles into the line, windows judged from the next line",
+                         window_armed_sample - window_line_start));
+          window_locked = 1'b1;
+          window_line_start += LINE_CYCLES;
+          window_timer_line = (sol_global[0] % active_lines + 1) % frame_lines;
+          window_sol_at_open = sol_global[0];
+        end
+      end else begin
+        if (window_sample - window_line_start == LINE_CYCLES) begin
+          judge_line();
+          window_line_start += LINE_CYCLES;
+          window_timer_line = (window_timer_line + 1) % frame_lines;
+          window_sol_at_open = sol_global[0];
+        end
+        if (window_sample >= window_line_start) begin
+          for (int s = 0; s < 2; s++) begin
+            window_ready[s][window_sample - window_line_start] = ref_ready_w[s];
+            window_row[s][window_sample - window_line_start] = stream_row(s);
+          end
+        end
+      end
+
+      // A vector buffer fills only with a word, so vec_ready may not fall
+      // in a cycle without a transfer. The last words of a block row are
+      // left out because the port counts on a word in flight there.
+      if (sources_on && vec_ready_sampled === 1'b1 && vec_valid_sampled !== 1'b1) begin
+        vec_gap_checks++;
+        if (vec_ready !== 1'b1 && vec_block < ROW_BLOCKS - 3) begin
+          fail($sformatf("vec_ready fell with no word transferred, next block word %0d of block row %0d", vec_block,
+                         vec_row));
+        end
+      end
+    end
+    window_sol_seen = sol_global[0];
+    ready_sampled[0] = ref_ready_w[0];
+    ready_sampled[1] = ref_ready_w[1];
+    vec_ready_sampled = vec_ready;
+    vec_valid_sampled = vec_valid_q;
   end
 
   // Run steps
@@ -1047,6 +1275,15 @@ module mci_tb;
     end
   endtask
 
+  // All three streams restart at the first frame that none has begun
+  function automatic int restart_frame();
+    int frame;
+    frame = halt_ref_begun[0];
+    if (halt_ref_begun[1] > frame) frame = halt_ref_begun[1];
+    if (halt_vec_begun > frame) frame = halt_vec_begun;
+    return frame + 1;
+  endfunction
+
   task automatic check_readies_open();
     wait_cycles(16);
     if (ref_prev_ready !== 1'b1 || ref_next_ready !== 1'b1 || vec_ready !== 1'b1) begin
@@ -1070,68 +1307,115 @@ module mci_tb;
     check_quiet_counters();
   endtask
 
+  // BIST_FAIL bit of a macro named by its instance path, -1 if none
+  function automatic int fail_bit(input string name);
+    int found;
+    found = -1;
+    for (int i = 0; i + 6 < name.len(); i++) begin
+      if (name.substr(i, i + 5) == "u_lane" && i + 16 < name.len() && name.substr(i + 8, i + 14) == "u_bank_") begin
+        int lane;
+        int bank;
+        lane = int'(name.getc(i + 6)) - 48;
+        case (name.substr(i + 15, i + 16))
+          "pe": bank = 0;
+          "po": bank = 1;
+          "ne": bank = 2;
+          "no": bank = 3;
+          default: bank = -1;
+        endcase
+        if (lane >= 0 && lane < LANES && bank >= 0) found = 4 * lane + bank;
+      end
+      if (name.substr(i, i + 5) == "u_vrow") begin
+        int row;
+        row = int'(name.getc(i + 6)) - 48;
+        if (row >= 0 && row < VECTOR_BUFFERS) found = 4 * LANES + row;
+      end
+    end
+    return found;
+  endfunction
+
   task automatic run_bist_test(input bit with_fault);
     longint      cycles;
     longint      cycles_again;
     logic [31:0] data;
-    string       macro;
-    int          expected_bit;
-    expected_bit = -1;
+    string       macros;
+    string       name;
+    logic [31:0] expected_fail;
+    int          restart;
+    expected_fail = '0;
     if (with_fault) begin
-      int lane;
-      int bank;
-      if (!$value$plusargs("fault_macro=%s", macro)) begin
-        fail("bist_fault needs +fault_macro=INSTANCE (for example u_lane2.u_bank_ne.u_sram.u_macro)");
+      if (!$value$plusargs("fault_macro=%s", macros)) begin
+        fail("bist_fault needs +fault_macro=INSTANCE[,INSTANCE] (for example u_lane2.u_bank_ne.u_sram.u_macro)");
         return;
       end
 
-      // Work out the BIST_FAIL bit of the named macro
-      for (int i = 0; i + 6 < macro.len(); i++) begin
-        if (macro.substr(i, i + 5) == "u_lane" && i + 16 < macro.len() && macro.substr(i + 8, i + 14) == "u_bank_") begin
-          lane = int'(macro.getc(i + 6)) - 48;
-          bank = -1;
-          case (macro.substr(i + 15, i + 16))
-            "pe": bank = 0;
-            "po": bank = 1;
-            "ne": bank = 2;
-            "no": bank = 3;
-            default: bank = -1;
-          endcase
-          if (lane >= 0 && lane < LANES && bank >= 0) expected_bit = 4 * lane + bank;
-        end
-        if (macro.substr(i, i + 5) == "u_vrow") begin
-          lane = int'(macro.getc(i + 6)) - 48;
-          if (lane >= 0 && lane < 4) expected_bit = 16 + lane;
+      // Work out the BIST_FAIL bit of each named macro
+      name = "";
+      for (int i = 0; i <= macros.len(); i++) begin
+        if (i == macros.len() || macros.getc(i) == ",") begin
+          if (fail_bit(name) < 0) begin
+            fail({"cannot tell the BIST_FAIL bit of '", name, "' in +fault_macro"});
+            return;
+          end
+          expected_fail[fail_bit(name)] = 1'b1;
+          note($sformatf("stuck bit planted in %s, BIST_FAIL bit %0d expected", name, fail_bit(name)));
+          name = "";
+        end else begin
+          name = {name, macros.substr(i, i)};
         end
       end
-      if (expected_bit < 0) begin
-        fail({"cannot tell the BIST_FAIL bit of +fault_macro=", macro});
-        return;
-      end
-      note($sformatf("stuck bit planted in %s, BIST_FAIL bit %0d expected", macro, expected_bit));
     end
     reg_expect(ADDR_BIST_STATUS, 32'd0, "BIST_STATUS before BIST");
     run_bist(1'b0, cycles);
     reg_read(ADDR_BIST_FAIL, data);
     note($sformatf("BIST_FAIL 0x%05h", data));
     if (with_fault) begin
-      if (data !== (32'd1 << expected_bit)) fail($sformatf("BIST_FAIL 0x%08h, expected only bit %0d", data, expected_bit));
+      if (data !== expected_fail) fail($sformatf("BIST_FAIL 0x%08h, expected 0x%08h", data, expected_fail));
       reg_expect(ADDR_BIST_STATUS, 32'h6, "BIST_STATUS with a fault");
-    end else begin
-      $display("FIGURE bist_cycles %0d", cycles);
-      if (cycles > BIST_LIMIT) fail($sformatf("BIST took %0d cycles, limit %0d", cycles, BIST_LIMIT));
-      if (data !== 32'd0) fail($sformatf("BIST_FAIL 0x%08h, expected 0", data));
-      reg_expect(ADDR_BIST_STATUS, 32'h2, "BIST_STATUS after a clean run");
-      reg_expect(ADDR_STATUS, 32'h0, "STATUS after BIST");
-      check_readies_open();
-
-      // Repeat with a second start while busy, which must not lengthen the run
-      run_bist(1'b1, cycles_again);
-      if (cycles_again > cycles + 6 || cycles_again + 6 < cycles) begin
-        fail($sformatf("BIST with an ignored second start took %0d cycles, first run %0d", cycles_again, cycles));
-      end
-      reg_expect(ADDR_BIST_FAIL, 32'd0, "BIST_FAIL after the second run");
+      return;
     end
+    $display("FIGURE bist_cycles %0d", cycles);
+    if (cycles > BIST_LIMIT) fail($sformatf("BIST took %0d cycles, limit %0d", cycles, BIST_LIMIT));
+    if (data !== 32'd0) fail($sformatf("BIST_FAIL 0x%08h, expected 0", data));
+    reg_expect(ADDR_BIST_STATUS, 32'h2, "BIST_STATUS after a clean run");
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS after BIST");
+    check_readies_open();
+
+    // Start the second run during priming, while the carry-in pass works
+    // through frame 0, and start it again while busy, which must not lengthen it
+    configure(0);
+    start_traffic(0, case_frames - 1);
+    vec_last_frame = 0;
+    while (!finished && vec_rows_done < block_rows) @(posedge clk);
+    wait_cycles(300);
+    note("BIST start during priming");
+    run_bist(1'b1, cycles_again);
+    if (cycles_again > cycles + 6 || cycles_again + 6 < cycles) begin
+      fail($sformatf("BIST with an ignored second start took %0d cycles, first run %0d", cycles_again, cycles));
+    end
+    reg_expect(ADDR_BIST_FAIL, 32'd0, "BIST_FAIL after the second run");
+    restart = restart_frame();
+    note($sformatf("expecting the restart at frame %0d", restart));
+    expect_restart(restart);
+    vec_last_frame = restart;
+
+    // Start the third run in line 2, while the block words go out to the lanes
+    wait_line_start(restart, 2);
+    wait_cycles(100);
+    note("BIST start during the vector distribution");
+    run_bist(1'b0, cycles_again);
+    reg_expect(ADDR_BIST_FAIL, 32'd0, "BIST_FAIL after the third run");
+    restart = restart_frame();
+    note($sformatf("expecting the restart at frame %0d", restart));
+    if (restart >= case_frames) begin
+      fail($sformatf("restart frame %0d has no expected results", restart));
+      return;
+    end
+    expect_restart(restart);
+    vec_last_frame = restart;
+    wait_frame_done(restart);
+    check_lines(2 * LANES + active_lines * LANES);
+    check_quiet_counters();
   endtask
 
   task automatic run_frames(input int frames);
@@ -1203,16 +1487,21 @@ module mci_tb;
 
   task automatic run_reset();
     logic [31:0] data;
+    int          matched_before;
     configure(0);
     start_traffic(0, 0);
 
-    // Assert rst_n alone between clock edges in line 3
+    // Assert rst_n alone between clock edges in the write window of line 3,
+    // while both reference readies are 1
     wait_line_start(0, 3);
-    wait_cycles(200);
+    while (!finished && !(ref_prev_ready === 1'b1 && ref_next_ready === 1'b1)) @(posedge clk);
+    wait_cycles(100);
     #(period_ns * 1ns / 4.0);
-    note("rst_n asserted");
+    note($sformatf("rst_n asserted with ref_prev_ready %b and ref_next_ready %b", ref_prev_ready, ref_next_ready));
+    if (ref_prev_ready !== 1'b1 || ref_next_ready !== 1'b1) fail("the readies were expected at 1 when rst_n falls");
     rst_n = 1'b0;
     sources_on = 1'b0;
+    matched_before = lines_matched[0] + lines_matched[1] + lines_matched[2] + lines_matched[3];
     abandon_lines("reset");
     wait_cycles(20);
     #(period_ns * 1ns / 4.0);
@@ -1231,37 +1520,39 @@ module mci_tb;
     vec_junk_left = 50;
     start_traffic(1, 1);
     wait_frame_done(1);
-    check_lines(3 * LANES + active_lines * LANES);
+    if (matched_before < 3 * LANES) fail($sformatf("only %0d lines finished before the reset", matched_before));
+    check_lines(matched_before + active_lines * LANES);
     check_standin(1, 1);
     check_quiet_counters();
   endtask
 
+  // The previous-frame source withholds row 13 through the window of line 4,
+  // so the stream stays one row behind and lines 5 to ACTIVE_LINES - 9 start
+  // late. The late counts here and in the regs run are odd, because a
+  // counter with one inverted input bit can still land on an even count.
   task automatic run_stalls();
     logic [31:0] data;
-    int          late_line;
+    int          late_lines;
     vec_stall_percent = 30;
     prime_stall_percent = 30;
+    withhold_stream = 0;
+    withhold_frame = 0;
+    withhold_row = 13;
+    late_lines = active_lines - withhold_row;
+    compare_stop_line = withhold_row - PRIME_ROWS + 1;
     configure(0);
     start_traffic(0, 0);
     wait_line_start(0, 2);
     reg_expect(ADDR_LATE_COUNT, 32'd0, "LATE_COUNT with vector stalls");
-
-    // Hold the previous-frame source from the next word taken in line 3
-    wait_line_start(0, 3);
-    ref_hold[0] = 1'b1;
-    ref_holding[0] = 1'b1;
-    while (!finished && ref_holding[0]) @(posedge clk);
-    late_line = seen_line() + 1;
-    compare_stop_line = late_line;
-    note($sformatf("ref_prev stalls at cycle %0d, line %0d is the first that can be late", ref_hold_cycle[0], late_line));
-    wait_cycles(LINE_CYCLES + 500);
-    ref_hold[0] = 1'b0;
-    note("ref_prev resumes");
+    note($sformatf("ref_prev withholds row %0d until line %0d starts, %0d late lines expected", withhold_row,
+                   compare_stop_line, late_lines));
     wait_frame_done(0);
     reg_read(ADDR_LATE_COUNT, data);
     note($sformatf("LATE_COUNT %0d", data));
-    if (data == 0 || data > 32'(active_lines)) fail($sformatf("LATE_COUNT %0d after the stall", data));
-    check_lines(late_line * LANES);
+    if (data !== 32'(late_lines)) fail($sformatf("LATE_COUNT %0d after the stall, expected %0d", data, late_lines));
+    reg_write(ADDR_LATE_COUNT, 32'd0);
+    reg_expect(ADDR_LATE_COUNT, 32'd0, "LATE_COUNT after a write");
+    check_lines(compare_stop_line * LANES);
     reg_expect(ADDR_FIRST_ERRORS, 32'd0, "no early first word");
   endtask
 
@@ -1319,13 +1610,24 @@ module mci_tb;
     reg_expect(ADDR_BIST_STATUS, 32'd0, "BIST_STATUS after writing 0 to BIST_CTRL bit 0");
     note("access types checked");
 
-    // Run two frames with early first words, stand-ins and a PHASE change in frame 0
+    // Run two frames with early first words, stand-ins and a PHASE change in
+    // frame 0, and hold the references until the clear sweep is over
     early_prev_count = 1;
     early_next_count = 2;
     early_vec_count = 3;
     settings_wait_line = 2;
+    clear_sweep = 1'b1;
+    vec_pause_on = 1'b1;
+    ref_hold[0] = 1'b1;
+    ref_hold[1] = 1'b1;
+    withhold_stream = 1;
+    withhold_frame = 1;
+    withhold_row = 11;
     configure(0);
     start_traffic(0, 1);
+    clear_sweep_test();
+    ref_hold[0] = 1'b0;
+    ref_hold[1] = 1'b0;
     wait_line_start(0, 4);
     reg_read(ADDR_STATUS, data);
     if (data[0] !== 1'b1) fail($sformatf("STATUS 0x%08h while frame 0 renders", data));
@@ -1336,6 +1638,7 @@ module mci_tb;
     reg_expect(ADDR_FIRST_ERRORS, 32'h0003_0201, "FIRST_ERRORS fields");
     reg_write(ADDR_FIRST_ERRORS, 32'd0);
     reg_expect(ADDR_FIRST_ERRORS, 32'd0, "FIRST_ERRORS after a write");
+    reg_expect(ADDR_LATE_COUNT, 32'd0, "LATE_COUNT after frame 0");
     check_standin(0, 0);
 
     // The lanes return their counts over the link, so give the clear time to come back
@@ -1346,22 +1649,80 @@ module mci_tb;
       note($sformatf("no stand-in at GATHER_DEPTH %0d, so the STANDIN_COUNT clear is not exercised", case_depth));
     end
 
-    // Make frame 1 late from line 4 and clear LATE_COUNT after the frame
-    wait_line_start(1, 3);
-    ref_hold[1] = 1'b1;
-    ref_holding[1] = 1'b1;
-    while (!finished && ref_holding[1]) @(posedge clk);
-    compare_stop_line = seen_line() + 1;
-    note($sformatf("ref_next stalls, line %0d of frame 1 is the first that can be late", compare_stop_line - active_lines));
-    wait_cycles(LINE_CYCLES + 500);
-    ref_hold[1] = 1'b0;
+    // Frame 1 runs late from line 3, because ref_next withholds row 11 through line 2
+    compare_stop_line = active_lines + withhold_row - PRIME_ROWS + 1;
+    note($sformatf("ref_next withholds row %0d of frame 1, %0d late lines expected", withhold_row,
+                   active_lines - withhold_row));
     wait_frame_done(1);
     reg_read(ADDR_LATE_COUNT, data);
     note($sformatf("LATE_COUNT %0d", data));
-    if (data == 0) fail("LATE_COUNT did not count the late lines");
+    if (data !== 32'(active_lines - withhold_row)) begin
+      fail($sformatf("LATE_COUNT %0d, expected %0d", data, active_lines - withhold_row));
+    end
     reg_write(ADDR_LATE_COUNT, 32'd0);
     reg_expect(ADDR_LATE_COUNT, 32'd0, "LATE_COUNT after a write");
     check_lines(compare_stop_line * LANES);
+  endtask
+
+  // Clear FIRST_ERRORS at a range of offsets to a pair of early first
+  // vector words taken on consecutive cycles. The count left behind falls
+  // from 2 to 0 as the clear moves later, and passes 1 at exactly one
+  // offset only if the clear wins in the cycle of an increment.
+  task automatic clear_sweep_test();
+    int          offsets [SWEEP_TRIALS];
+    int          counts [SWEEP_TRIALS];
+    int          ones;
+    int          one_offset;
+    longint      acknowledged;
+    logic [31:0] data;
+    for (int i = 0; i < SWEEP_TRIALS; i++) begin
+
+      // Hold the source before the pair, then let it go a few cycles before or after the clear
+      vec_pause_block = SWEEP_BLOCK + 2 * i;
+      vec_resume_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+      while (!finished && !(vec_frame == 0 && vec_row == 1 && vec_block == vec_pause_block
+                            && vec_valid_q === 1'b0)) begin
+        @(posedge clk);
+      end
+      vec_resume_cycle = cycle + 4;
+      wait_cycles(i);
+      reg_write(ADDR_FIRST_ERRORS, 32'd0);
+      acknowledged = ack_cycle;
+      wait_cycles(12);
+      offsets[i] = int'(acknowledged - sweep_transfer_cycle);
+      reg_read(ADDR_FIRST_ERRORS, data);
+      counts[i] = int'(data[23:16]);
+      if (data[15:0] !== 16'd0) fail($sformatf("FIRST_ERRORS 0x%08h counts reference words during the sweep", data));
+      note($sformatf("FIRST_ERRORS clear acknowledged %0d cycles after the first word of the pair, vector count %0d",
+                     offsets[i], counts[i]));
+    end
+
+    // Let the source wait after the last pair and clear once more
+    while (!finished && !(vec_frame == 0 && vec_row == 1 && vec_block == vec_pause_block + 2)) @(posedge clk);
+    reg_write(ADDR_FIRST_ERRORS, 32'd0);
+    reg_expect(ADDR_FIRST_ERRORS, 32'd0, "FIRST_ERRORS after the sweep");
+    vec_pause_on = 1'b0;
+
+    // Check the counts against the offsets
+    ones = 0;
+    one_offset = 0;
+    for (int i = 0; i < SWEEP_TRIALS; i++) begin
+      if (counts[i] > 2) fail($sformatf("vector count %0d after a clear, at most 2 expected", counts[i]));
+      if (counts[i] == 1 && (ones == 0 || offsets[i] != one_offset)) begin
+        ones++;
+        one_offset = offsets[i];
+      end
+      for (int j = 0; j < SWEEP_TRIALS; j++) begin
+        if (offsets[j] > offsets[i] && counts[j] > counts[i]) begin
+          fail($sformatf("vector count %0d at offset %0d but %0d at the later offset %0d", counts[i], offsets[i],
+                         counts[j], offsets[j]));
+        end
+        if (offsets[j] == offsets[i] && counts[j] != counts[i]) fail("the sweep gave two counts at one offset");
+      end
+    end
+    if (counts[0] == counts[SWEEP_TRIALS - 1]) fail("the sweep did not cross the increments");
+    if (ones != 1) fail($sformatf("a count of 1 at %0d offsets, expected exactly 1", ones));
+    else note($sformatf("the clear met the first increment at offset %0d and won", one_offset));
   endtask
 
   // Set every bench variable, because gate-level runs start them at random
@@ -1394,7 +1755,14 @@ module mci_tb;
     early_prev_count = 0;
     early_next_count = 0;
     early_vec_count = 0;
+    valid_gaps = 1'b0;
+    withhold_stream = -1;
+    withhold_frame = -1;
+    withhold_row = -1;
+    clear_sweep = 1'b0;
     reg_lock = 1'b0;
+    ack_cycle = 0;
+    reset_checks = 0;
     edge_time = 0.0;
     drive_time = -1.0;
     reset_at_1 = 1'b0;
@@ -1441,7 +1809,11 @@ module mci_tb;
       ref_data_q[i] = '0;
       ref_junk_q[i] = 1'b0;
       ref_junk_left[i] = 0;
+      ref_gap_left[i] = 0;
+      ref_gap_word[i] = -1;
       halt_ref_begun[i] = -1;
+      wait_on[i] = 1'b0;
+      ready_sampled[i] = 1'b0;
     end
     mon_halted = 1'b0;
     mon_restart = 1'b0;
@@ -1473,6 +1845,24 @@ module mci_tb;
     halt_from = 0;
     halt_release_cycle = 0;
     halt_vec_begun = -1;
+    vec_pause_on = 1'b0;
+    vec_pause_block = 0;
+    vec_resume_cycle = 0;
+    sweep_transfer_cycle = 0;
+    wait_frame = 0;
+    window_armed = 1'b0;
+    window_locked = 1'b0;
+    window_sample = 0;
+    window_armed_sample = 0;
+    window_line_start = 0;
+    window_timer_line = 0;
+    window_sol_seen = -1;
+    window_sol_at_open = -1;
+    windows_checked = 0;
+    wait_checks = 0;
+    vec_ready_sampled = 1'b0;
+    vec_valid_sampled = 1'b0;
+    vec_gap_checks = 0;
   endtask
 
   // Main sequence
@@ -1502,10 +1892,11 @@ module mci_tb;
     if (run_index < 0) begin
       fail({"unknown run '", test_name, "', give +test=NAME"});
       finish_run();
-    end else if (run_index != 1 && run_index != 2) begin
+    end else if (run_index != 2) begin
       load_case(run_index);
     end
-    if (run_index == 1 || run_index == 2) watchdog_limit = 30000;
+    if (run_index == 1) watchdog_limit = 130000;
+    if (run_index == 2) watchdog_limit = 30000;
 
     // Hold reset, then release it between edges
     wait_cycles(2);
@@ -1517,6 +1908,7 @@ module mci_tb;
 
     if (!finished) begin
       order_checks = run_index == 0 || run_index == 3 || run_index == 4 || run_index == 5 || run_index == 6;
+      valid_gaps = run_index != 0 && run_index != 2;
       case (run_index)
         0: run_workload();
         1: run_bist_test(1'b0);
@@ -1536,6 +1928,8 @@ module mci_tb;
                        lane_offset[3]));
       end
       note($sformatf("%0d search-window bus words checked", swb_words));
+      note($sformatf("%0d lines checked against the window table, %0d waiting cycles, %0d vector gaps, %0d reset checks",
+                     windows_checked, wait_checks, vec_gap_checks, reset_checks));
     end
     finish_run();
   end

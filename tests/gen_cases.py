@@ -272,14 +272,15 @@ def spec_check(name, frame, blocks, phase, shift, depth):
 # Runs: index as in the bench, frames, (PHASE, MATTE_SHIFT) per frame, field
 RUNS = {
     "workload": (0, [(0x60, 3), (0x60, 3)], smooth_field),
-    "jumps": (3, [(0x80, 2)], jump_field),
+    "bist": (1, [(0x4D, 3), (0xC9, 5), (0x4D, 7)], matte_field),
+    "jumps": (3, [(0x4D, 2)], jump_field),
     "matte": (4, [(0x80, 3), (0x80, 7)], matte_field),
-    "edges": (5, [(0x80, 2)], edge_field),
-    "ahead": (6, [(0x80, 2), (0xC0, 2), (0x50, 5)], smooth_field),
+    "edges": (5, [(0xC9, 2)], edge_field),
+    "ahead": (6, [(0x80, 2), (0xC9, 2), (0x4D, 5)], smooth_field),
     "bist_midline": (7, [(0x70, 2)] * 3, smooth_field),
     "reset": (8, [(0x90, 4)] * 2, smooth_field),
     "stalls": (9, [(0x80, 2)], smooth_field),
-    "regs": (10, [(0x80, 2), (0x40, 2)], jump_field),
+    "regs": (10, [(0x80, 2), (0x41, 2)], jump_field),
 }
 
 

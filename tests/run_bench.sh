@@ -12,7 +12,7 @@ cells=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilo
 runs=(
   "+test=workload"
   "+test=bist"
-  "+test=bist_fault +fault_macro=u_lane2.u_bank_ne.u_sram.u_macro +fault_bit=37 +fault_value=1"
+  "+test=bist_fault +fault_macro=u_lane2.u_bank_ne.u_sram.u_macro,u_vrow0.u_sram.u_macro +fault_bit=37 +fault_value=1"
   "+test=jumps"
   "+test=matte"
   "+test=edges"
@@ -22,6 +22,8 @@ runs=(
   "+test=stalls"
   "+test=regs"
 )
+
+all_runs=("${runs[@]}")
 
 # Pick runs by name if any are given
 if [ $# -gt 0 ]; then
@@ -42,8 +44,22 @@ if [ $# -gt 0 ]; then
   runs=("${selected[@]}")
 fi
 
-# Check the tools and the case files
+# Check the tools
 command -v verilator >/dev/null || { echo "run_bench: verilator not found"; exit 2; }
+command -v python3 >/dev/null || { echo "run_bench: python3 not found"; exit 2; }
+
+# Check that both design files list exactly these runs
+for design in designs/mci_top.json designs/mci_lane.json; do
+  if ! printf '%s\n' "${all_runs[@]}" | python3 -c '
+import json, sys
+listed = json.load(open(sys.argv[1]))["bench"]["plusargs"]
+sys.exit(0 if listed == [line.rstrip("\n") for line in sys.stdin] else 1)' "$design"; then
+    echo "run_bench: the bench plusargs in $design differ from this script's runs"
+    exit 2
+  fi
+done
+
+# Check the sources and the case files
 for file in "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" rtl/common/mci_pkg.sv rtl/lane/mci_lane.sv tb/mci_tb.sv; do
   [ -f "$file" ] || { echo "run_bench: $file is missing"; exit 2; }
 done
@@ -99,7 +115,7 @@ for entry in "${runs[@]}"; do
   if [ $verdict = FAIL ]; then
     grep -E 'ERROR|%Error|Assertion|%Fatal' "$log" | head -5 | sed 's/^/    /'
   fi
-  grep '^FIGURE' "$log" | sed 's/^/    /'
+  grep -E '^FIGURE|WARNING' "$log" | sed 's/^/    /'
 done
 printf 'run_bench: %.1f s of simulation in all\n' "$total_time"
 echo "$passed passed, $failed failed"

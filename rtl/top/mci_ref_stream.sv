@@ -148,7 +148,7 @@ module mci_ref_stream
     if (!rst_n) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= !halt && !restart && window_next && !hold && (!taking || limit_ok);
+      in_ready <= !halt && !restart && window_next && !(hold && limit_active_next) && (!taking || limit_ok);
     end
   end
 

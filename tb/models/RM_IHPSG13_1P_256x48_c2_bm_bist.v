@@ -37,8 +37,12 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
   wire [WIDTH-1:0] mask = A_BIST_EN ? A_BIST_BM : A_BM;
 
   // Stuck-at fault from plusargs
-  // The plusarg names the instance by the tail of its hierarchical path, so
-  // +fault_macro=u_vrow2.u_sram.u_macro selects one vector SRAM.
+  // The plusarg names instances by the tail of their hierarchical paths,
+  // separated by commas, so
+  // +fault_macro=u_lane1.u_bank_ne.u_sram.u_macro,u_vrow2.u_sram.u_macro
+  // selects one lane bank and one vector SRAM. Bit, value and address are
+  // shared by every named instance.
+  reg [8*256-1:0] fault_list;
   reg [8*256-1:0] fault_name;
   reg [8*256-1:0] own_path;
   reg             fault_on;
@@ -46,7 +50,7 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
   reg             fault_value;
   integer         fault_bit;
   integer         fault_addr;
-  integer         name_length;
+  integer         list_length;
   integer         i;
 
   initial begin
@@ -55,24 +59,26 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
     fault_value = 1'b0;
     fault_bit = 0;
     fault_addr = 0;
+    fault_list = 0;
     fault_name = 0;
-    if ($value$plusargs("fault_macro=%s", fault_name)) begin
+    if ($value$plusargs("fault_macro=%s", fault_list)) begin
       $sformat(own_path, "%m");
       own_path = plain_path(own_path);
-      fault_name = plain_path(fault_name);
 
-      // Measure the name and compare it with the end of our path
-      name_length = 0;
+      // Split the list, whose first character sits in the highest used byte
+      list_length = 0;
       for (i = 0; i < 256; i = i + 1) begin
-        if (fault_name[8*i +: 8] != 8'h00) name_length = i + 1;
+        if (fault_list[8*i +: 8] != 8'h00) list_length = i + 1;
       end
-      fault_on = (name_length > 0);
-      for (i = 0; i < name_length; i = i + 1) begin
-        if (own_path[8*i +: 8] != fault_name[8*i +: 8]) fault_on = 1'b0;
+      for (i = list_length - 1; i >= 0; i = i - 1) begin
+        if (fault_list[8*i +: 8] == ",") begin
+          if (tail_match(own_path, plain_path(fault_name))) fault_on = 1'b1;
+          fault_name = 0;
+        end else begin
+          fault_name = {fault_name[8*255-1:0], fault_list[8*i +: 8]};
+        end
       end
-      if (fault_on && name_length < 256) begin
-        if (own_path[8*name_length +: 8] != "." && own_path[8*name_length +: 8] != 8'h00) fault_on = 1'b0;
-      end
+      if (tail_match(own_path, plain_path(fault_name))) fault_on = 1'b1;
 
       // Read the bit, the stuck value and an optional single address
       if (!$value$plusargs("fault_bit=%d", fault_bit)) fault_bit = 0;
@@ -131,6 +137,27 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
           end
           start = position + 1;
         end
+      end
+    end
+  endfunction
+
+  // Compare a name with the end of a path, at a scope boundary
+  function tail_match;
+    input [8*256-1:0] path;
+    input [8*256-1:0] name;
+    integer length;
+    integer j;
+    begin
+      length = 0;
+      for (j = 0; j < 256; j = j + 1) begin
+        if (name[8*j +: 8] != 8'h00) length = j + 1;
+      end
+      tail_match = (length > 0);
+      for (j = 0; j < length; j = j + 1) begin
+        if (path[8*j +: 8] != name[8*j +: 8]) tail_match = 1'b0;
+      end
+      if (tail_match && length < 256) begin
+        if (path[8*length +: 8] != "." && path[8*length +: 8] != 8'h00) tail_match = 1'b0;
       end
     end
   endfunction
