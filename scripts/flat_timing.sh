@@ -1,0 +1,179 @@
+#!/usr/bin/env bash
+# Flat timing of mci_top and its lanes, every mode at both corners
+
+set -u
+cd "$(dirname "$0")/.."
+root=$PWD
+
+fail() {
+  echo "flat_timing: $*"
+  echo "FLAT_TIMING FAIL"
+  exit 1
+}
+
+usage="usage: scripts/flat_timing.sh [--top-netlist V|ODB] [--top-spef SPEF] [--lane-netlist V|ODB] [--lane-spef SPEF]
+       [--estimate] [--modes 'func bist shift'] [--corners 'slow fast'] [--build DIR] [--timeout S]"
+top_results=build/flow_top/results/ihp-sg13g2/mci_top/base
+lane_results=build/flow_lane/results/ihp-sg13g2/mci_lane/base
+top_netlist=$top_results/6_final.odb
+top_spef=$top_results/6_final.spef
+lane_netlist=$lane_results/6_final.odb
+lane_spef=$lane_results/6_final.spef
+estimate=0
+modes="func bist shift"
+corners="slow fast"
+build=build/scripts/flat
+timeout=3600
+while [ $# -gt 0 ]; do
+  case $1 in
+    --top-netlist) top_netlist=$2; shift 2 ;;
+    --top-spef) top_spef=$2; shift 2 ;;
+    --lane-netlist) lane_netlist=$2; shift 2 ;;
+    --lane-spef) lane_spef=$2; shift 2 ;;
+    --estimate) estimate=1; shift ;;
+    --modes) modes=$2; shift 2 ;;
+    --corners) corners=$2; shift 2 ;;
+    --build) build=$2; shift 2 ;;
+    --timeout) timeout=$2; shift 2 ;;
+    *) fail "unknown argument $1; $usage" ;;
+  esac
+done
+
+# Check the tools
+for tool in sta openroad timeout; do
+  command -v $tool >/dev/null || fail "$tool not found"
+done
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+
+# Check the netlists and parasitics
+# Without --estimate a missing SPEF stops the run. With it the run goes on
+# without those parasitics and still fails, because its slack is not sign-off slack.
+[ -f "$top_netlist" ] || fail "$top_netlist is missing"
+[ -f "$lane_netlist" ] || fail "$lane_netlist is missing"
+missing=()
+for spef in "$top_spef" "$lane_spef"; do
+  if [ "$spef" = none ] || [ ! -f "$spef" ]; then
+    [ $estimate -eq 1 ] || fail "$spef is missing (use --estimate to time without it)"
+    missing+=("$spef")
+  fi
+done
+
+# Copy the inputs, since the flows rewrite their own folders
+# A database is written out as a netlist. The flow's 6_final.v leaves out
+# the antenna diodes, whose pins the SPEF names, so the database is preferred.
+mkdir -p "$build"
+build=$(cd "$build" && pwd)
+netlist_of() {
+  local source=$1 name=$2
+  if [ "${source%.odb}" = "$source" ]; then
+    cp "$source" "$build/$name.v" || fail "cannot copy $source"
+    return
+  fi
+  cp "$source" "$build/$name.odb" || fail "cannot copy $source"
+  printf 'read_db %s\nwrite_verilog %s\n' "$build/$name.odb" "$build/$name.v" >"$build/${name}_write.tcl"
+  echo "flat_timing: writing the netlist of $source"
+  rm -f "$build/$name.v"
+  timeout "$timeout" openroad -no_init -no_splash -threads 3 -exit "$build/${name}_write.tcl" \
+    >"$build/${name}_write.log" 2>&1 || fail "openroad could not write the netlist of $source"
+  [ -s "$build/$name.v" ] || fail "no netlist written from $source"
+}
+netlist_of "$top_netlist" top
+netlist_of "$lane_netlist" lane
+copied_top_spef=
+copied_lane_spef=
+if [ -f "$top_spef" ]; then
+  cp "$top_spef" "$build/top.spef" || fail "cannot copy $top_spef"
+  copied_top_spef=$build/top.spef
+fi
+if [ -f "$lane_spef" ]; then
+  cp "$lane_spef" "$build/lane.spef" || fail "cannot copy $lane_spef"
+  copied_lane_spef=$build/lane.spef
+fi
+echo "flat_timing: top $top_netlist, lanes $lane_netlist, output in ${build#$root/}"
+for spef in "${missing[@]}"; do
+  echo "flat_timing: ESTIMATE, no parasitics from $spef"
+done
+
+# Views of each corner: cells and the flows' converted SRAM copies
+libs_slow="$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  $root/build/flow_lane/views/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib
+  $root/build/flow_top/views/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib"
+libs_fast="$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  $root/build/flow_lane/views/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib
+  $root/build/flow_top/views/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib"
+for lib in $libs_slow $libs_fast; do
+  [ -f "$lib" ] || fail "$lib is missing"
+done
+
+# Time every mode at every corner, one corner to a session
+status=0
+results=()
+for mode in $modes; do
+  sdc=constraints/mci_top_$mode.sdc
+  [ -f "$sdc" ] || fail "$sdc is missing"
+  for corner in $corners; do
+    case $corner in
+      slow) libs=$libs_slow ;;
+      fast) libs=$libs_fast ;;
+      *) fail "unknown corner $corner" ;;
+    esac
+    log=$build/${mode}_$corner.log
+    echo "flat_timing: mode $mode, corner $corner, log ${log#$root/}"
+    start=$(date +%s)
+    FLAT_TIMING_MODE=$mode FLAT_TIMING_CORNER=$corner FLAT_TIMING_LIBS="$libs" FLAT_TIMING_SDC=$sdc \
+      FLAT_TIMING_TOP_NETLIST=$build/top.v FLAT_TIMING_LANE_NETLIST=$build/lane.v \
+      FLAT_TIMING_TOP_SPEF=$copied_top_spef FLAT_TIMING_LANE_SPEF=$copied_lane_spef FLAT_TIMING_BUILD=$build \
+      timeout "$timeout" sta -no_init -no_splash -threads 3 -exit scripts/flat_timing.tcl >"$log" 2>&1
+    code=$?
+    grep -E '^flat_timing: (linked|found|u_lane|no par|derate)' "$log"
+    [ $code -eq 124 ] && fail "sta timed out after $timeout s in mode $mode at the $corner corner"
+
+    # Judge the session from its result line, exit code and warnings
+    line=$(grep -E "^FLAT_TIMING_RUN $mode $corner " "$log" | tail -1)
+    if [ -z "$line" ] || [ $code -ne 0 ]; then
+      tail -15 "$log" | sed 's/^/    /'
+      fail "no result from mode $mode at the $corner corner (exit $code), see ${log#$root/}"
+    fi
+    echo "flat_timing: $(( $(date +%s) - start )) s"
+    results+=("${line#FLAT_TIMING_RUN }")
+    spef_lines=$(grep -c '\.spef line' "$log")
+    if [ "$spef_lines" -gt 0 ]; then
+      grep '\.spef line' "$log" | head -3 | sed 's/^/    /'
+      echo "flat_timing: $spef_lines SPEF lines were not applied, so the parasitics are incomplete"
+      status=1
+    fi
+    link_lines=$(grep -cE '^\[ERROR|^Error|not found|no liberty cell' "$log")
+    if [ "$link_lines" -gt "$spef_lines" ]; then
+      grep -E '^\[ERROR|^Error|not found|no liberty cell' "$log" | grep -v '\.spef line' | head -3 | sed 's/^/    /'
+      echo "flat_timing: errors or unresolved names in ${log#$root/}"
+      status=1
+    fi
+  done
+done
+
+# Table of results
+echo "flat_timing: results in ns"
+printf '    %-6s %-5s %10s %12s %10s %12s  %s\n' mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" parasitics
+for result in "${results[@]}"; do
+  read -r mode corner _ setup_wns _ setup_tns _ hold_wns _ hold_tns _ parasitics <<<"$result"
+  verdict=
+  if awk -v a="$setup_wns" -v b="$hold_wns" 'BEGIN { exit !(a < 0 || b < 0) }'; then
+    verdict=FAIL
+    status=1
+  fi
+  printf '    %-6s %-5s %10s %12s %10s %12s  %s %s\n' "$mode" "$corner" "$setup_wns" "$setup_tns" \
+    "$hold_wns" "$hold_tns" "$parasitics" "$verdict"
+done
+
+# Verdict
+if [ ${#missing[@]} -gt 0 ]; then
+  echo "flat_timing: parasitics missing, so the figures are an estimate and cannot pass"
+  echo "FLAT_TIMING FAIL (estimate)"
+  exit 1
+fi
+if [ $status -eq 0 ]; then
+  echo "FLAT_TIMING PASS"
+else
+  echo "FLAT_TIMING FAIL"
+fi
+exit $status
