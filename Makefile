@@ -11,12 +11,14 @@ TOP_RESULTS = build/flow_top/results/ihp-sg13g2/mci_top/base
 ORFS_LANE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LANE_CONFIG)
 ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG)
 
-.PHONY: ci test model-test bench bench-signoff lane-signoff-rtl reset-sim \
-        lane-synth lane-floorplan lane-place lane-check lane-early lane-picture \
-        top-synth top-floorplan top-place top-early top-picture
+.PHONY: ci test model-test reset-sim bench bench-signoff lane-signoff-rtl \
+        lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-views-placed \
+        lane-check lane-scan lane-early lane-margin lane-signoff lane-picture \
+        top-synth top-floorplan top-place top-cts top-route top-final \
+        top-early top-scan top-margin top-signoff flat-timing top-picture signoff
 
 # Continuous integration
-ci: test lane-place lane-check lane-early top-early
+ci: test lane-place lane-check lane-scan lane-early lane-views-placed top-early
 
 # Tests of the RTL and the model
 test: model-test reset-sim bench-signoff lane-signoff-rtl
@@ -50,11 +52,35 @@ lane-floorplan: lane-synth
 lane-place: lane-floorplan
 	$(ORFS_LANE) place
 
+lane-cts: lane-place
+	$(ORFS_LANE) cts
+
+lane-route: lane-cts
+	$(ORFS_LANE) route
+
+lane-final: lane-route
+	$(ORFS_LANE) finish
+
+lane-views: lane-final
+	bash flow/lane/views.sh
+
+lane-views-placed: lane-place
+	VIEW_STAGE=3_place bash flow/lane/views.sh
+
 lane-check:
 	python3 scripts/check_floorplan.py --level lane
 
+lane-scan:
+	python3 scripts/scan_shift_sim.py lane
+
 lane-early:
 	signoff run signoff/mci_lane.toml --early $(LANE_RESULTS)/3_place.odb --out build/signoff/mci_lane.early
+
+lane-margin:
+	bash scripts/macro_margin.sh lane
+
+lane-signoff: lane-views
+	signoff run signoff/mci_lane.toml --out build/signoff/mci_lane -j $(CORES)
 
 lane-picture:
 	openroad -python flow/common/layout_png.py $(LANE_RESULTS)/3_place.odb runs/mci_lane_placed.png
@@ -69,8 +95,33 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(ORFS_TOP) place
 
+top-cts: top-place
+	$(ORFS_TOP) cts
+
+top-route: top-cts
+	$(ORFS_TOP) route
+
+top-final: top-route
+	$(ORFS_TOP) finish
+
 top-early: top-synth
 	signoff run signoff/mci_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/mci_top.early
 
+top-scan:
+	python3 scripts/scan_shift_sim.py top
+
+top-margin:
+	bash scripts/macro_margin.sh top
+
+top-signoff: top-final
+	signoff run signoff/mci_top.toml --out build/signoff/mci_top -j $(CORES)
+
+flat-timing:
+	bash scripts/flat_timing.sh
+
 top-picture:
 	openroad -python flow/common/layout_png.py $(TOP_RESULTS)/3_place.odb runs/mci_top_placed.png
+
+# Every level from a clean checkout, then the project's own checks
+signoff: lane-signoff top-signoff
+	$(MAKE) --no-print-directory reset-sim lane-scan lane-margin top-scan top-margin flat-timing

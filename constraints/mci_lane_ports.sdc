@@ -1,7 +1,10 @@
 # mci_lane port budgets
 
-# Drive and load at the ports
-set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+# Drive and load at the ports. The timing views for the top are written
+# without the drive, because the top times its own drivers into the lane.
+if {![info exists ::lane_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Clock arrival reference
@@ -55,6 +58,11 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 # period outside, and cross up to 5 mm of the top (2.5 ns).
 set_input_delay {*}$outside -max [expr {0.25 * $period + 2.5}] [get_ports {test_mode scan_en}]
 set_input_delay {*}$outside -min 0.0 [get_ports {test_mode scan_en}]
+
+# Bank data outputs. The SRAM views give their load limit as 6.4e-14 in a
+# library whose unit is the picofarad, a slip for 64 fF. Hold them to the
+# 64 fF that is meant, which the flow's converted views also give.
+set_max_capacitance 0.064 [get_pins *u_macro/A_DOUT*]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95

@@ -66,7 +66,8 @@
   "spec": "doc/interface.rst",
   "model": "model/mci_model.py",
   "macros": [
-    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

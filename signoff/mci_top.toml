@@ -34,6 +34,18 @@ lef = "build/views/mci_lane.lef"
 gds = "build/views/mci_lane.gds"
 lib = { slow = "build/views/mci_lane_slow.lib", typical = "build/views/mci_lane_typ.lib", fast = "build/views/mci_lane_fast.lib" }
 
+# Clock and reset pins, from the chip's clock and reset pads
+[[timing.port]]
+name = "clk"
+modes = ["func", "bist", "shift"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "bist", "shift"]
+input_pct = [0.0, 25.0]
+driver = "sg13g2_buf_4"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

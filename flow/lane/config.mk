@@ -70,10 +70,22 @@ export SCAN_CHAINS = 4
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/post_place.tcl
 
-# Clock tree and repair
+# Clock tree and repair. The banks leave the tree in PRE_CTS_TCL and come
+# back ahead of the registers in POST_CTS_TCL, which repairs timing itself.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.03
+export PRE_CTS_TCL = $(LANE_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(LANE_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LANE_FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.08
+
+# Repair margins. Sign-off reads the slow corner with 12% more capacitance
+# than the extraction that the flow sees, and the lane_id paths into the
+# banks lost 0.5 ns between the two.
+export SETUP_SLACK_MARGIN = 0.4
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

@@ -50,10 +50,10 @@ module mci_sram_256x48 (
     bist_en_q <= bist_en;
     enables_q <= men | bist_men;
     change_q <= bist_en ^ bist_en_q;
-    if (armed_q[1] && (bist_en ^ bist_en_q)) begin
+    if (rst_n && armed_q[1] && (bist_en ^ bist_en_q)) begin
       assert (!(men | bist_men) && !enables_q);
     end
-    if (armed_q[1] && change_q) begin
+    if (rst_n && armed_q[1] && change_q) begin
       assert (!(men | bist_men));
     end
   end

@@ -1,0 +1,102 @@
+# mci_top flow settings
+
+MCI_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(MCI_ROOT)/flow/top
+COMMON_FLOW := $(MCI_ROOT)/flow/common
+FLOW_HOME ?= $(abspath $(dir $(firstword $(MAKEFILE_LIST))))
+PYTHON3 ?= python3
+
+export DESIGN_NAME = mci_top
+export DESIGN_NICKNAME = mci_top
+export PLATFORM = ihp-sg13g2
+export NUM_CORES ?= 4
+export WORK_HOME ?= $(MCI_ROOT)/build/flow_top
+
+# Sources
+# The lanes enter as macros, so only mci_bank is read from the lane's RTL.
+TOP_RTL ?= $(MCI_ROOT)/rtl/common/mci_pkg.sv \
+  $(filter-out %/mci_pkg.sv,$(wildcard $(MCI_ROOT)/rtl/common/*.sv)) \
+  $(wildcard $(MCI_ROOT)/rtl/top/*.sv) \
+  $(MCI_ROOT)/rtl/lane/mci_bank.sv
+export VERILOG_FILES = $(TOP_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(MCI_ROOT)/constraints/mci_top_flow.sdc
+export MCI_CONSTRAINTS = $(MCI_ROOT)/constraints
+
+# Lane and SRAM views
+LANE_VIEWS ?= $(MCI_ROOT)/build/views
+SRAM = RM_IHPSG13_1P_256x48_c2_bm_bist
+SRAM_VIEWS = $(WORK_HOME)/views
+SRAM_SOURCES = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(FLOW_HOME)/platforms/$(PLATFORM)/lib/$(SRAM)_$(corner).lib)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(LANE_VIEWS)/mci_lane.lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/$(SRAM)_slow_1p08V_125C.lib $(LANE_VIEWS)/mci_lane_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/$(SRAM)_fast_1p32V_m55C.lib $(LANE_VIEWS)/mci_lane_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/$(SRAM)_typ_1p20V_25C.lib $(wildcard $(LANE_VIEWS)/mci_lane_typ.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# Convert the SRAM's output load limit to picofarads before any step reads it
+$(shell $(PYTHON3) $(COMMON_FLOW)/sram_views.py $(SRAM_VIEWS) $(SRAM_SOURCES) >&2)
+ifneq ($(.SHELLSTATUS),0)
+  $(error sram_views.py could not write the SRAM views)
+endif
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds $(wildcard $(LANE_VIEWS)/mci_lane.gds)
+
+# Corners
+# Synthesis maps against the slow corner, and repair sees slow and fast together.
+export LIB_FILES = $(SLOW_LIB_FILES)
+export CORNERS = slow fast
+
+# Synthesis
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 9876
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+# The column is 720 um wide, not 640. About 300 nets cross each pair of vector
+# SRAMs between the north pins, the SRAM channels and the middle band, and they
+# need about 120 um of Metal2 and Metal4 beside the 596 um SRAMs.
+export TOP_CORE_EDGE = 10.08
+export TOP_COLUMN_WIDTH = 720
+export TOP_CHANNEL_WIDTH = 40
+export TOP_STRIP_HEIGHT = 30
+export TOP_EAST_STRIP = 40
+export DIE_AREA := $(shell $(PYTHON3) $(TOP_FLOW)/die_area.py die $(LANE_VIEWS)/mci_lane.lef)
+export CORE_AREA := $(shell $(PYTHON3) $(TOP_FLOW)/die_area.py core $(LANE_VIEWS)/mci_lane.lef)
+ifeq ($(CORE_AREA),)
+  $(error no lane abstract in $(LANE_VIEWS))
+endif
+export MAKE_TRACKS = $(COMMON_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(TOP_FLOW)/layers.tcl
+
+# Scan flops
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_replace.tcl
+
+# Macros, rows and bus stations
+export TOP_SRAM_CHANNEL = 100
+export TOP_SRAM_HALO = 10
+export TOP_MACRO_HALO = 4
+export MACRO_PLACE_HALO = 4 4
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
+export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
+export TOP_STATION_HEIGHT = 280
+export TOP_END_STAGE_REACH = 130
+export POST_TAPCELL_TCL = $(TOP_FLOW)/stations.tcl
+
+# Power grid
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# Placement
+# The lanes leave no routing resource under them, so the placer's congestion
+# estimate reads two thirds of the die as overflowed whatever it does. Global
+# routing of the placed top is checked instead.
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2 Metal4
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+
+# Scan chains
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+
+# Supplies of placed cells
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_place.tcl
