@@ -24,6 +24,24 @@ sdc = ["constraints/mci_lane_shift.sdc"]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_1024x64_c2_bm_bist.v"]
 
+# The top's vector rows, which the bench instantiates around the lane
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v"]
+
+[[allow]]
+what = "unread_input"
+names = [
+  "ret_in[60]", "ret_in[61]", "ret_in[62]", "ret_in[63]", "ret_in[64]", "ret_in[65]", "ret_in[66]",
+  "ret_in[67]", "ret_in[68]", "ret_in[69]", "ret_in[70]", "ret_in[71]", "ret_in[72]", "ret_in[73]",
+  "ret_in[74]", "ret_in[75]", "ret_in[76]", "ret_in[77]", "ret_in[78]", "ret_in[79]", "test_mode",
+]
+reason = "ret_out passes on only ret_in[59:0] beside the lane's own 20-bit status, so the top 20 bits of ret_in are dropped at each lane; the lane has no clock gate or reset bypass for test_mode to drive, and keeps the port so that all lanes and the top share one port list"
+
+[[timing.macro_pin]]
+name = ["u_bank_*.g_size.u_sram.u_macro/A_DOUT*"]
+reason = "the kit's SRAM Liberty states max_capacitance 6.4e-14 in a picofarad library, a unit slip for 64 fF that no load meets; the SDC holds these pins to 0.064 pF, as do the converted views that the flow repairs against"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
