@@ -13,7 +13,7 @@ ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONF
 
 .PHONY: ci test model-test reset-sim bench bench-signoff lane-signoff-rtl \
         lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-views-placed \
-        lane-check lane-scan lane-early lane-margin lane-signoff lane-picture \
+        lane-check lane-scan lane-early lane-margin lane-signoff lane-picture lane-clocks lane-routed-picture \
         top-synth top-floorplan top-place top-cts top-route top-final \
         top-early top-scan top-margin top-signoff flat-timing top-picture signoff
 
@@ -52,14 +52,23 @@ lane-floorplan: lane-synth
 lane-place: lane-floorplan
 	$(ORFS_LANE) place
 
+# The do- targets run one stage on the saved database of the stage before,
+# so a hook edited after the floorplan does not send make back to it.
 lane-cts: lane-place
-	$(ORFS_LANE) cts
+	$(ORFS_LANE) do-cts
 
 lane-route: lane-cts
-	$(ORFS_LANE) route
+	$(ORFS_LANE) do-grt
+	$(ORFS_LANE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 lane-final: lane-route
-	$(ORFS_LANE) finish
+	$(ORFS_LANE) do-finish do-gds
+
+lane-clocks:
+	for corner in slow fast typ; do $(ORFS_LANE) run RUN_SCRIPT=$(CURDIR)/flow/lane/clock_report.tcl CORNERS=$$corner RUN_LOG_NAME_STEM=clock_report_$$corner; done
+
+lane-routed-picture:
+	klayout -b -r flow/lane/routed_png.py -rd gds=$(LANE_RESULTS)/6_final.gds -rd png=runs/mci_lane_routed.png
 
 lane-views: lane-final
 	bash flow/lane/views.sh

@@ -48,8 +48,8 @@ is not yet in place.
      - The source position is clamped before the tap split, taps outside
        the picture get weight 0, and window words outside the picture are
        written as zero.
-     - bench run ``edges``. Open: the four-state reset simulation is not
-       yet written.
+     - bench run ``edges`` and the four-state reset simulation
+       (``scripts/reset_sim.sh``, in CI).
    * - DR-4
      - A 1,024-word march runs on all 20 SRAMs. At address 256 a vector
        SRAM reads its word 0, which the element has already written, so a
@@ -103,8 +103,10 @@ is not yet in place.
      - A lockup latch on the top's clock ends each top segment.
        ``scan_en`` is left free in the flow's SDC so that shift paths get
        hold repair.
-     - shift-mode hold at the fast corner in ``make signoff``. Open: the
-       scan shift simulation through all 16 chains is not yet written.
+     - ``scripts/scan_shift_sim.py top``, which shifts through all 16
+       chains of the placed top with the routed lane (1,098 to 1,100
+       flops each), and shift-mode hold at the fast corner in
+       ``make signoff``. Open: the top is not routed yet.
    * - DR-10
      - 9.876 - 7.72 - 0.30 - 0.50 - 0.33 = 1.03 ns are left on the SRAM
        read path, not the 1.2 ns planned. The SRAM inputs need 1.1 to 1.4
@@ -113,9 +115,10 @@ is not yet in place.
      - major
      - The SRAM clock runs ahead of the capture registers by at least
        0.85 ns at the slow corner (about 0.42 ns at the fast corner).
-     - hold at both corners in ``make signoff``. Open: the macro margin
-       check (0.5 ns setup on all functional macro paths) is not yet
-       written.
+     - lane sign-off hold at both corners (run lane-r8, +0.090 ns at
+       fast) and ``scripts/macro_margin.sh``. Open: the lane's margin is
+       0.237 ns on ``lane_id`` into ``A_MEN`` against 0.5 ns, and the top is
+       not routed.
    * - DR-11
      - A lane of 1,600 x 1,130 um less four SRAMs and their 10 um halos
        leaves 0.707 mm2, so 52% allows 0.368 mm2 of cells against an

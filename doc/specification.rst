@@ -440,9 +440,13 @@ standard-cell area, scan flops included:
      - 312
      - 1,186.92 um
 
-The planned outline is therefore 1,598.88 x 1,156.68 um. It is an
-estimate from 17,000 cells at about 22 um2 each, and ``flow/lane/outline.py``
-sets the band again from the area of each synthesis. Each extra word of
+The planned outline was 1,598.88 x 1,156.68 um, an estimate from 17,000
+cells at about 22 um2 each. ``flow/lane/outline.py`` sets the band again
+from the area of each synthesis. The first synthesis at a gather depth of
+2 gave ``A`` = 423,175 um2 (341,665 um2 of logic, 55,564 um2 for scan
+replacement of 3,828 flops and 25,946 um2 of tie cells), so the band is
+423,175 / (0.52 x 1,589.28) + 20 = 532.0 um, 319 rows (532.90 um), and
+the lane outline is 1,598.88 x 1,213.38 um. Each extra word of
 gather depth adds 512 scan flops (64 bits x 4 banks x 2 layers) of
 63.5 um2, about 32,500 um2, which raises the band by 39 um.
 
@@ -476,11 +480,16 @@ scan ports run down channel ``ci`` to the south pins below it.
 The die width is rounded up to the 0.48 um site grid. The 40.32 um above
 and below the lane row are the strip and the core inset, placed on the
 0.42 um Metal3 track grid. All three figures follow
-the lane outline and are estimates until the lane's height is set from its
-synthesized area. ``flow/top/die_area.py`` computes them from the lane's
-LEF.
+the lane outline. ``flow/top/die_area.py`` computes them from the lane's
+LEF. With the synthesized lane (1,213.38 um tall) and the column widened
+to 720 um (below), the placed die is 7,335.84 x 1,294.02 um.
 
-The column is 640 um wide. An SRAM ``RM_IHPSG13_1P_256x48_c2_bm_bist`` is
+The column was planned at 640 um. About 300 nets cross each pair of
+vector SRAMs between the column's logic and the lane row, and a global
+route of the placed top overflowed by 10,262 at 640 um and by none at
+720 um, so the column is 720 um wide. The SRAMs face each other in pairs
+across 100 um channels at both ends of the column, and the logic band
+sits at the height of the lanes' link pins. An SRAM ``RM_IHPSG13_1P_256x48_c2_bm_bist`` is
 596.48 x 118.78 um, 616.48 um wide with its halos. The four vector SRAMs
 take 4 x (118.78 + 20) = 555 um of the column's height, which leaves about
 640 x 600 um (0.38 mm2) for logic. The top's 12,000 cells are about
@@ -654,10 +663,13 @@ Size
      - 80,000
      - 20
 
-``GATHER_DEPTH`` moves the lane's size most. The cells are counted at the
-first synthesis, and the depth is then set within 2 to 4 to come nearest
-17,000 cells per lane. Until then each cell count and area in this
-document is an estimate.
+``GATHER_DEPTH`` moves the lane's size most. The first synthesis in the
+flow (slow Liberty, area mapping, ABC buffers removed) gave 21,172 cells
+per lane at depth 2, and a typical-Liberty synthesis gave 16,585, 18,293
+and 18,814 cells at depths 2, 3 and 4. Depth 2 comes nearest 17,000 cells
+and is the module default. The top's own logic is 6,669 cells in the flow
+(149,746 um2), about half the planned 12,000. No logic is added to reach
+the plan.
 
 Verification plan
 -----------------
