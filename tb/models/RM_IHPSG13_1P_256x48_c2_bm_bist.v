@@ -107,6 +107,7 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
     integer start;
     integer out;
     integer j;
+    integer stop;
     reg     ended;
     reg     keep;
     begin
@@ -123,12 +124,17 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
           if (position - start >= 6 && path[8*(position-1) +: 8] == "g" && path[8*(position-2) +: 8] == "e"
               && path[8*(position-3) +: 8] == "n" && path[8*(position-4) +: 8] == "b"
               && path[8*(position-5) +: 8] == "l" && path[8*(position-6) +: 8] == "k") keep = 1'b0;
+          // Read a doubled u_u_ prefix as u_, because the flattened gate
+          // netlist prefixes every instance name with u_
+          stop = position;
+          if (position - start >= 4 && path[8*(position-1) +: 8] == "u" && path[8*(position-2) +: 8] == "_"
+              && path[8*(position-3) +: 8] == "u" && path[8*(position-4) +: 8] == "_") stop = position - 2;
           if (keep) begin
             if (out > 0 && out < 256) begin
               plain_path[8*out +: 8] = ".";
               out = out + 1;
             end
-            for (j = start; j < position; j = j + 1) begin
+            for (j = start; j < stop; j = j + 1) begin
               if (out < 256 && path[8*j +: 8] != "\\" && path[8*j +: 8] != " ") begin
                 plain_path[8*out +: 8] = path[8*j +: 8];
                 out = out + 1;
