@@ -65,6 +65,15 @@ tool on extracted parasitics.
      - 0
      - 7 of 8 decks clean, 1 unfinished
      - 510,113
+   * - lane-r9
+     - lane
+     - GDS, SIGNOFF PASS
+     - +0.173
+     - 0
+     - +0.090 (fast)
+     - 0
+     - clean (density not checked)
+     - 510,113
    * - top-p1
      - top
      - placement
@@ -82,7 +91,9 @@ Records:
 
 * :doc:`lane-r1` lane index budget
 * :doc:`lane-r4` lane power grid pitch
-* :doc:`lane-r8` lane clock tree, routing and sign-off repairs
+* :doc:`lane-r8` lane clock tree, routing and sign-off repairs (lane-r9 is
+  the same layout, signed off once the bench's fault path and the SRAM
+  wrapper's check were mended)
 * :doc:`top-p1` top column width and channel routing
 
 Open items
@@ -93,9 +104,11 @@ Open items
   planned SRAM clock lead at the top.
 * The macro margin of the lane is 0.237 ns on ``lane_id`` into ``A_MEN``,
   against 0.5 ns.
-* Lane gate-level simulation fails on the fault path of the
-  ``bist_fault`` run and, from two random starts, on the SRAM wrapper's
-  assertion (since gated by reset, not yet rerun).
+* The lane's sign-off left three mutant survivors: lane 0's matte
+  carry-in bit 1 stuck at 1 (lane 0's carry-in always has eight zero
+  fraction bits and the recursion absorbs a 2/256 offset within two
+  pixels), the halt clear of ``rec_valid`` in ``mci_addr_gen`` and
+  ``fetch_ring`` never reset. They need better tests or a written proof.
 * Flat timing across both levels waits for the routed top.
 * The top's part of the floorplan check (channel widths, pin sides,
   stations) is not written.

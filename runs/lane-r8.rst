@@ -77,3 +77,19 @@ worst setup path is still ``lane_id[0]`` into a bank's ``A_MEN``, about
 20 cells deep, and the macro margin check reads 0.237 ns on that path
 against its 0.5 ns target. Registering ``lane_id`` inside the lane would
 take these paths off the bank pins; that RTL change has not been made.
+
+lane-r9 is a whole sign-off run on the same layout after two fixes
+outside it. The SRAM simulation models now match the fault path of the
+``bist_fault`` run in the tool's flattened netlist, whose instance names
+carry an extra ``u_`` prefix, and the SRAM wrapper's A_BIST_EN check is
+gated by reset, so random start states no longer trip it. Gate-level
+simulation then passed 22 of 22 items and the run ended in SIGNOFF PASS,
+with the DRC density deck not checked as the tool notes. Power on the
+workload is 46.2 mW, of which 17.2 mW is clock power.
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed, 441 s
+   PASS  drc          3 of 3 items passed, 2306 s
+           note: density was not checked
+   SIGNOFF PASS mci_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record

@@ -16,14 +16,14 @@ west, next-frame banks on the east, and the logic band between them.
 
 ## Status
 
-The design is **not signed off**. The lane is routed to GDS. In its last
-sign-off run (lane-r8) timing, electrical, clock, LVS, routing, antenna,
-power and IR checks passed, gate-level simulation failed for two bench
-and assertion causes listed in `signoff/pending`, and one DRC deck had
-not finished when the run was stopped, so that run gave no verdict. The top is placed, with
-its clock tree, routing and sign-off still to do. Figures come from the
-runs recorded in `runs/`, made on the RTL of commit `ccfe13e` and the
-flow scripts of commit `04543a1`.
+The design is **not signed off**. The lane partition `mci_lane` is
+routed to GDS and its whole sign-off run (lane-r9) gave **SIGNOFF PASS**
+(28 checks passed; DRC without the density deck, which the tool notes it
+did not check). The top `mci_top` is placed; its clock tree, routing, GDS
+and sign-off are still to do, so the block as a whole is not signed off.
+Figures come from the runs recorded in `runs/`: the lane runs on the RTL
+of commit `ccfe13e` (behaviour unchanged since), the lane sign-off at
+commit `ed0ee2e`, and the top placement at commit `04543a1`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -36,18 +36,20 @@ flow scripts of commit `04543a1`.
 | Top's own cells | 12,000 planned, 24,000 ceiling | 6,669 at synthesis | top flow |
 | Gather depth | 2 to 4, nearest 17,000 cells | 2 | lane synthesis |
 | Lane utilization at floorplan | 52% | 51.9% | `scripts/check_floorplan.py` |
-| Lane setup, all modes, slow / typ / fast | no negative slack | +0.173 / +3.41 / +3.86 ns | lane sign-off, run lane-r8 |
-| Lane hold, all modes, slow / typ / fast | no negative slack | +0.359 / +0.186 / +0.090 ns | lane sign-off, run lane-r8 |
+| Lane setup, func and bist, slow / typ / fast | no negative slack | +0.173 / +2.78 / +3.42 ns | lane sign-off, run lane-r9 |
+| Lane hold, all modes, slow / typ / fast | no negative slack | +0.359 / +0.186 / +0.090 ns | lane sign-off, run lane-r9 |
 | SRAM clock lead over its registers | at least 0.85 ns slow | 1.147 ns slow, 0.512 ns fast | `flow/lane/clock_report.tcl`, run lane-r8 |
 | Macro margin, functional paths | 0.5 ns setup | 0.237 ns (lane, `lane_id` to `A_MEN`) | `scripts/macro_margin.sh lane`, open |
-| Lane static IR drop | 1.5% per rail | 0.04% | lane sign-off, run lane-r8 |
-| Lane DRC, LVS, antennas | clean | 7 of 8 decks clean, LVS clean, 0 antennas | lane sign-off, run lane-r8 |
+| Lane static IR drop | 1.5% per rail | 0.04% (0.5 mV) at 46.2 mW | lane sign-off, run lane-r9 |
+| Lane DRC, LVS, antennas | clean | clean (density not checked), LVS clean, 0 antennas | lane sign-off, run lane-r9 |
+| Lane sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | `signoff run signoff/mci_lane.toml`, run lane-r9 |
 | Top setup, placed, slow corner | WNS no worse than -0.5 ns | +2.07 ns, TNS 0 | run top-p1 |
 | Scan chains | 16, within 10% | 16 chains of 1,098 to 1,100 flops | `scripts/scan_shift_sim.py top`, placed top with routed lane |
 | Flat timing across both levels | no negative slack | not run (top not routed) | `scripts/flat_timing.sh`, open |
 
-Open items with their figures are listed in `signoff/pending` and at the
-end of `runs/README.rst`.
+Open items are listed at the end of `runs/README.rst`. `signoff/pending`
+holds no row, because the lane has no failing item and the top has not
+been run.
 
 ## Tools
 
