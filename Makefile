@@ -11,22 +11,31 @@ TOP_RESULTS = build/flow_top/results/ihp-sg13g2/mci_top/base
 TOP_FINAL = build/flow_top/results/ihp-sg13g2/mci_top/eco
 ORFS_LANE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LANE_CONFIG)
 ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG)
+# Threads of the top's detailed routing, ECO and final stages. Results follow
+# the thread count, so it is fixed here (the stages before take 4 from the
+# top's config.mk, the lane 6 from its own).
+TOP_ROUTE_CORES = 8
+ORFS_TOP_ROUTE = $(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES)
 
-.PHONY: ci test model-test reset-sim bench bench-signoff lane-signoff-rtl \
+.PHONY: ci test model-test checks-test reset-sim bench bench-signoff lane-signoff-rtl \
         lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-views-placed \
         lane-check lane-scan lane-early lane-margin lane-signoff lane-picture lane-clocks lane-routed-picture \
         top-synth top-floorplan top-place top-cts top-route top-final top-eco \
-        top-check top-early top-scan top-margin top-signoff flat-timing top-picture top-routed-picture handoff signoff
+        top-check top-early top-scan top-margin top-edge-area top-signoff flat-timing top-picture top-routed-picture handoff signoff
 
 # Continuous integration
 ci: test lane-place lane-check lane-scan lane-early lane-views-placed top-early
 
 # Tests of the RTL and the model
-test: model-test reset-sim bench-signoff lane-signoff-rtl
+test: model-test checks-test reset-sim bench-signoff lane-signoff-rtl
 
 model-test:
 	@echo "make: model tests"
 	python3 -m pytest -q tests/model
+
+checks-test:
+	@echo "make: tests of the project's own checks"
+	python3 -m pytest -q tests/checks
 
 reset-sim:
 	@echo "make: four-state reset simulation"
@@ -113,10 +122,10 @@ top-cts: top-place
 
 top-route: top-cts
 	$(ORFS_TOP) do-grt
-	$(ORFS_TOP) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_TOP_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: top-route
-	$(ORFS_TOP) do-finish do-gds
+	$(ORFS_TOP_ROUTE) do-finish do-gds
 
 # ECO on the routed top against sign-off's extracted parasitics: clock nets
 # over the fanout limit, slew, load and hold. It writes the routed stage of
@@ -124,9 +133,9 @@ top-final: top-route
 top-eco: top-final
 	signoff run signoff/mci_top.toml --only parasitics --out build/signoff/mci_top.eco_rc -j $(CORES)
 	mkdir -p $(TOP_FINAL)
-	$(ORFS_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=eco \
+	$(ORFS_TOP_ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_SOURCE_DIR=$(CURDIR)/$(TOP_RESULTS) ECO_SPEF_DIR=$(CURDIR)/build/signoff/mci_top.eco_rc/parasitics
-	$(ORFS_TOP) FLOW_VARIANT=eco do-finish do-gds
+	$(ORFS_TOP_ROUTE) FLOW_VARIANT=eco do-finish do-gds
 
 top-early: top-synth
 	signoff run signoff/mci_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/mci_top.early
@@ -143,6 +152,11 @@ top-signoff: top-eco
 flat-timing:
 	bash scripts/flat_timing.sh
 
+# Minimum metal area along the lanes' edges in the full GDS, which the
+# top's sign-off DRC reads without the lanes' vias
+top-edge-area:
+	python3 scripts/edge_min_area.py --gds $(TOP_FINAL)/6_final.gds
+
 top-picture:
 	openroad -python flow/common/layout_png.py $(TOP_RESULTS)/3_place.odb runs/mci_top_placed.png
 
@@ -155,4 +169,4 @@ handoff:
 
 # Every level from a clean checkout, then the project's own checks and the hand-off views
 signoff: lane-signoff top-signoff
-	$(MAKE) --no-print-directory reset-sim lane-check lane-scan lane-margin top-check top-scan top-margin flat-timing handoff
+	$(MAKE) --no-print-directory reset-sim lane-check lane-scan lane-margin top-check top-scan top-margin top-edge-area flat-timing handoff

@@ -9,7 +9,10 @@ PYTHON3 ?= python3
 export DESIGN_NAME = mci_top
 export DESIGN_NICKNAME = mci_top
 export PLATFORM = ihp-sg13g2
-export NUM_CORES ?= 4
+# Threads are pinned, since results follow the thread count: 4 up to
+# global routing; the Makefile gives detailed routing, the ECO and the
+# final stages 8 (TOP_ROUTE_CORES).
+export NUM_CORES := 4
 export WORK_HOME ?= $(MCI_ROOT)/build/flow_top
 
 # Sources
