@@ -766,18 +766,24 @@ The other checks are listed below.
    * - ``signoff run --early`` on both levels
      - CI
      - constraints of all ports in all modes
+   * - ``scripts/reset_sim.sh`` (four-state reset simulation)
+     - CI
+     - no control output unknown after reset
+   * - ``scripts/scan_shift_sim.py``
+     - CI (placed lane), ``make signoff`` (routed top)
+     - chain order and lockup latches, a pattern shifted through every
+       chain of the netlist
    * - ``make signoff``
      - outside CI
-     - the full sign-off of both levels
-   * - scan shift simulation through every chain
+     - the full sign-off of both levels and the scripts below
+   * - ``scripts/macro_margin.sh``
      - outside CI
-     - chain order and lockup latches on the routed netlist (not yet written)
-   * - macro margin check
+     - 0.5 ns setup slack on all functional macro paths, slow corner
+   * - ``scripts/flat_timing.sh``
      - outside CI
-     - 0.5 ns setup slack on all functional macro paths (not yet written)
-   * - flat timing across both levels
-     - outside CI
-     - link and channel paths with extracted parasitics (not yet written)
-   * - four-state reset simulation
-     - outside CI
-     - no control output unknown after reset (not yet written)
+     - setup and hold across both levels in every mode, slow and fast,
+       with extracted parasitics
+   * - ``scripts/edge_min_area.py``
+     - outside CI (its tests in CI)
+     - minimum metal area (M1.d to M5.d) along the lanes' edges in the
+       full GDS of the top

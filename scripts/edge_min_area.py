@@ -1,17 +1,5 @@
 #!/usr/bin/env python3
-"""Minimum metal area along the edges of the hardened lanes in the top's GDS.
-
-The sign-off DRC of the top reads each lane as a black box: it keeps the
-lane's own wires near its edge but not the vias placed in it, so a short
-lane wire can lose the via pad that makes its area legal. This script
-stands in for the minimum-area rules (M1.d to M5.d) there. It reads the
-full GDS, lane contents included, and checks every merged metal shape that
-lies within BAND um of a lane's edge, inside or outside.
-
-The rules and layers are read from the kit's KLayout deck, not copied.
-Exit status 0 with EDGE_MIN_AREA PASS, 1 on a violation, 2 when a rule, a
-layer, the GDS or a lane instance is missing.
-"""
+# Minimum metal area along the lanes' edges
 
 import argparse
 import os
@@ -24,6 +12,9 @@ except ImportError:
     print("edge_min_area: the klayout Python module is missing", file=sys.stderr)
     sys.exit(2)
 
+# The top's sign-off DRC reads each lane as a black box, with the lane's
+# wires near its edge but without the vias placed in it. Minimum area is
+# judged here on the full GDS instead, with the limits read from the deck.
 RULES = ["M1.d", "M2.d", "M3.d", "M4.d", "M5.d"]
 # Shapes are gathered from a window this much wider than the band. A shape
 # that reaches the window's edge is at least this long, so its area is far
@@ -64,7 +55,7 @@ def read_rules(deck_path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Check M1.d to M5.d along the lanes' edges in the full GDS")
     parser.add_argument("--gds", default="build/flow_top/results/ihp-sg13g2/mci_top/eco/6_final.gds")
     parser.add_argument("--top", default="mci_top")
     parser.add_argument("--macro", default="mci_lane")

@@ -1,4 +1,4 @@
-"""The lane-edge minimum-area check passes a legal layout and fails bad ones."""
+# Lane-edge minimum-area check
 
 import os
 import subprocess
