@@ -17,7 +17,7 @@ ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONF
 TOP_ROUTE_CORES = 8
 ORFS_TOP_ROUTE = $(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES)
 
-.PHONY: ci test model-test checks-test reset-sim bench bench-signoff lane-signoff-rtl \
+.PHONY: ci test model-test checks-test checks-bad reset-sim bench bench-signoff lane-signoff-rtl \
         lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-views-placed \
         lane-check lane-scan lane-early lane-margin lane-signoff lane-picture lane-clocks lane-routed-picture \
         top-synth top-floorplan top-place top-cts top-route top-final top-eco \
@@ -36,6 +36,12 @@ model-test:
 checks-test:
 	@echo "make: tests of the project's own checks"
 	python3 -m pytest -q tests/checks
+
+# The project's checks on inputs with a planted fault. They need the routed
+# lane, both sign-off runs and the flows' views, so they run after sign-off.
+checks-bad:
+	@echo "make: project checks on deliberately bad inputs"
+	bash tests/checks/bad_inputs.sh
 
 reset-sim:
 	@echo "make: four-state reset simulation"
@@ -169,4 +175,4 @@ handoff:
 
 # Every level from a clean checkout, then the project's own checks and the hand-off views
 signoff: lane-signoff top-signoff
-	$(MAKE) --no-print-directory reset-sim lane-check lane-scan lane-margin top-check top-scan top-margin top-edge-area flat-timing handoff
+	$(MAKE) --no-print-directory reset-sim lane-check lane-scan lane-margin top-check top-scan top-margin top-edge-area flat-timing handoff checks-bad

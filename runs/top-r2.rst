@@ -169,11 +169,38 @@ the rule sets that finished:
    polygon: (4049.18,601.76;4049.18,602.435;4049.38,602.435;4049.38,601.76)
 
 The shape lies 1.34 um inside ``u_lane2``'s west edge, on a lane net. The
-lane's own DRC run (lane-r10) reports M4.d clean, the other three lanes
-show no violation, and the merged Metal4 around that point is the same in
-the lane's GDS and in each lane of the top's GDS, so the cause is not
-found yet. Two of the deck's rule sets were still running after 90 minutes
-when the run was stopped, so the run gave no verdict.
+lane's own DRC run (lane-r10) reports M4.d clean. Two of the deck's rule
+sets were still running after 90 minutes when the run was stopped, so the
+run gave no verdict.
+
+The marker comes from the way the sign-off tool reads a hardened lane. It
+checks the lane as a black box, and the GDS that it checks
+(``drc/checked.gds``) keeps the lane's own wires within a few microns of
+its edge but none of the via cells placed in the lane. Compared with the
+flow's GDS in a window of 6 x 80 um at that edge, the checked GDS has none
+of the 62 Via3 and 65 Via4 cuts, and 23 of the 66 merged Metal4 shapes. The marked wire is 0.2 x 0.675 um. In the
+full GDS its Via4 pad (0.21 x 0.29 um) joins it, and the merged shape is
+0.147 um2, above the 0.144 of M4.d. The top's own shapes in the channels
+are the same in both files.
+
+The row in ``signoff/pending`` is therefore a tool item.
+``scripts/edge_min_area.py`` (``make top-edge-area``) stands in for the
+minimum-area rules along the lanes' edges. It reads M1.d to M5.d from the
+kit's deck and checks the full GDS, lanes included, within 5 um of every
+lane edge:
+
+.. code-block:: text
+
+   edge_min_area: M1.d (8/0, 0.09 um2): 32824 shapes judged, 0 below
+   edge_min_area: M2.d (10/0, 0.144 um2): 5736 shapes judged, 0 below
+   edge_min_area: M3.d (30/0, 0.144 um2): 2883 shapes judged, 0 below
+   edge_min_area: M4.d (50/0, 0.144 um2): 1269 shapes judged, 0 below
+   edge_min_area: M5.d (67/0, 0.144 um2): 228 shapes judged, 0 below
+   EDGE_MIN_AREA PASS
+
+Spacing between the lanes' vias and the top's wires at the lanes' edges is
+not checked by either, since the tool does not keep those vias. The top
+routes no signal over a lane, so only the pins' own wires meet there.
 
 The project's own checks on top-eco:
 

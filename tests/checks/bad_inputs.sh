@@ -1,0 +1,229 @@
+#!/usr/bin/env bash
+# Checks on bad inputs
+
+set -u
+cd "$(dirname "$0")/../.."
+work=build/checks_bad
+lane_results=build/flow_lane/results/ihp-sg13g2/mci_lane/base
+start=$(date +%s)
+shown=0
+missed=0
+
+say() {
+  echo "bad_inputs: $*"
+}
+
+miss() {
+  say "$*"
+  missed=$((missed + 1))
+}
+
+# Copy a build input that no run is writing now. A file changed in the last
+# 5 minutes may still be in the middle of a sign-off or flow run, so it is refused.
+take() {
+  local source=$1 target=$2 stamp
+  if [ ! -s "$source" ]; then
+    say "$source is missing"
+    return 1
+  fi
+  stamp=$(stat -c '%Y %s' "$source")
+  if [ $(( $(date +%s) - ${stamp% *} )) -lt 300 ]; then
+    say "$source changed in the last 5 minutes, so it may still be written"
+    return 1
+  fi
+  cp "$source" "$target" || return 1
+  if [ "$(stat -c '%Y %s' "$source")" != "$stamp" ]; then
+    say "$source changed while it was copied"
+    return 1
+  fi
+}
+
+# Count the lines that an edit changed
+changed_lines() {
+  diff "$1" "$2" | grep -c '^>'
+}
+
+# Judge a check that must fail: a non-zero exit, its own FAIL line, and every
+# (file, pattern) pair that follows, which show that the planted fault was found
+judge() {
+  local label=$1 status=$2 log=$3 verdict=$4
+  shift 4
+  if [ "$status" -eq 0 ]; then
+    miss "$label: PASSED, so the fault went unnoticed, see $log"
+    return
+  fi
+  if [ "$status" -eq 124 ]; then
+    miss "$label: timed out, see $log"
+    return
+  fi
+  if ! grep -qE "$verdict" "$log"; then
+    miss "$label: exited with status $status without its FAIL line, see $log"
+    tail -5 "$log" | sed 's/^/    /'
+    return
+  fi
+  if grep -qE 'SPEF lines were not applied|errors or unresolved names|crashed: |Traceback' "$log"; then
+    miss "$label: failed, but on broken inputs or a crash, see $log"
+    grep -E 'SPEF lines were not applied|errors or unresolved names|crashed: |Traceback' "$log" | head -3 |
+      sed 's/^/    /'
+    return
+  fi
+  local evidence=()
+  while [ $# -gt 0 ]; do
+    if ! grep -qE "$2" "$1"; then
+      miss "$label: failed for another reason, no line matches '$2' in $1"
+      tail -3 "$log" | sed 's/^/    /'
+      return
+    fi
+    mapfile -t -O ${#evidence[@]} evidence < <(grep -E "$2" "$1" | head -2)
+    shift 2
+  done
+  say "$label: FAIL as expected"
+  printf '    %s\n' "${evidence[@]}"
+  grep -E "$verdict" "$log" | tail -1 | sed 's/^/    /'
+  shown=$((shown + 1))
+}
+
+mkdir -p "$work"
+say "bad inputs and logs in $work"
+
+# Drop the reset of reg_ack
+label="reset_sim on RTL with reg_ack left out of its reset"
+say "$label"
+rm -rf "$work/rtl" "$work/reset_sim"
+if cp -r rtl "$work/rtl" && sed -i "/^ *reg_ack <= 1'b0;\$/d" "$work/rtl/top/mci_regs.sv" &&
+    [ "$(changed_lines rtl/top/mci_regs.sv "$work/rtl/top/mci_regs.sv")" = 0 ] &&
+    [ "$(diff rtl/top/mci_regs.sv "$work/rtl/top/mci_regs.sv" | grep -c '^<')" = 1 ]; then
+  log=$work/reset_sim.log
+  RESET_SIM_BUILD=$work/reset_sim timeout 1800 bash scripts/reset_sim.sh "$work/rtl" >"$log" 2>&1
+  judge "$label" $? "$log" '^RESET_SIM FAIL' \
+    "$log" '^reset_tb: reg_ack is X' "$log" '^output reg_ack +FAIL'
+else
+  miss "$label: cannot build the bad RTL (the reset of reg_ack in rtl/top/mci_regs.sv was not found once)"
+fi
+
+# Tie one lane scan input low
+label="scan_shift_sim lane on a routed netlist with one scan input tied low"
+say "$label"
+rm -rf "$work/scan"
+mkdir -p "$work/scan"
+if take "$lane_results/6_final.v" "$work/scan/6_final.v"; then
+  flop=$(awk -v bad="$work/scan/lane_bad.v" '
+    /^ sg13g2_/ { cell = $2 }
+    !cut && /\.SCD\(/ { sub(/\.SCD\([^)]*\)/, ".SCD(1'"'"'b0)"); cut = 1; print cell }
+    { print > bad }' "$work/scan/6_final.v")
+  if [ -n "$flop" ] && [ "$(changed_lines "$work/scan/6_final.v" "$work/scan/lane_bad.v")" = 1 ]; then
+    say "SCD of $flop tied low"
+    log=$work/scan.log
+    timeout 1800 python3 scripts/scan_shift_sim.py lane --netlist "$work/scan/lane_bad.v" --build "$work/scan/run" \
+      --timeout 600 >"$log" 2>&1
+    judge "$label" $? "$log" '^SCAN_SHIFT_SIM FAIL' \
+      "$log" '^scan_shift_sim: chain [0-9]+ is broken after .*: no scan element follows$'
+  else
+    miss "$label: no scan input found to cut in $lane_results/6_final.v"
+  fi
+else
+  miss "$label: input missing"
+fi
+
+# Move u_bank_pe off the west core edge
+label="check_floorplan lane with u_bank_pe placed 20 um east of the core edge"
+say "$label"
+rm -rf "$work/floorplan"
+mkdir -p "$work/floorplan/results"
+if take "$lane_results/2_floorplan.odb" "$work/floorplan/results/2_floorplan.odb" &&
+    take "$lane_results/3_place.odb" "$work/floorplan/results/3_place.odb"; then
+  cat >"$work/floorplan/move_bank.tcl" <<'EOF'
+read_db $::env(MOVE_BANK_DB)
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match u_bank_pe.* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+
+    # Unfix the macro for the move, because odb refuses to move a FIRM instance
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + 20 * [$block getDbUnitsPerMicron]}] $y
+    $inst setPlacementStatus $status
+    puts "moved [$inst getName] from $x $y to [$inst getLocation]"
+  }
+}
+write_db $::env(MOVE_BANK_DB)
+EOF
+  MOVE_BANK_DB=$work/floorplan/results/3_place.odb timeout 600 openroad -no_init -no_splash -threads 1 -exit \
+    "$work/floorplan/move_bank.tcl" >"$work/floorplan/move_bank.log" 2>&1
+  if [ "$(grep -c '^moved ' "$work/floorplan/move_bank.log")" = 1 ]; then
+    grep '^moved ' "$work/floorplan/move_bank.log" | sed 's/^/bad_inputs: /'
+    log=$work/floorplan.log
+    timeout 1800 python3 scripts/check_floorplan.py --level lane --results "$work/floorplan/results" >"$log" 2>&1
+    judge "$label" $? "$log" '^FAIL  ' \
+      "$log" '^FAIL  u_bank_pe flush with the core: 20\.00 um to the west edge'
+  else
+    miss "$label: u_bank_pe was not moved, see $work/floorplan/move_bank.log"
+  fi
+else
+  miss "$label: input missing"
+fi
+
+# Swap the hold delay cell on vec_valid for a plain buffer. The buffer keeps
+# the instance and pin names, so the sign-off SPEF still applies to it.
+label="flat_timing func fast with the hold buffer on vec_valid replaced by sg13g2_buf_1"
+say "$label"
+rm -rf "$work/top_run" "$work/lane_run" "$work/flat"
+mkdir -p "$work/top_run/layout" "$work/top_run/parasitics" "$work/lane_run/layout" "$work/lane_run/parasitics"
+if take build/signoff/mci_top/layout/final.v "$work/top_run/layout/signoff.v" &&
+    take build/signoff/mci_top/parasitics/fast_1p32V_m40C.spef "$work/top_run/parasitics/fast_1p32V_m40C.spef" &&
+    take build/signoff/mci_lane/layout/final.v "$work/lane_run/layout/final.v" &&
+    take build/signoff/mci_lane/parasitics/fast_1p32V_m40C.spef "$work/lane_run/parasitics/fast_1p32V_m40C.spef"; then
+  pattern='^ sg13g2_dlygate4sd[0-9]_1 \(hold[0-9]*\) \((\.A(vec_valid),\)$'
+  sed "s/$pattern/ sg13g2_buf_1 \1 \2/" "$work/top_run/layout/signoff.v" >"$work/top_run/layout/final.v"
+  hold=$(sed -n "s/$pattern/\1/p" "$work/top_run/layout/signoff.v")
+  if [ -n "$hold" ] && [ "$(changed_lines "$work/top_run/layout/signoff.v" "$work/top_run/layout/final.v")" = 1 ]; then
+    say "$hold is now sg13g2_buf_1"
+    log=$work/flat.log
+    timeout 1800 bash scripts/flat_timing.sh --top-run "$work/top_run" --lane-run "$work/lane_run" --modes func \
+      --corners fast --build "$work/flat" --timeout 900 >"$log" 2>&1
+    judge "$label" $? "$log" '^FLAT_TIMING FAIL$' \
+      "$log" '^ +func +fast +[0-9.-]+ +[0-9.-]+ +-[0-9.]+ +[0-9.-]+ +extracted FAIL$' \
+      "$work/flat/func_fast.log" "^ .* $hold/X \(sg13g2_buf_1\)$" \
+      "$work/flat/func_fast.log" 'slack \(VIOLATED\)'
+  else
+    miss "$label: no hold delay cell on vec_valid in build/signoff/mci_top/layout/final.v"
+  fi
+else
+  miss "$label: input missing"
+fi
+
+# Raise every lane capacitance by 20% through the SPEF unit
+label="macro_margin lane with the routed SPEF read at 1.2 times its capacitance"
+say "$label"
+rm -rf "$work/macro"
+mkdir -p "$work/macro"
+if take "$lane_results/6_final.odb" "$work/macro/lane.odb" &&
+    take "$lane_results/6_final.spef" "$work/macro/6_final.spef"; then
+  sed '1,40s/^\*C_UNIT 1 PF$/*C_UNIT 1.2 PF/' "$work/macro/6_final.spef" >"$work/macro/heavy.spef"
+  if [ "$(changed_lines "$work/macro/6_final.spef" "$work/macro/heavy.spef")" = 1 ]; then
+    log=$work/macro.log
+    timeout 1800 bash scripts/macro_margin.sh lane --db "$work/macro/lane.odb" --spef "$work/macro/heavy.spef" \
+      --build "$work/macro/run" --timeout 900 >"$log" 2>&1
+    judge "$label" $? "$log" '^MACRO_MARGIN FAIL' \
+      "$log" '^MACRO_MARGIN_MODE func FAIL worst (-[0-9.]+|0\.[0-4][0-9]*) ' \
+      "$log" '^macro_margin: .* [0-9]+ +[0-9]+ +-?[0-9]+\.[0-9]+ FAIL$'
+  else
+    miss "$label: no '*C_UNIT 1 PF' header in $lane_results/6_final.spef"
+  fi
+else
+  miss "$label: input missing"
+fi
+
+# Name the checks left out
+say "handoff.sh not run, because it writes into build/handoff and the top flow results"
+say "edge_min_area.py left to tests/checks/test_edge_min_area.py"
+
+# Give the verdict
+say "$shown of $((shown + missed)) checks failed on their bad inputs, $(( $(date +%s) - start )) s"
+if [ $missed -eq 0 ] && [ $shown -eq 5 ]; then
+  echo "BAD_INPUTS PASS"
+else
+  echo "BAD_INPUTS FAIL"
+  exit 1
+fi
