@@ -21,7 +21,7 @@ ORFS_TOP_ROUTE = $(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES)
         lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-views-placed \
         lane-check lane-scan lane-early lane-margin lane-signoff lane-picture lane-clocks lane-routed-picture \
         top-synth top-floorplan top-place top-cts top-route top-final top-eco \
-        top-check top-early top-scan top-margin top-edge-area top-signoff flat-timing top-picture top-routed-picture handoff signoff
+        top-check top-early top-scan top-margin top-edge-area top-antenna top-signoff flat-timing top-picture top-routed-picture handoff signoff
 
 # Continuous integration
 ci: test lane-place lane-check lane-scan lane-early lane-views-placed top-early
@@ -162,6 +162,11 @@ flat-timing:
 # top's sign-off DRC reads without the lanes' vias
 top-edge-area:
 	python3 scripts/edge_min_area.py --gds $(TOP_FINAL)/6_final.gds
+
+# Antenna ratios of the top's GDS with each diode counted only where the net
+# reaches it, since sign-off cannot see the lanes' input gates
+top-antenna:
+	bash scripts/strict_antenna.sh $(TOP_FINAL)/6_final.gds
 
 top-picture:
 	openroad -python flow/common/layout_png.py $(TOP_RESULTS)/3_place.odb runs/mci_top_placed.png
