@@ -3,10 +3,15 @@ include = "signoff/mci_top.limits.toml"
 design = "designs/mci_top.json"
 patience = 4
 
+# The top's final database comes from the antenna ECO. The hold ECO reads
+# the parasitics of the routed base (-D variant=base).
+[vars]
+variant = "antenna"
+
 [files]
 synth = "build/flow_top/results/ihp-sg13g2/mci_top/base/1_2_yosys.v"
-odb = "build/flow_top/results/ihp-sg13g2/mci_top/eco/6_final.odb"
-gds = "build/flow_top/results/ihp-sg13g2/mci_top/eco/6_final.gds"
+odb = "build/flow_top/results/ihp-sg13g2/mci_top/$variant/6_final.odb"
+gds = "build/flow_top/results/ihp-sg13g2/mci_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
