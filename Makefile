@@ -109,7 +109,7 @@ lane-margin:
 	bash scripts/macro_margin.sh lane
 
 lane-signoff: lane-views
-	signoff run signoff/mci_lane.toml --out build/signoff/mci_lane -j $(CORES)
+	signoff run signoff/mci_lane.toml --out build/signoff/mci_lane -j $(CORES) --record
 
 lane-picture:
 	openroad -python flow/common/layout_png.py $(LANE_RESULTS)/3_place.odb runs/mci_lane_placed.png
@@ -166,7 +166,7 @@ top-margin:
 	bash scripts/macro_margin.sh top --db $(TOP_FINAL)/6_final.odb
 
 top-signoff: top-antenna-eco
-	signoff run signoff/mci_top.toml --out build/signoff/mci_top -j $(CORES)
+	signoff run signoff/mci_top.toml --out build/signoff/mci_top -j $(CORES) --record
 
 flat-timing:
 	bash scripts/flat_timing.sh

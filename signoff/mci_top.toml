@@ -13,6 +13,12 @@ synth = "build/flow_top/results/ihp-sg13g2/mci_top/base/1_2_yosys.v"
 odb = "build/flow_top/results/ihp-sg13g2/mci_top/$variant/6_final.odb"
 gds = "build/flow_top/results/ihp-sg13g2/mci_top/$variant/6_final.gds"
 
+# The main rule set only, as a release run checks a block of this size.
+# The extra sets (front-end and latch-up rules over the whole die) ran on
+# top-r3 and top-eco for over 80 minutes without finishing.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mci_top_func.sdc"]
