@@ -32,43 +32,58 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Move leaf clock buffers that sit far from their registers
-# The tree builder left the leaf buffers of the bus stations' gated clocks
-# 500 to 700 um from their flops, whose clock slew then broke the typical
-# corner's 150 ps. Trunk and branch buffers stay where they are.
+# Move the bus stations' clock buffers to their flops
+# The tree builder put each station's gated tree (root, split and leaf
+# buffers) near the north edge, 500 to 700 um from the station's flops and
+# gate, whose clock slew then broke the typical corner's 150 ps. Each
+# buffer goes to the mean place of the flops that it clocks. Trunk, link
+# and column buffers stay where they are.
+proc clocked_flops {net} {
+  set places {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend places {*}[clocked_flops $output]
+      }
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend places [list $x $y]
+    }
+  }
+  return $places
+}
+
 set moved 0
 foreach inst [$block getInsts] {
-  set output [$inst findITerm X]
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || $output eq "NULL"} {
+  set name [$inst getName]
+  if {![string match *_station* $name] || [string match *_clk_link* $name] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
     continue
   }
-  set net [$output getNet]
+  set net [[$inst findITerm X] getNet]
   if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set places [clocked_flops $net]
+  if {[llength $places] == 0} {
     continue
   }
   set sum_x 0
   set sum_y 0
-  set loads 0
-  set leaf 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-      set leaf 0
-    }
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      incr sum_x $x
-      incr sum_y $y
-      incr loads
-    }
+  foreach place $places {
+    lassign $place x y
+    incr sum_x $x
+    incr sum_y $y
   }
-  if {$loads == 0 || !$leaf} {
-    continue
-  }
-  set x [expr {$sum_x / $loads}]
-  set y [expr {$sum_y / $loads}]
+  set x [expr {$sum_x / [llength $places]}]
+  set y [expr {$sum_y / [llength $places]}]
   lassign [$inst getLocation] old_x old_y
-  if {hypot($x - $old_x, $y - $old_y) > 300 * $dbu} {
-    puts "eco_fix: [$inst getName] moved [format %.0f [expr {hypot($x - $old_x, $y - $old_y) / $dbu}]] um to its $loads loads"
+  if {hypot($x - $old_x, $y - $old_y) > 100 * $dbu} {
+    puts "eco_fix: [$inst getName] moved [format %.0f [expr {hypot($x - $old_x, $y - $old_y) / $dbu}]] um to its [llength $places] flops"
     $inst setLocation $x $y
     incr moved
   }
