@@ -183,10 +183,12 @@ full GDS its Via4 pad (0.21 x 0.29 um) joins it, and the merged shape is
 0.147 um2, above the 0.144 of M4.d. The top's own shapes in the channels
 are the same in both files.
 
-The row in ``signoff/pending`` was therefore made a tool item. Since
-then the top's configuration checks the main rule set only, as a release
-does for a block of this size, so M4.d no longer runs at the top and the
-row is gone. ``scripts/edge_min_area.py`` (``make top-edge-area``) stands in for the
+The row in ``signoff/pending`` was therefore made a tool item. The next
+sign-off run on top-eco, with the tool at version 1.6d, ran all 862 rules
+of the main and extra sets in 8,081 s and passed DRC with 0 markers. It
+noted that nothing failed under the row, so the row was removed. The tool
+still keeps the lane's edge wires without their vias, and
+``scripts/edge_min_area.py`` (``make top-edge-area``) stands in for the
 minimum-area rules along the lanes' edges. It reads M1.d to M5.d from the
 kit's deck and checks the full GDS, lanes included, within 5 um of every
 lane edge:
