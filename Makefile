@@ -9,8 +9,7 @@ TOP_CONFIG = $(CURDIR)/flow/top/config.mk
 LANE_RESULTS = build/flow_lane/results/ihp-sg13g2/mci_lane/base
 TOP_RESULTS = build/flow_top/results/ihp-sg13g2/mci_top/base
 TOP_ECO = build/flow_top/results/ihp-sg13g2/mci_top/eco
-TOP_ANTENNA = build/flow_top/results/ihp-sg13g2/mci_top/antenna
-TOP_FINAL = build/flow_top/results/ihp-sg13g2/mci_top/fix
+TOP_FINAL = build/flow_top/results/ihp-sg13g2/mci_top/antenna
 ORFS_LANE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LANE_CONFIG)
 ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG)
 # Threads of the top's detailed routing, ECO and final stages. Results follow
@@ -22,7 +21,7 @@ ORFS_TOP_ROUTE = $(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES)
 .PHONY: ci test model-test checks-test checks-bad reset-sim bench bench-signoff lane-signoff-rtl \
         lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-views-placed \
         lane-check lane-scan lane-early lane-margin lane-signoff lane-picture lane-clocks lane-routed-picture \
-        top-synth top-floorplan top-place top-cts top-route top-final top-eco top-antenna-eco top-fix-eco \
+        top-synth top-floorplan top-place top-cts top-route top-final top-eco top-antenna-eco \
         top-check top-early top-scan top-margin top-edge-area top-antenna top-signoff flat-timing top-picture top-routed-picture handoff signoff
 
 # Continuous integration
@@ -152,20 +151,10 @@ top-eco: top-final
 # and the ECO reads its report.
 top-antenna-eco: top-eco
 	-STRICT_ANTENNA_BUILD=build/scripts/antenna_eco bash scripts/strict_antenna.sh $(TOP_ECO)/6_final.gds
-	mkdir -p $(TOP_ANTENNA)
+	mkdir -p $(TOP_FINAL)
 	$(ORFS_TOP) FLOW_VARIANT=antenna run RUN_SCRIPT=$(CURDIR)/flow/top/eco_antenna.tcl RUN_LOG_NAME_STEM=eco_antenna \
 	  ECO_SOURCE_DIR=$(CURDIR)/$(TOP_ECO) ANTENNA_REPORT=$(CURDIR)/build/scripts/antenna_eco/antenna.lyrdb
 	$(ORFS_TOP) FLOW_VARIANT=antenna do-finish do-gds
-
-# Last repair round against sign-off's parasitics of the antenna ECO: leaf
-# clock buffers far from their flops, slew, load and hold (flow variant fix,
-# at 4 threads)
-top-fix-eco: top-antenna-eco
-	signoff run signoff/mci_top.toml -D variant=antenna --only parasitics --out build/signoff/mci_top.fix_rc -j $(CORES)
-	mkdir -p $(TOP_FINAL)
-	$(ORFS_TOP) FLOW_VARIANT=fix run RUN_SCRIPT=$(CURDIR)/flow/top/eco_fix.tcl RUN_LOG_NAME_STEM=eco_fix \
-	  ECO_SOURCE_DIR=$(CURDIR)/$(TOP_ANTENNA) ECO_SPEF_DIR=$(CURDIR)/build/signoff/mci_top.fix_rc/parasitics
-	$(ORFS_TOP) FLOW_VARIANT=fix do-finish do-gds
 
 top-early: top-synth
 	signoff run signoff/mci_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/mci_top.early
@@ -176,7 +165,7 @@ top-scan:
 top-margin:
 	bash scripts/macro_margin.sh top --db $(TOP_FINAL)/6_final.odb
 
-top-signoff: top-fix-eco
+top-signoff: top-antenna-eco
 	signoff run signoff/mci_top.toml --out build/signoff/mci_top -j $(CORES) --record
 
 flat-timing:

@@ -56,7 +56,7 @@ def read_rules(deck_path):
 
 def main():
     parser = argparse.ArgumentParser(description="Check M1.d to M5.d along the lanes' edges in the full GDS")
-    parser.add_argument("--gds", default="build/flow_top/results/ihp-sg13g2/mci_top/fix/6_final.gds")
+    parser.add_argument("--gds", default="build/flow_top/results/ihp-sg13g2/mci_top/antenna/6_final.gds")
     parser.add_argument("--top", default="mci_top")
     parser.add_argument("--macro", default="mci_lane")
     parser.add_argument("--deck", default=default_deck())

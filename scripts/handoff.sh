@@ -5,7 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 root=$PWD
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
-top_results=build/flow_top/results/ihp-sg13g2/mci_top/fix
+top_results=build/flow_top/results/ihp-sg13g2/mci_top/antenna
 top_placed=build/flow_top/results/ihp-sg13g2/mci_top/base
 lane_results=build/flow_lane/results/ihp-sg13g2/mci_lane/base
 top_signoff=build/signoff/mci_top
@@ -34,7 +34,7 @@ done
 # Write the top's timing views, one corner in each session
 for corner in fast typ slow; do
   echo "handoff: top view at the $corner corner"
-  make --no-print-directory -C "$flow_home" DESIGN_CONFIG="$root/flow/top/config.mk" FLOW_VARIANT=fix run \
+  make --no-print-directory -C "$flow_home" DESIGN_CONFIG="$root/flow/top/config.mk" FLOW_VARIANT=antenna run \
     RUN_SCRIPT="$root/flow/common/views.tcl" CORNERS=$corner VIEW_SDC="$root/constraints/mci_top_flow.sdc" \
     RUN_LOG_NAME_STEM=views_$corner > build/handoff_views_$corner.log 2>&1 ||
     fail "the $corner view failed; see build/handoff_views_$corner.log"

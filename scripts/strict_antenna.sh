@@ -10,7 +10,7 @@ fail() {
   exit 1
 }
 
-gds=${1:-build/flow_top/results/ihp-sg13g2/mci_top/fix/6_final.gds}
+gds=${1:-build/flow_top/results/ihp-sg13g2/mci_top/antenna/6_final.gds}
 top=${STRICT_ANTENNA_TOP:-mci_top}
 build=${STRICT_ANTENNA_BUILD:-build/scripts/antenna}
 threads=${STRICT_ANTENNA_THREADS:-4}

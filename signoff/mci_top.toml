@@ -3,10 +3,10 @@ include = "signoff/mci_top.limits.toml"
 design = "designs/mci_top.json"
 patience = 4
 
-# The top's final database comes from the last repair round (fix). Each
-# ECO reads the parasitics of the stage before it (-D variant=base, antenna).
+# The top's final database comes from the antenna ECO. The hold ECO reads
+# the parasitics of the routed base (-D variant=base).
 [vars]
-variant = "fix"
+variant = "antenna"
 
 [files]
 synth = "build/flow_top/results/ihp-sg13g2/mci_top/base/1_2_yosys.v"

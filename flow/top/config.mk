@@ -118,11 +118,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.3
-# Long column and channel nets read 10 to 15% more slew and load at sign-off
-# than in the flow: 300 fF limits were broken by up to 34 fF, and an SRAM
-# address pin reached 0.68 ns against 0.595 ns, at margins of 20.
-export SLEW_MARGIN = 50
-export CAP_MARGIN = 40
+# Repair after placement and global routing keeps 20% of slew and load.
+# Long column and channel nets read 10 to 15% more at sign-off, so the
+# tree's hook repairs with 60% and 50%, and the ECO with 25% against
+# sign-off's own parasitics. top-r3 was built with these margins.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export COMMON_FLOW
 export TOP_FLOW
 export LANE_VIEWS
