@@ -126,12 +126,39 @@ tool on extracted parasitics.
      - 0
      - +0.015 (fast)
      - 0
-     - 1 (M4.d), 2 rule sets unfinished
+     - 0, all 862 rules (second run)
+     - 299,130
+   * - top-antenna
+     - top
+     - antenna ECO on top-eco, GDS, SIGNOFF PASS
+     - +0.621
+     - 0
+     - +0.015 (fast)
+     - 0
+     - 0 (main set)
+     - 299,327
+   * - top-r4
+     - top
+     - clean rebuild, sign-off failed
+     - met
+     - 0
+     - -0.027 (fast, input)
+     - 0
+     - not finished
+     - not recorded
+   * - top-r5
+     - top
+     - clean rebuild to the antenna ECO, sign-off failed
+     - met
+     - 0
+     - met
+     - 0
+     - 0 (main set)
      - not recorded
 
 Layout pictures: ``mci_lane_placed.png`` (lane-r4), ``mci_lane_routed.png``
 (lane-r10), ``mci_top_placed.png`` (top-p1), ``mci_top_cts.png`` (top-r1,
-after the clock tree) and ``mci_top_routed.png`` (top-eco).
+after the clock tree) and ``mci_top_routed.png`` (top-antenna).
 
 Records:
 
@@ -145,23 +172,27 @@ Records:
 * :doc:`top-r1` the top's clock tree: column tree, channel trunk and SRAM branch
 * :doc:`top-r2` routing the top, its first sign-off runs and the ECO (top-r2,
   top-r3 and top-eco)
+* :doc:`top-antenna` diodes behind the gates of the strict antenna count
+* :doc:`top-r4` rebuilds from a clean checkout (top-r4, top-r5)
+* :doc:`checks` the project's own checks on planted faults
 
 Open items
 ----------
 
-* The top's DRC: one M4.d violation inside ``u_lane2`` (a Metal4 shape of
-  0.135 um2 against 0.144 at (4049.18, 601.76) um) that the lane's own DRC
-  does not report, and two rule sets of the deck still running after 90
-  minutes when the run was stopped. The top has no sign-off verdict.
-* ``make signoff`` has not been run end to end from a clean checkout. The
-  runs here ran its stages one at a time, and the top's final database
-  comes from top-r3 through the scripted ECO (``make top-eco``).
-* Hold at the fast corner is thin at the top: +0.015 ns at sign-off, and
-  +0.001 ns in flat timing on the ``rst_n`` input into the reset
-  synchronizer.
+* The strict antenna count (``make top-antenna``) marks 5 nets on
+  top-antenna at cumulative ratios of 206.6 to 230.7 against 200: four
+  behind decoder gates of ``u_vrow1`` whose nets were not identified, and
+  the lane input ``ret_in[2]`` of ``u_lane2``, where the ECO took the
+  nearer ``ret_in[0]`` and ``ret_in[1]``. Sign-off's antenna check passes.
+* Hold at the fast corner is thin at the top (+0.015 ns at sign-off,
+  +0.002 ns in flat timing).
 * The top's clock trunk and the delay cells at the column's root scale
   differently between corners: at fast the far lanes' registers run up to
   0.44 ns after the top's mean (estimated from their views).
+* The tree builder places each bus station's gated clock tree near the
+  north edge, 500 to 700 um from the station's flops. The clock slew there
+  passes on top-antenna, but broke the typical corner's 150 ps on the
+  top-r4 layout.
 * Each bus register gets a tie cell of its own for its unused reset pin.
 * Mutant survivors that the top cannot reach are listed with their
   reasons in the design review: the halt's clear of ``rec_valid`` in the
@@ -169,3 +200,5 @@ Open items
   ``carry_step`` changed during a halt in ``mci_vec_buffer``.
 * ``flow/lane`` keeps its own copies of the clock-lead and timing-report
   scripts that ``flow/common`` holds for the top.
+* The top's sign-off runs DRC with the main rule set only, as a release
+  does for a block of this size. The extra sets passed on top-eco.

@@ -71,6 +71,50 @@ threads):
    strict_antenna: 79 rules, 48 markers
    STRICT_ANTENNA FAIL
 
+Sign-off
+--------
+
+``signoff run signoff/mci_top.toml --record`` on top-antenna, after the
+lane's sign-off had been run again on the frozen RTL, gave SIGNOFF PASS
+with 30 checks passed:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed
+   PASS  clocks       15 of 15 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS mci_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Mode
+     - slow (ns)
+     - typ (ns)
+     - fast (ns)
+   * - setup, func and bist
+     - +0.621
+     - +2.357
+     - +3.259
+   * - setup, shift
+     - +17.695
+     - +18.516
+     - +18.975
+   * - hold, every mode
+     - +0.221
+     - +0.158
+     - +0.015
+
+The worst hold at the fast corner is the input ``ref_next_data[6]`` into
+``u_ref_dist.u_next.data_q[6]``. Port skew is 0.469 ns at slow against
+0.5, clock slew 139 ps at typ against 150, static drop 0.15% at 216.8 mW.
+DRC ran the main rule set (590 rules) with 0 markers, and LVS compared
+220,148 instances. The earlier run of the lane's sign-off predated the
+frozen RTL, which the levels check reported on top-eco.
+
 Open: five nets above 200 in the strict count (206.6 to 230.7). The ECO
 should look up a lane gate's input in the lane's database, and the SRAM
 nets need a net trace from the gate through the SRAM's own wiring.

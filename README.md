@@ -17,27 +17,44 @@ between them.
 
 ![Routed top](runs/mci_top_routed.png)
 
-The routed top (7,335.84 x 1,294.02 um, run top-eco): the west column with
-the four vector SRAMs, then the four lanes with a 40 um channel before
+The routed top (7,335.84 x 1,294.02 um, run top-antenna): the west column
+with the four vector SRAMs, then the four lanes with a 40 um channel before
 each.
 
 ## Status
 
-The design is **not signed off** yet. Both levels are routed to GDS.
+Both levels give **SIGNOFF PASS** on the layouts recorded here: the lane
+partition in run lane-r10 and the top in run top-antenna. The hand-off is
+not complete, because `make` does not yet rebuild top-antenna exactly from
+the repository (see below).
 
-* The lane partition `mci_lane` gave **SIGNOFF PASS** in its whole sign-off
-  run (lane-r10; DRC without the density deck, which the tool notes it did
-  not check).
-* The top `mci_top` was routed (top-r3) and then repaired by a scripted ECO
-  on the routed database (top-eco). Its sign-off run passed every
-  check that it finished. DRC found one violation (M4.d, a Metal4 shape of
-  0.135 um2 against 0.144 inside `u_lane2`, which the lane's own DRC does
-  not report), and two of the deck's rule sets were still running when the
-  run was stopped, so the run gave no verdict and the top is not signed
-  off.
-* The project's own checks pass on the routed top: flat timing across both
-  levels, scan shift through all 16 chains, macro margins, the floorplan
-  and chain checks, and the four-state reset simulation.
+* The lane partition `mci_lane` gives **SIGNOFF PASS** (run lane-r10, whose
+  sign-off was run again on the frozen RTL; DRC without the density deck,
+  which the tool notes it did not check).
+* The top `mci_top` is routed (top-r3), repaired by a scripted ECO against
+  sign-off's parasitics (top-eco), and given antenna diodes by a second
+  scripted ECO (top-antenna). Its sign-off run gives
+  **SIGNOFF PASS** (30 checks; DRC with the main rule set, as a release
+  run checks a block of this size; the extra rule sets passed on top-eco).
+* `make signoff` rebuilt the lane exactly from a clean checkout. Its first
+  top rebuild (top-r4) showed that the config's repair margins had been
+  changed after top-r3 was built, and that layout failed sign-off. The
+  margins are back to the ones top-r3 was built with. A second rebuild
+  (top-r5) matched top-r3 through the clock tree but not from global
+  routing on, because top-r3 was routed by a state of the flow that no
+  commit holds (without the post-route antenna hook). Its sign-off fails on the slew of two SRAM
+  inputs of `u_vrow1` (`A_ADDR[1]` 0.819 ns against 0.595 at slow). The
+  routed base already had them (0.75 ns on sign-off's parasitics), and
+  the hold ECO's repair did not mend them.
+* The project's own checks pass on top-antenna: flat timing across both
+  levels, scan shift through all 16 chains, macro margins, minimum metal
+  area along the lanes' edges, the floorplan and chain checks, and the
+  four-state reset simulation. Each was also seen to fail on a planted
+  fault (`make checks-bad`, `runs/checks.rst`).
+* Open: the strict antenna count (`make top-antenna`) still marks 5 nets
+  at cumulative ratios of 206.6 to 230.7 against 200 (top-antenna, down
+  from 9 on top-eco). Sign-off's own antenna check passes, but it cannot
+  see the lanes' input gates.
 
 **RTL freeze** is declared at commit `992237d`. Later RTL changes need a
 reason from a report, a review or a failing test. The last two RTL changes
@@ -45,33 +62,38 @@ before it came from sign-off reports: `lane_id` registered in the lane
 (macro margin) and a tail flop ending each top scan segment (equivalence).
 Figures below come from the runs recorded in `runs/`: lane-r10 with the
 lane flow and RTL of commit `107c7cd` (the lane's RTL is unchanged since),
-and top-eco with the top flow of commit `ebf6a17` on the frozen RTL.
+and top-antenna on the frozen RTL. top-antenna is top-r3 (globally routed by a
+state of the flow that no commit holds, see `runs/top-r4.rst`), repaired by the hold ECO of
+commit `ebf6a17` and the antenna ECO of commit `a8b5fa8`, and signed off
+with the configuration of commit `ac395bc`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Line throughput (`bench_line_cycles`) | exactly 1,500 cycles | 1,500 | bench run `workload` |
 | BIST time (`bench_bist_cycles`) | at most 20,000 cycles | 10,298 | bench run `bist` |
 | Bench runs | all pass | 11 of 11, on RTL and both netlists of each level | sign-off `bench`, `gatesim` |
-| Coverage, lines and branches | 90% | 99.6% and 99.1% (lane run) | sign-off `coverage`, in CI |
+| Coverage, lines and branches | 90% | top run 99.2% and 98.9%, lane run 99.6% and 99.1% | sign-off `coverage`, in CI |
 | Mutants, lane | 85% all, 70% control | 96.7% and 100%, one survivor that the top cannot reach | lane sign-off, run lane-r10 |
-| Lane cells | 17,000 planned, 34,000 ceiling | 21,176 logic cells at synthesis, 30,111 placed | run lane-r10 |
-| Top's own cells | 12,000 planned, 24,000 ceiling | 7,418 cells at synthesis (7,426 with the lanes and vector SRAMs) | run top-r3 |
+| Mutants, top | 85% all, 70% control | 96.7% and 90.0%, survivors listed in the design review | top sign-off, run top-antenna |
+| Lane cells | 17,000 planned, 34,000 ceiling | 21,176 logic cells at synthesis, 30,111 placed, 510,262 um2 | run lane-r10 |
+| Top's own cells | 12,000 planned, 24,000 ceiling | 7,418 cells at synthesis, 16,235 placed, 299,327 um2 of cells | runs top-r3, top-antenna |
 | Lane utilization at floorplan | 52% | 51.9% | `scripts/check_floorplan.py --level lane` |
 | Lane setup, func and bist, slow / typ / fast | no negative slack | +0.552 / +2.70 / +3.41 ns | lane sign-off, run lane-r10 |
 | Lane hold, all modes, slow / typ / fast | no negative slack | +0.322 / +0.157 / +0.068 ns | lane sign-off, run lane-r10 |
-| Top setup, func and bist, slow / typ / fast | no negative slack | +0.620 / +2.356 / +3.258 ns | top sign-off, run top-eco |
-| Top hold, all modes, slow / typ / fast | no negative slack | +0.221 / +0.158 / +0.015 ns | top sign-off, run top-eco |
-| Flat timing, both levels, every mode | no negative slack | setup +0.565 slow / +3.274 fast, hold +0.277 slow / +0.001 fast | `scripts/flat_timing.sh`, run top-eco |
-| Port skew at the top (slow) | 0.5 ns | within 0.5 ns (clocks check passes) | top sign-off, run top-eco |
-| Macro margin, functional paths | 0.5 ns setup | lane 1.015 ns by the script (sign-off's own slack on that path is 0.552 ns), top 3.049 ns | `scripts/macro_margin.sh`, runs lane-r10 and top-eco |
-| Static IR drop | 1.5% per level | lane 0.04% (0.5 mV) at 46.1 mW; top 0.15% (VSS), 0.13% (VDD) | sign-off, runs lane-r10 and top-eco |
-| DRC, LVS, antennas | clean | lane 0 (density not checked), LVS clean, 0; top: DRC 1 violation (M4.d) with two rule sets unfinished, LVS clean (11 of 11), antennas 0 | sign-off, runs lane-r10 and top-eco |
+| Top setup, func and bist, slow / typ / fast | no negative slack | +0.621 / +2.357 / +3.259 ns | top sign-off, run top-antenna |
+| Top hold, all modes, slow / typ / fast | no negative slack | +0.221 / +0.158 / +0.015 ns | top sign-off, run top-antenna |
+| Flat timing, both levels, every mode | no negative slack | setup +0.565 slow / +3.273 fast, hold +0.277 slow / +0.002 fast | `scripts/flat_timing.sh`, run top-antenna |
+| Port skew at the top (slow) | 0.5 ns | 0.469 ns | top sign-off, run top-antenna |
+| Macro margin, functional paths | 0.5 ns setup | lane 1.015 ns by the script (sign-off's own slack on that path is 0.552 ns), top 3.046 ns | `scripts/macro_margin.sh`, runs lane-r10 and top-antenna |
+| Static IR drop | 1.5% per level | lane 0.04% (0.5 mV) at 46.1 mW; top 0.15% (1.76 mV, VSS) and 0.13% (VDD) at 216.8 mW | sign-off, runs lane-r10 and top-antenna |
+| DRC, LVS, antennas | clean | lane 0 (density not checked), LVS clean, 0; top 0 (590 rules of the main set, and all 862 rules with the extra sets on top-eco), LVS clean (220,148 instances compared), antennas 0 | sign-off, runs lane-r10, top-eco and top-antenna |
+| Strict antenna count (own check) | ratio 200 | 5 nets over, 206.6 to 230.7 (open) | `scripts/strict_antenna.sh`, run top-antenna |
+| Minimum metal area at the lanes' edges (own check) | M1.d to M5.d | 0 shapes below | `scripts/edge_min_area.py`, run top-antenna |
 | Scan chains | 16, within 10% | 1,099 to 1,102 flops (142 to 144 top, 957 to 958 lane), all shift | `scripts/check_floorplan.py --level top`, `scripts/scan_shift_sim.py top` |
 | Top floorplan, pins, stations | as planned | 53 of 53 checks pass | `scripts/check_floorplan.py --level top` |
-| Sign-off verdict | SIGNOFF PASS | lane PASS; top none (run stopped in DRC) | runs lane-r10 and top-eco |
+| Sign-off verdict | SIGNOFF PASS | lane PASS, top PASS | runs lane-r10 and top-antenna |
 
-Open items are listed at the end of `runs/README.rst`. `signoff/pending`
-holds the top's DRC row.
+Open items are listed at the end of `runs/README.rst`.
 
 ## Tools
 
@@ -92,18 +114,23 @@ make ci
 ```
 
 `.ci/run` installs pytest and calls it. It runs the model tests, the
-four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`
-on `mci_top` and `--only lock,design,bench` on `mci_lane`, the lane flow
+tests of the project's own checks (`tests/checks`), the four-state reset
+simulation, `signoff run --only lock,design,bench,coverage,mutants` on
+`mci_top` and `--only lock,design,bench` on `mci_lane`, the lane flow
 through placement, the floorplan and scan target check, the scan shift
 simulation of the placed lane, and `signoff run --early` on the placed
-lane and on the synthesized top. It takes about 11 minutes.
+lane and on the synthesized top. It takes about 10 minutes.
 
-`make signoff` rebuilds both levels from a clean checkout, runs the
-sign-off command and the project's own scripts, and writes the hand-off
-views (`make handoff`: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
-of both levels, with a manifest). It takes hours and runs outside CI. It
-has not yet been run end to end from a clean checkout: the runs recorded
-here ran its stages one at a time.
+`make signoff` rebuilds both levels from a clean checkout and runs the
+sign-off command on each. The top goes through the routed base, the hold
+ECO (`make top-eco`) and the antenna ECO (`make top-antenna-eco`). It then
+runs the project's own scripts, writes the hand-off views (`make handoff`:
+GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels, with a
+manifest) and runs each own check on a planted fault (`make checks-bad`).
+It takes about four hours and runs outside CI. The strict antenna count
+(`make top-antenna`) is not part of it, because it still fails. From a clean checkout it
+rebuilt the lane exactly, and a top that differs from top-antenna from
+global routing on (`runs/top-r4.rst`).
 
 ## Layout of the repository
 
