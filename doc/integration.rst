@@ -11,8 +11,9 @@ derivations are in :doc:`specification`.
 Hand-off views
 --------------
 
-``make handoff`` builds both levels from a clean checkout if needed and
-collects the views in ``build/handoff/``. The top's flow reads the lane's
+``make handoff`` collects the views of both levels in ``build/handoff/``
+once ``make signoff`` has built and signed them off, and fails on any
+view that is missing. The top's flow reads the lane's
 views from ``build/views/``, where the lane's build leaves them.
 
 .. list-table::
@@ -244,8 +245,8 @@ lane's chain ``k``. The latch adds no shift cycle.
 
 Only shift is timed as a separate mode. Apply the capture pulse at the
 shift period too. Each chain holds 1,099 to 1,102 flops (142 to 144 in
-the top, 957 or 958 in the lane), as routed in run top-eco. The flow writes the order of
-each chain after stitching, and ``build/handoff/`` contains it as
-``mci_top_chains.txt``. The search-window bus registers are in the chains
+the top, 957 or 958 in the lane), as routed in run top-antenna. The flow
+writes the order of each chain after stitching, and ``build/handoff/``
+contains it as ``mci_top_chains.txt``. The search-window bus registers are in the chains
 and have no reset. The SRAMs are tested by BIST only and their outputs are
 unknown in capture, so treat them as black boxes in pattern generation.
