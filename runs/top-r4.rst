@@ -70,6 +70,11 @@ two SRAM inputs of ``u_vrow1``:
 
 Both were already over on the routed base, where the hold ECO read 0.75
 and 0.65 ns on sign-off's parasitics, and its ``repair_design`` left them.
+``u_vrow1`` faces ``u_vrow0`` across a 100 um gap, with its pins on the
+gap's side, but the drivers of both nets were placed on the far side of
+``u_vrow1`` (``place5037``, a ``sg13g2_buf_2`` at (300.0, 771.1) um, and
+``wire6302`` at (461.3, 763.6) um), so their wires run round the SRAM.
+top-r4 failed the same way on ``A_DIN[27]``.
 Setup, hold, clocks, routing, DRC (main set) and LVS passed, 29 checks
 in all:
 
@@ -79,5 +84,6 @@ in all:
 
 Open: top-antenna, which is signed off, cannot be rebuilt exactly, and
 the layout that ``make`` builds misses the slew of two SRAM inputs. The
-hold ECO must mend those two nets (a buffer beside the SRAM pins), and
+cells that drive the vector SRAMs' pins must be kept in the gap between
+each facing pair (or a buffer put beside the pins in the hold ECO), and
 ``make signoff`` must then be run again from a clean checkout.
