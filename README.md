@@ -45,7 +45,8 @@ the repository (see below).
   commit holds (without the post-route antenna hook). Its sign-off fails on the slew of two SRAM
   inputs of `u_vrow1` (`A_ADDR[1]` 0.819 ns against 0.595 at slow). The
   routed base already had them (0.75 ns on sign-off's parasitics), and
-  the hold ECO's repair did not mend them.
+  the hold ECO's repair did not mend them. Their drivers were placed on
+  the far side of `u_vrow1` from its pins.
 * The project's own checks pass on top-antenna: flat timing across both
   levels, scan shift through all 16 chains, macro margins, minimum metal
   area along the lanes' edges, the floorplan and chain checks, and the
