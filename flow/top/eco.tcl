@@ -77,6 +77,50 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $split buffers added to split clock nets over a fanout of 8"
+
+# Buffer SRAM inputs with a slow transition beside the pin
+# Where an SRAM's driver sits on the far side of the macro, the routed wire
+# goes round it, and the placer's straight-line estimate missed that. Such a
+# pin gets a buffer just outside the halo on its pin edge, so that only the
+# new buffer's input sees the long wire (its limit is the library's 2.5 ns).
+# insert_buffer appends a number to the names given.
+# repair_design cannot do this here: it estimates wires without the routes
+# (EST-0027) and left these pins over at the slow corner. The threshold is
+# 75% of the SRAM's limit at the slow corner (0.5952 ns), which also keeps
+# the typical corner's limit (0.476 ns), since typical slews here are about
+# 0.6 of the slow ones.
+set sram_slew_threshold 0.45
+set sram_buffered 0
+set halo [expr {int(($::env(TOP_SRAM_HALO) + 2) * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "" || [get_property $pin slew_max] <= $sram_slew_threshold} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - $halo}]
+    } else {
+      set y [expr {[$box yMax] + $halo}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    puts "eco: [get_full_name $pin] slew [format %.3f [get_property $pin slew_max]] ns, buffer at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name sram_in -net_name sram_in
+    incr sram_buffered
+  }
+}
+puts "eco: $sram_buffered SRAM inputs buffered beside the pin"
 global_connect
 
 # Repair slew, load and hold against the extracted wires
