@@ -83,7 +83,8 @@ puts "eco: $split buffers added to split clock nets over a fanout of 8"
 # goes round it, and the placer's straight-line estimate missed that. Such a
 # pin gets a buffer just outside the halo on its pin edge, so that only the
 # new buffer's input sees the long wire (its limit is the library's 2.5 ns).
-# insert_buffer appends a number to the names given.
+# insert_buffer appends a number to the names given, so the cell and net
+# prefixes differ: a cell and a net of one name clash in the netlist.
 # repair_design cannot do this here: it estimates wires without the routes
 # (EST-0027) and left these pins over at the slow corner. The threshold is
 # 75% of the SRAM's limit at the slow corner (0.5952 ns), which also keeps
@@ -116,7 +117,7 @@ foreach inst [$block getInsts] {
     puts "eco: [get_full_name $pin] slew [format %.3f [get_property $pin slew_max]] ns, buffer at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name sram_in -net_name sram_in
+      -buffer_name sram_in_buf -net_name sram_in_net
     incr sram_buffered
   }
 }
