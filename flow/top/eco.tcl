@@ -87,9 +87,10 @@ puts "eco: $split buffers added to split clock nets over a fanout of 8"
 # prefixes differ: a cell and a net of one name clash in the netlist.
 # repair_design cannot do this here: it estimates wires without the routes
 # (EST-0027) and left these pins over at the slow corner. The threshold is
-# 75% of the SRAM's limit at the slow corner (0.5952 ns), which also keeps
-# the typical corner's limit (0.476 ns), since typical slews here are about
-# 0.6 of the slow ones.
+# 75% of the SRAM's limit at the slow corner (0.5952 ns). The limits at the
+# typical and fast corners (0.476 and 0.38 ns) are 0.8 and 0.64 of it, and
+# slews there scale down at least as much: on top-r6 the worst SRAM inputs
+# read 0.433, 0.337 and 0.279 ns at slow, typical and fast.
 set sram_slew_threshold 0.45
 set sram_buffered 0
 set halo [expr {int(($::env(TOP_SRAM_HALO) + 2) * [$block getDbUnitsPerMicron])}]
