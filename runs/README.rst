@@ -155,10 +155,28 @@ tool on extracted parasitics.
      - 0
      - 0 (main set)
      - not recorded
+   * - top-r6
+     - top
+     - clean rebuild with SRAM input buffers, SIGNOFF PASS
+     - +0.641
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0 (main set)
+     - 298,186
+   * - top-r7
+     - top
+     - ``make signoff`` in a new clone, SIGNOFF PASS, same as top-r6
+     - +0.641
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0 (main set)
+     - 298,186
 
 Layout pictures: ``mci_lane_placed.png`` (lane-r4), ``mci_lane_routed.png``
 (lane-r10), ``mci_top_placed.png`` (top-p1), ``mci_top_cts.png`` (top-r1,
-after the clock tree) and ``mci_top_routed.png`` (top-antenna).
+after the clock tree) and ``mci_top_routed.png`` (top-r6).
 
 Records:
 
@@ -174,25 +192,29 @@ Records:
   top-r3 and top-eco)
 * :doc:`top-antenna` diodes behind the gates of the strict antenna count
 * :doc:`top-r4` rebuilds from a clean checkout (top-r4, top-r5)
+* :doc:`top-r6` SRAM input buffers in the hold ECO, and the top that
+  ``make signoff`` builds (top-r6, top-r7)
 * :doc:`checks` the project's own checks on planted faults
 
 Open items
 ----------
 
-* The strict antenna count (``make top-antenna``) marks 5 nets on
-  top-antenna at cumulative ratios of 206.6 to 230.7 against 200: four
-  behind decoder gates of ``u_vrow1`` whose nets were not identified, and
-  the lane input ``ret_in[2]`` of ``u_lane2``, where the ECO took the
-  nearer ``ret_in[0]`` and ``ret_in[1]``. Sign-off's antenna check passes.
-* Hold at the fast corner is thin at the top (+0.015 ns at sign-off,
-  +0.002 ns in flat timing).
+* The strict antenna count (``make top-antenna``) marks 7 nets on top-r6
+  at cumulative ratios of 206.6 to 417.5 against 200 (:doc:`top-r6`).
+  The worst, the link input ``fwd_in[177]`` of ``u_lane2`` (417.5), has
+  its diodes joined only through Metal4 and Metal5. Four markers lie at
+  ``u_vrow1``'s edge with the same ratios as on top-antenna and were not
+  traced. Sign-off's antenna check passes, but it cannot see the lanes'
+  input gates.
+* Hold at the fast corner is +0.069 ns at the top's sign-off and +0.070 ns
+  in flat timing (top-r6).
 * The top's clock trunk and the delay cells at the column's root scale
   differently between corners: at fast the far lanes' registers run up to
   0.44 ns after the top's mean (estimated from their views).
 * The tree builder places each bus station's gated clock tree near the
   north edge, 500 to 700 um from the station's flops. The clock slew there
-  passes on top-antenna, but broke the typical corner's 150 ps on the
-  top-r4 layout.
+  passes on top-r6 (138.2 ps against 150 at typ), but broke the typical
+  corner's 150 ps on the top-r4 layout.
 * Each bus register gets a tie cell of its own for its unused reset pin.
 * Mutant survivors that the top cannot reach are listed with their
   reasons in the design review: the halt's clear of ``rec_valid`` in the
@@ -201,4 +223,4 @@ Open items
 * ``flow/lane`` keeps its own copies of the clock-lead and timing-report
   scripts that ``flow/common`` holds for the top.
 * The top's sign-off runs DRC with the main rule set only, as a release
-  does for a block of this size. The extra sets passed on top-eco.
+  does for a block of this size. EXTRA_DRC_NOTE

@@ -17,56 +17,56 @@ between them.
 
 ![Routed top](runs/mci_top_routed.png)
 
-The routed top (7,335.84 x 1,294.02 um, run top-antenna): the west column
+The routed top (7,335.84 x 1,294.02 um, run top-r6): the west column
 with the four vector SRAMs, then the four lanes with a 40 um channel before
 each.
 
 ## Status
 
-Both levels give **SIGNOFF PASS** on the layouts recorded here: the lane
-partition in run lane-r10 and the top in run top-antenna. The hand-off is
-not complete, because `make` does not yet rebuild top-antenna exactly from
-the repository (see below).
+Both levels give **SIGNOFF PASS** on layouts that `make signoff` builds
+from the repository: the lane partition in run lane-r10 and the top in
+run top-r6 (confirmed by top-r7, see below).
 
-* The lane partition `mci_lane` gives **SIGNOFF PASS** (run lane-r10, whose
-  sign-off was run again on the frozen RTL; DRC without the density deck,
-  which the tool notes it did not check).
-* The top `mci_top` is routed (top-r3), repaired by a scripted ECO against
-  sign-off's parasitics (top-eco), and given antenna diodes by a second
-  scripted ECO (top-antenna). Its sign-off run gives
+* The lane partition `mci_lane` gives **SIGNOFF PASS** (run lane-r10; DRC
+  without the density deck, which the tool notes it did not check). A
+  clean checkout rebuilds it exactly (same database, DEF, netlist, LEF and
+  Liberty checksums).
+* The top `mci_top` is routed by the flow, repaired by a scripted hold
+  ECO against sign-off's parasitics of the routed base (`make top-eco`),
+  and given antenna diodes by a second scripted ECO (`make
+  top-antenna-eco`). The hold ECO also puts a buffer beside each SRAM
+  input whose wire runs round the macro, which the earlier clean rebuild
+  top-r5 failed on (`runs/top-r6.rst`). Its sign-off run gives
   **SIGNOFF PASS** (30 checks; DRC with the main rule set, as a release
-  run checks a block of this size; the extra rule sets passed on top-eco).
-* `make signoff` rebuilt the lane exactly from a clean checkout. Its first
-  top rebuild (top-r4) showed that the config's repair margins had been
-  changed after top-r3 was built, and that layout failed sign-off. The
-  margins are back to the ones top-r3 was built with. A second rebuild
-  (top-r5) matched top-r3 through the clock tree but not from global
-  routing on, because top-r3 was routed by a state of the flow that no
-  commit holds (without the post-route antenna hook). Its sign-off fails on the slew of two SRAM
-  inputs of `u_vrow1` (`A_ADDR[1]` 0.819 ns against 0.595 at slow). The
-  routed base already had them (0.75 ns on sign-off's parasitics), and
-  the hold ECO's repair did not mend them. Their drivers were placed on
-  the far side of `u_vrow1` from its pins.
-* The project's own checks pass on top-antenna: flat timing across both
+  run checks a block of this size).
+* top-r6 continued top-r5's clean clone from the hold ECO on. top-r7 ran
+  `make signoff` in a new clone with an empty build folder and an empty
+  `HOME`; it rebuilt the lane exactly as lane-r10 and the top exactly as
+  top-r6 (the same DEF after global routing and after the routed base,
+  the hold ECO and the antenna ECO, and the same final netlist), and both
+  sign-off runs and every own check in `make signoff` passed again (`runs/top-r6.rst`).
+* The project's own checks pass on top-r6: flat timing across both
   levels, scan shift through all 16 chains, macro margins, minimum metal
-  area along the lanes' edges, the floorplan and chain checks, and the
-  four-state reset simulation. Each was also seen to fail on a planted
-  fault (`make checks-bad`, `runs/checks.rst`).
-* Open: the strict antenna count (`make top-antenna`) still marks 5 nets
-  at cumulative ratios of 206.6 to 230.7 against 200 (top-antenna, down
-  from 9 on top-eco). Sign-off's own antenna check passes, but it cannot
-  see the lanes' input gates.
+  area along the lanes' edges, the floorplan and chain checks, the
+  four-state reset simulation and the hand-off views. Each was also seen
+  to fail on a planted fault (`make checks-bad`, `runs/checks.rst`).
+* Open: the strict antenna count (`make top-antenna`) is not met: 7 nets
+  over the ratio of 200 on top-r6, at 206.6 to 417.5. The worst is the link input
+  `fwd_in[177]` of `u_lane2`, whose diodes the router joined only through
+  Metal4 and Metal5.
+  Sign-off's own antenna check passes, but it cannot see the lanes' input
+  gates.
+* The earlier signed-off top, top-antenna, was globally routed by a state
+  of the flow that no commit holds (`runs/top-r4.rst`); top-r6 replaces it.
 
 **RTL freeze** is declared at commit `992237d`. Later RTL changes need a
 reason from a report, a review or a failing test. The last two RTL changes
 before it came from sign-off reports: `lane_id` registered in the lane
 (macro margin) and a tail flop ending each top scan segment (equivalence).
 Figures below come from the runs recorded in `runs/`: lane-r10 with the
-lane flow and RTL of commit `107c7cd` (the lane's RTL is unchanged since),
-and top-antenna on the frozen RTL. top-antenna is top-r3 (globally routed by a
-state of the flow that no commit holds, see `runs/top-r4.rst`), repaired by the hold ECO of
-commit `ebf6a17` and the antenna ECO of commit `a8b5fa8`, and signed off
-with the configuration of commit `ac395bc`.
+lane flow and RTL of commit `107c7cd` (the lane's RTL and flow are
+unchanged since), and top-r6, built by the flow and configuration of
+commit `9289f57` on the frozen RTL.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -75,24 +75,24 @@ with the configuration of commit `ac395bc`.
 | Bench runs | all pass | 11 of 11, on RTL and both netlists of each level | sign-off `bench`, `gatesim` |
 | Coverage, lines and branches | 90% | top run 99.2% and 98.9%, lane run 99.6% and 99.1% | sign-off `coverage`, in CI |
 | Mutants, lane | 85% all, 70% control | 96.7% and 100%, one survivor that the top cannot reach | lane sign-off, run lane-r10 |
-| Mutants, top | 85% all, 70% control | 96.7% and 90.0%, survivors listed in the design review | top sign-off, run top-antenna |
+| Mutants, top | 85% all, 70% control | 96.7% and 90.0%, survivors listed in the design review | top sign-off, run top-r6 |
 | Lane cells | 17,000 planned, 34,000 ceiling | 21,176 logic cells at synthesis, 30,111 placed, 510,262 um2 | run lane-r10 |
-| Top's own cells | 12,000 planned, 24,000 ceiling | 7,418 cells at synthesis, 16,235 placed, 299,327 um2 of cells | runs top-r3, top-antenna |
+| Top's own cells | 12,000 planned, 24,000 ceiling | 7,418 cells at synthesis, 16,175 placed, 298,186 um2 of cells | run top-r6 |
 | Lane utilization at floorplan | 52% | 51.9% | `scripts/check_floorplan.py --level lane` |
 | Lane setup, func and bist, slow / typ / fast | no negative slack | +0.552 / +2.70 / +3.41 ns | lane sign-off, run lane-r10 |
 | Lane hold, all modes, slow / typ / fast | no negative slack | +0.322 / +0.157 / +0.068 ns | lane sign-off, run lane-r10 |
-| Top setup, func and bist, slow / typ / fast | no negative slack | +0.621 / +2.357 / +3.259 ns | top sign-off, run top-antenna |
-| Top hold, all modes, slow / typ / fast | no negative slack | +0.221 / +0.158 / +0.015 ns | top sign-off, run top-antenna |
-| Flat timing, both levels, every mode | no negative slack | setup +0.565 slow / +3.273 fast, hold +0.277 slow / +0.002 fast | `scripts/flat_timing.sh`, run top-antenna |
-| Port skew at the top (slow) | 0.5 ns | 0.469 ns | top sign-off, run top-antenna |
-| Macro margin, functional paths | 0.5 ns setup | lane 1.015 ns by the script (sign-off's own slack on that path is 0.552 ns), top 3.046 ns | `scripts/macro_margin.sh`, runs lane-r10 and top-antenna |
-| Static IR drop | 1.5% per level | lane 0.04% (0.5 mV) at 46.1 mW; top 0.15% (1.76 mV, VSS) and 0.13% (VDD) at 216.8 mW | sign-off, runs lane-r10 and top-antenna |
-| DRC, LVS, antennas | clean | lane 0 (density not checked), LVS clean, 0; top 0 (590 rules of the main set, and all 862 rules with the extra sets on top-eco), LVS clean (220,148 instances compared), antennas 0 | sign-off, runs lane-r10, top-eco and top-antenna |
-| Strict antenna count (own check) | ratio 200 | 5 nets over, 206.6 to 230.7 (open) | `scripts/strict_antenna.sh`, run top-antenna |
-| Minimum metal area at the lanes' edges (own check) | M1.d to M5.d | 0 shapes below | `scripts/edge_min_area.py`, run top-antenna |
+| Top setup, func and bist, slow / typ / fast | no negative slack | +0.641 / +2.374 / +3.260 ns | top sign-off, run top-r6 |
+| Top hold, all modes, slow / typ / fast | no negative slack | +0.226 / +0.167 / +0.069 ns | top sign-off, run top-r6 |
+| Flat timing, both levels, every mode | no negative slack | setup +0.565 slow / +3.262 fast, hold +0.283 slow / +0.070 fast | `scripts/flat_timing.sh`, run top-r6 |
+| Port skew at the top (slow) | 0.5 ns | 0.426 ns | top sign-off, run top-r6 |
+| Macro margin, functional paths | 0.5 ns setup | lane 1.015 ns by the script (sign-off's own slack on that path is 0.552 ns), top 3.471 ns | `scripts/macro_margin.sh`, run top-r6 (lane of lane-r10) |
+| Static IR drop | 1.5% per level | lane 0.04% (0.5 mV) at 46.1 mW; top 0.148% (1.78 mV, VSS) and 0.135% (VDD) at 216.8 mW | sign-off, runs lane-r10 and top-r6 |
+| DRC, LVS, antennas | clean | lane 0 (density not checked), LVS clean, 0; top 0 (590 rules of the main set; the extra sets passed on the earlier layout top-eco), LVS clean (220,389 instances compared), antennas 0 | sign-off, runs lane-r10 and top-r6 |
+| Strict antenna count (own check) | ratio 200 | 7 nets over, 206.6 to 417.5 (open) | `scripts/strict_antenna.sh`, run top-r6 |
+| Minimum metal area at the lanes' edges (own check) | M1.d to M5.d | 0 shapes below | `scripts/edge_min_area.py`, run top-r6 |
 | Scan chains | 16, within 10% | 1,099 to 1,102 flops (142 to 144 top, 957 to 958 lane), all shift | `scripts/check_floorplan.py --level top`, `scripts/scan_shift_sim.py top` |
 | Top floorplan, pins, stations | as planned | 53 of 53 checks pass | `scripts/check_floorplan.py --level top` |
-| Sign-off verdict | SIGNOFF PASS | lane PASS, top PASS | runs lane-r10 and top-antenna |
+| Sign-off verdict | SIGNOFF PASS | lane PASS, top PASS | runs lane-r10 and top-r6 |
 
 Open items are listed at the end of `runs/README.rst`.
 
@@ -128,10 +128,11 @@ ECO (`make top-eco`) and the antenna ECO (`make top-antenna-eco`). It then
 runs the project's own scripts, writes the hand-off views (`make handoff`:
 GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels, with a
 manifest) and runs each own check on a planted fault (`make checks-bad`).
-It takes about four hours and runs outside CI. The strict antenna count
-(`make top-antenna`) is not part of it, because it still fails. From a clean checkout it
-rebuilt the lane exactly, and a top that differs from top-antenna from
-global routing on (`runs/top-r4.rst`).
+It takes about four hours and runs outside CI (2 h 19 min in run top-r7). The strict
+antenna count (`make top-antenna`) is not part of it, because it still
+fails. Thread counts are pinned, so a rebuild repeats: the lane's
+databases come out byte for byte, and the top's DEF through routing (its
+`.odb` files differ in bytes that the DEF does not show).
 
 ## Layout of the repository
 
