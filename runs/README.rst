@@ -223,4 +223,5 @@ Open items
 * ``flow/lane`` keeps its own copies of the clock-lead and timing-report
   scripts that ``flow/common`` holds for the top.
 * The top's sign-off runs DRC with the main rule set only, as a release
-  does for a block of this size. EXTRA_DRC_NOTE
+  does for a block of this size. The extra sets passed on top-eco; on
+  top-r6 they were not run to the end at the time of this record.
