@@ -201,11 +201,15 @@ Open items
 
 * The strict antenna count (``make top-antenna``) marks 7 nets on top-r6
   at cumulative ratios of 206.6 to 417.5 against 200 (:doc:`top-r6`).
-  The worst, the link input ``fwd_in[177]`` of ``u_lane2`` (417.5), has
-  its diodes joined only through Metal4 and Metal5. Four markers lie at
-  ``u_vrow1``'s edge with the same ratios as on top-antenna and were not
-  traced. Sign-off's antenna check passes, but it cannot see the lanes'
-  input gates.
+  Four are inside the lane and are marked on the lane's GDS alone too
+  (206.6 to 230.7); the lane's own sign-off antenna check passes. Three are
+  inside ``u_lane1`` and ``u_lane2`` next to link inputs (211.5, 213.7 and
+  417.5), and their cause is not established. Sign-off's antenna check
+  passes at both levels, but it cannot see the lanes' input gates from
+  the top.
+* The antenna ECO maps a marker to the inputs of the cell that contains
+  it, so the four markers that the top's report gives in the lane's
+  coordinates put 21 useless diodes on ``u_vrow1``'s inputs (top-r6).
 * Hold at the fast corner is +0.069 ns at the top's sign-off and +0.070 ns
   in flat timing (top-r6).
 * The top's clock trunk and the delay cells at the column's root scale

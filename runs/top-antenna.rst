@@ -60,6 +60,12 @@ so the marker positions inside that mirrored SRAM cannot be taken as the
 gates' places. Cropped copies of the layout around each SRAM were no help
 either, because cropping cuts the drivers off and marks every cut net.
 
+Correction (top-r6 record): the four markers at ``u_vrow1`` are inside
+the lane. The strict count on the lane's GDS alone marks four gates with
+the same ratios at the same coordinates, which the top's report gives in
+the lane's own coordinates. They are not ``u_vrow1`` gates, and the
+diodes that the ECO put on ``u_vrow1``'s inputs for them cannot help.
+
 The strict count on top-antenna (``make top-antenna``, 19 minutes at 3
 threads):
 

@@ -145,28 +145,47 @@ nets over the ratio of 200 (the report gives two markers for each gate):
 .. list-table::
    :header-rows: 1
 
-   * - Gate (um)
+   * - Marker (um, as reported)
      - Cumulative ratio
-     - Net
-   * - (4056.2, 700.4), inside ``u_lane2``
+     - Where
+   * - (4056.2, 700.4)
      - 417.5 (Metal3 406.9)
-     - ``fwd[517]``, ``u_lane1/fwd_out[177]`` to ``u_lane2/fwd_in[177]``
-   * - (3994.6, 626.6), inside ``u_lane1``
+     - inside ``u_lane2``, 8.3 um from its west edge, at the height of the
+       link input ``fwd_in[177]`` (net ``fwd[517]``)
+   * - (3994.6, 626.6)
      - 211.5
-     - a lane input on the lane's east edge, not traced
-   * - (5633.5, 626.6), inside ``u_lane2``
+     - inside ``u_lane1``, near its east edge; not traced
+   * - (5633.5, 626.6)
      - 213.7
-     - a lane input on the lane's east edge, not traced
-   * - (379.2, 912 to 918), ``u_vrow1``'s edge
-     - 222.2 and 230.7
-     - not traced; the same ratios as on top-antenna
-   * - (402.1, 916.8) and (404.7, 917.6), ``u_vrow1``'s edge
-     - 213.4 and 206.6
-     - not traced; the same ratios as on top-antenna
+     - inside ``u_lane2``, near its east edge; not traced
+   * - (379.1, 912.0 to 918.9), (402.1, 916.3 to 918.9), (404.6, 916.3 to 918.9)
+     - 206.6, 213.4, 222.2 and 230.7
+     - inside the lane: reported in the lane's own coordinates (see below)
 
-On ``fwd[517]`` the lane's own Metal3 reaches the gate, and the router
-joined the lane pin, the lane diode and the ECO's diode only through
-Metal4 and Metal5, so no diode is on the gate's side when Metal3 is
-etched. The four ``u_vrow1`` markers have the same ratios on two
-different routings, so they may lie in the SRAM's own wiring; that was
-not checked.
+The same script run on the lane's GDS alone (``STRICT_ANTENNA_TOP=mci_lane``,
+573 s) marks 4 gates, at the same coordinates and the same ratios as the
+last row. Those four markers are therefore inside the lane, and the top's
+report gives them once, in the lane's coordinates, where they happen to
+fall on ``u_vrow1``'s edge. Earlier records described them as gates behind
+``u_vrow1``'s inputs; that was wrong. The antenna ECO maps each marker to
+the inputs of the cell that contains it, so on top-antenna and top-r6 it
+put 21 of its 40 diodes on top-r6 on ``u_vrow1`` inputs near x = 379 to
+405 um for these markers, which cannot help. The lane's own sign-off antenna
+check passes; the lane's layout is frozen.
+
+For the ``fwd[517]`` marker, the net in the lane runs from the pin on
+Metal3 for 85 um, jumps over Metal4 and Metal5, and reaches its only gate
+(``hold12841``, 110 um from the edge) on Metal3 and Metal2. At the top the
+router joined the pin, the lane diode and the ECO's diode only through
+Metal4 and Metal5. Which gate the marker 8.3 um inside the lane belongs to
+was not found, so the cause of the 417.5 is not established.
+
+top-r8 (stopped)
+----------------
+
+A wider rule in the hold ECO, a buffer beside every SRAM input whose
+driver lies beyond a macro (174 pins), was tried on top-r7's routed base
+to shorten the wires into ``u_vrow1``. The ECO routed clean (612 nets, 0
+violations), and the strict count on its GDS marked 25 gates, as on
+top-r6. The run was stopped once the lane's own report showed that the
+markers at ``u_vrow1``'s edge are inside the lane; the rule was not kept.

@@ -50,12 +50,14 @@ run top-r6 (confirmed by top-r7, see below).
   area along the lanes' edges, the floorplan and chain checks, the
   four-state reset simulation and the hand-off views. Each was also seen
   to fail on a planted fault (`make checks-bad`, `runs/checks.rst`).
-* Open: the strict antenna count (`make top-antenna`) is not met: 7 nets
-  over the ratio of 200 on top-r6, at 206.6 to 417.5. The worst is the link input
-  `fwd_in[177]` of `u_lane2`, whose diodes the router joined only through
-  Metal4 and Metal5.
-  Sign-off's own antenna check passes, but it cannot see the lanes' input
-  gates.
+* Open: the strict antenna count (`make top-antenna`, the kit's antenna
+  deck with each diode counted only where the net reaches it) is not met:
+  7 nets over the ratio of 200 on top-r6, at 206.6 to 417.5. Four are
+  inside the lane and are marked on the lane's GDS alone as well (206.6 to
+  230.7). Three lie inside `u_lane1` and `u_lane2` next to link inputs
+  (211.5, 213.7 and 417.5), and their cause is not established.
+  Sign-off's own antenna check passes at both levels, but from the top it
+  cannot see the lanes' input gates.
 * The earlier signed-off top, top-antenna, was globally routed by a state
   of the flow that no commit holds (`runs/top-r4.rst`); top-r6 replaces it.
 
@@ -128,11 +130,12 @@ ECO (`make top-eco`) and the antenna ECO (`make top-antenna-eco`). It then
 runs the project's own scripts, writes the hand-off views (`make handoff`:
 GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels, with a
 manifest) and runs each own check on a planted fault (`make checks-bad`).
-It takes about four hours and runs outside CI (2 h 19 min in run top-r7). The strict
-antenna count (`make top-antenna`) is not part of it, because it still
-fails. Thread counts are pinned, so a rebuild repeats: the lane's
-databases come out byte for byte, and the top's DEF through routing (its
-`.odb` files differ in bytes that the DEF does not show).
+It runs outside CI and took 2 h 19 min in run top-r7. The strict antenna
+count (`make top-antenna`) is not part of it, because it still fails.
+Thread counts are pinned, so a rebuild repeats: the lane's databases come
+out byte for byte, and the top's DEF at every stage that was compared
+(global routing, the routed base and both ECOs); the top's `.odb` files
+differ from global routing on in bytes that the DEF does not show.
 
 ## Layout of the repository
 
