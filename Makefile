@@ -148,12 +148,17 @@ top-eco: top-final
 # Antenna ECO: the strict antenna check marks the gates on the ECO's GDS,
 # and a diode goes beside each input behind them (flow variant antenna,
 # at 4 threads). The check fails there by design, so its status is ignored
-# and the ECO reads its report.
+# and the ECO reads its report; a missing report stops the ECO. The same
+# check on the lane's GDS alone names the lane's own gates, which the ECO
+# leaves out, and lane_gates.py lists the cells on each lane input net.
 top-antenna-eco: top-eco
 	-STRICT_ANTENNA_BUILD=build/scripts/antenna_eco bash scripts/strict_antenna.sh $(TOP_ECO)/6_final.gds
+	-STRICT_ANTENNA_BUILD=build/scripts/antenna_lane STRICT_ANTENNA_TOP=mci_lane bash scripts/strict_antenna.sh build/views/mci_lane.gds
+	python3 flow/top/lane_gates.py $(LANE_RESULTS)/6_final.def $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef build/scripts/antenna_eco/lane_gates.tsv
 	mkdir -p $(TOP_FINAL)
 	$(ORFS_TOP) FLOW_VARIANT=antenna run RUN_SCRIPT=$(CURDIR)/flow/top/eco_antenna.tcl RUN_LOG_NAME_STEM=eco_antenna \
-	  ECO_SOURCE_DIR=$(CURDIR)/$(TOP_ECO) ANTENNA_REPORT=$(CURDIR)/build/scripts/antenna_eco/antenna.lyrdb
+	  ECO_SOURCE_DIR=$(CURDIR)/$(TOP_ECO) ANTENNA_REPORT=$(CURDIR)/build/scripts/antenna_eco/antenna.lyrdb \
+	  LANE_ANTENNA_REPORT=$(CURDIR)/build/scripts/antenna_lane/antenna.lyrdb LANE_GATES=$(CURDIR)/build/scripts/antenna_eco/lane_gates.tsv
 	$(ORFS_TOP) FLOW_VARIANT=antenna do-finish do-gds
 
 top-early: top-synth

@@ -25,6 +25,55 @@ foreach line [split [read $file] "\n"] {
 close $file
 set markers [lsort -unique $markers]
 puts "eco_antenna: [llength $markers] marked gates in $report"
+
+# Leave out the gates that the lane's GDS alone marks
+# The check reports a marker inside the lane once, in the lane's own
+# coordinates, so it can fall on any cell of the top. Those gates are the
+# lane's, and no diode at the top can help them.
+set lane_report $::env(LANE_ANTENNA_REPORT)
+if {![file exists $lane_report]} {
+  error "eco_antenna: $lane_report is missing"
+}
+set lane_markers {}
+set file [open $lane_report]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {polygon: \(([-0-9.]+),([-0-9.]+);[-0-9.]+,([-0-9.]+);([-0-9.]+),} $line -> x0 y0 y1 x1]} {
+    lappend lane_markers [list [expr {round(($x0 + $x1) / 2.0 * $dbu)}] [expr {round(($y0 + $y1) / 2.0 * $dbu)}]]
+  }
+}
+close $file
+set kept {}
+foreach marker $markers {
+  if {$marker in $lane_markers} {
+    puts "eco_antenna: the gate at ([expr {[lindex $marker 0] / double($dbu)}], [expr {[lindex $marker 1] / double($dbu)}]) is the lane's own, left out"
+  } else {
+    lappend kept $marker
+  }
+}
+set markers $kept
+
+# The cells on each lane input net, in the lane's coordinates
+set lane_gates_file $::env(LANE_GATES)
+if {![file exists $lane_gates_file]} {
+  error "eco_antenna: $lane_gates_file is missing"
+}
+set lane_gates {}
+set file [open $lane_gates_file]
+foreach line [split [read $file] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  set fields [split $line "\t"]
+  if {[llength $fields] != 6} {
+    error "eco_antenna: cannot read '$line' in $lane_gates_file"
+  }
+  lassign $fields port cell x0 y0 x1 y1
+  lappend lane_gates [list $port $cell [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+}
+close $file
+if {[llength $lane_gates] == 0} {
+  error "eco_antenna: no lane cells in $lane_gates_file"
+}
 if {[llength $markers] == 0} {
   puts "eco_antenna: nothing to repair, the database is written unchanged"
   write_db $::env(RESULTS_DIR)/5_route.odb
@@ -33,8 +82,11 @@ if {[llength $markers] == 0} {
 }
 
 # Find the inputs behind each marked gate
-# A gate inside a standard cell or a lane belongs to the nearest input pin,
-# since the lanes' inputs run a short way in. A gate inside an SRAM lies
+# A gate inside a standard cell belongs to its nearest input pin. A gate
+# inside a lane belongs to the lane input whose net reaches the lane cell
+# that holds it (lane_gates.py); the nearest lane input stands in only
+# where no such cell is found. Before, the nearest input was taken for
+# lanes too, and missed ret_in[2] and fwd_in[172]. A gate inside an SRAM lies
 # behind its own decoder wiring, so every SRAM input within 12 um of it
 # along the pin edge gets a diode.
 set targets [dict create]
@@ -49,6 +101,33 @@ foreach marker $markers {
     set master [$inst getMaster]
     if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} {
       continue
+    }
+    # A gate inside a lane: the lane input whose net reaches the cell that
+    # holds the marker
+    if {[$master getName] eq "mci_lane"} {
+      if {[$inst getOrient] ne "R0"} {
+        error "eco_antenna: [$inst getName] is not in R0"
+      }
+      set local_x [expr {$x - [$box xMin]}]
+      set local_y [expr {$y - [$box yMin]}]
+      set ports {}
+      foreach gate $lane_gates {
+        lassign $gate port cell x0 y0 x1 y1
+        if {$local_x >= $x0 && $local_x <= $x1 && $local_y >= $y0 && $local_y <= $y1} {
+          lappend ports $port
+        }
+      }
+      foreach port [lsort -unique $ports] {
+        set iterm [$inst findITerm $port]
+        if {$iterm eq "NULL"} {
+          error "eco_antenna: [$inst getName] has no pin $port"
+        }
+        dict set targets "[$inst getName]/$port" $iterm
+        set found 1
+      }
+      if {$found} {
+        continue
+      }
     }
     set spread [expr {[$master isBlock] && [$master getName] ne "mci_lane"}]
     set best {}
