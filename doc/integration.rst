@@ -245,7 +245,7 @@ lane's chain ``k``. The latch adds no shift cycle.
 
 Only shift is timed as a separate mode. Apply the capture pulse at the
 shift period too. Each chain holds 1,099 to 1,102 flops (142 to 144 in
-the top, 957 or 958 in the lane), as routed in run top-r6. The flow
+the top, 957 or 958 in the lane), as routed in run top-r9. The flow
 writes the order of each chain after stitching, and ``build/handoff/``
 contains it as ``mci_top_chains.txt``. The search-window bus registers are in the chains
 and have no reset. The SRAMs are tested by BIST only and their outputs are

@@ -173,10 +173,28 @@ tool on extracted parasitics.
      - 0
      - 0 (main set)
      - 298,186
+   * - top-r8
+     - top
+     - hold ECO with 174 SRAM input buffers, stopped before sign-off
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not recorded
+   * - top-r9
+     - top
+     - top-r7 with the antenna ECO's lane mapping, SIGNOFF PASS
+     - +0.641
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0 (main set)
+     - 298,055
 
 Layout pictures: ``mci_lane_placed.png`` (lane-r4), ``mci_lane_routed.png``
 (lane-r10), ``mci_top_placed.png`` (top-p1), ``mci_top_cts.png`` (top-r1,
-after the clock tree) and ``mci_top_routed.png`` (top-r6).
+after the clock tree) and ``mci_top_routed.png`` (top-r9).
 
 Records:
 
@@ -193,31 +211,30 @@ Records:
 * :doc:`top-antenna` diodes behind the gates of the strict antenna count
 * :doc:`top-r4` rebuilds from a clean checkout (top-r4, top-r5)
 * :doc:`top-r6` SRAM input buffers in the hold ECO, and the top that
-  ``make signoff`` builds (top-r6, top-r7)
+  ``make signoff`` builds (top-r6, top-r7, top-r8)
+* :doc:`top-r9` the antenna ECO's lane markers, the signed-off top
 * :doc:`checks` the project's own checks on planted faults
 
 Open items
 ----------
 
-* The strict antenna count (``make top-antenna``) marks 7 nets on top-r6
-  at cumulative ratios of 206.6 to 417.5 against 200 (:doc:`top-r6`).
+* The strict antenna count (``make top-antenna``) marks 7 nets on top-r9
+  at cumulative ratios of 206.6 to 417.5 against 200 (:doc:`top-r9`).
   Four are inside the lane and are marked on the lane's GDS alone too
-  (206.6 to 230.7); the lane's own sign-off antenna check passes. Three are
-  inside ``u_lane1`` and ``u_lane2`` next to link inputs (211.5, 213.7 and
-  417.5), and their cause is not established. Sign-off's antenna check
-  passes at both levels, but it cannot see the lanes' input gates from
-  the top.
-* The antenna ECO maps a marker to the inputs of the cell that contains
-  it, so the four markers that the top's report gives in the lane's
-  coordinates put 21 useless diodes on ``u_vrow1``'s inputs (top-r6).
+  (206.6 to 230.7); the lane's own sign-off antenna check passes. Three
+  are the lane inputs ``fwd_in[172]`` of ``u_lane2`` (417.5) and
+  ``ret_in[2]`` of ``u_lane1`` and ``u_lane2`` (211.5 each): the router
+  joins the top's diodes to them only above Metal3, so a diode on the net
+  does not help. Sign-off's antenna check passes at both levels, but from
+  the top it cannot see the lanes' input gates.
 * Hold at the fast corner is +0.069 ns at the top's sign-off and +0.070 ns
-  in flat timing (top-r6).
+  in flat timing (top-r9).
 * The top's clock trunk and the delay cells at the column's root scale
   differently between corners: at fast the far lanes' registers run up to
   0.44 ns after the top's mean (estimated from their views).
 * The tree builder places each bus station's gated clock tree near the
   north edge, 500 to 700 um from the station's flops. The clock slew there
-  passes on top-r6 (138.2 ps against 150 at typ), but broke the typical
+  passes on top-r9 (138.2 ps against 150 at typ), but broke the typical
   corner's 150 ps on the top-r4 layout.
 * Each bus register gets a tie cell of its own for its unused reset pin.
 * Mutant survivors that the top cannot reach are listed with their
