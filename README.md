@@ -133,7 +133,9 @@ ECO (`make top-eco`) and the antenna ECO (`make top-antenna-eco`). It then
 runs the project's own scripts, writes the hand-off views (`make handoff`:
 GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels, with a
 manifest) and runs each own check on a planted fault (`make checks-bad`).
-It runs outside CI and took 2 h 19 min in run top-r7. The strict antenna
+It runs outside CI. It took 2 h 19 min in run top-r7; the antenna ECO's
+strict count on the lane's GDS, added since, took 10 minutes more in
+top-r9. The strict antenna
 count (`make top-antenna`) is not part of it, because it still fails.
 Thread counts are pinned, so a rebuild repeats: the lane's databases come
 out byte for byte, and the top's DEF at every stage that was compared
