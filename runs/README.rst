@@ -244,5 +244,8 @@ Open items
 * ``flow/lane`` keeps its own copies of the clock-lead and timing-report
   scripts that ``flow/common`` holds for the top.
 * The top's sign-off runs DRC with the main rule set only, as a release
-  does for a block of this size. The extra sets passed on top-eco; on
-  top-r6 they were not run to the end at the time of this record.
+  does for a block of this size. The extra sets passed on top-eco. On
+  top-r6, five of the six extra decks finished: four clean, and one
+  ``M4.d`` marker 1.3 um inside ``u_lane1``'s edge, where the tool reads
+  the lane without its vias and ``scripts/edge_min_area.py`` finds nothing
+  (:doc:`top-r6`). They were not run on top-r9.

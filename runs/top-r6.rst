@@ -180,6 +180,28 @@ router joined the pin, the lane diode and the ECO's diode only through
 Metal4 and Metal5. Which gate the marker 8.3 um inside the lane belongs to
 was not found, so the cause of the 417.5 is not established.
 
+Extra DRC sets on top-r6
+------------------------
+
+The top's configuration runs the main rule set only. The extra sets were
+run once on top-r6 with ``extra_rules`` set to true in a scratch copy of
+the configuration (``signoff run ... --only drc``, 8 threads), beside
+other runs. At the time of this record:
+
+* ``extra0``, ``extra1``, ``extra2`` and ``extra3``: 0 errors (the longest,
+  ``extra0``, took 7,516 s).
+* ``extra5``: 1 error, ``M4.d`` (minimum area), a 0.20 x 0.57 um shape at
+  (2410.3, 691.59) um, 1.3 um inside ``u_lane1``'s west edge. The tool
+  reads a hardened lane with its wires but not its vias, as found on
+  top-r2, and the project's own ``scripts/edge_min_area.py`` on the full
+  GDS finds no Metal4 shape below the minimum area within 5 um of the
+  lanes' edges (top-r6 and top-r9). It is therefore not taken as a fault
+  of the layout, but it was not checked by any other means.
+* ``extra4``: not finished.
+
+top-eco had passed all extra sets; top-r6 and top-r9 were not run through
+them to the end.
+
 top-r8 (stopped)
 ----------------
 
