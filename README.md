@@ -125,7 +125,7 @@ simulation, `signoff run --only lock,design,bench,coverage,mutants` on
 `mci_top` and `--only lock,design,bench` on `mci_lane`, the lane flow
 through placement, the floorplan and scan target check, the scan shift
 simulation of the placed lane, and `signoff run --early` on the placed
-lane and on the synthesized top. It takes about 10 minutes.
+lane and on the synthesized top. It takes 11 to 15 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout and runs the
 sign-off command on each. The top goes through the routed base, the hold
