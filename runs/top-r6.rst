@@ -12,8 +12,9 @@ Cause
 The vector SRAMs stand in facing pairs with their pins on the 100 um gap
 between them, but most of ``mci_vec_buffer``'s logic lies in the band
 between ``u_vrow1`` and ``u_vrow2``. The placer's wire estimate runs
-straight across a macro, so it put some drivers of ``u_vrow1`` and
-``u_vrow3`` below the SRAM, and the routed wire goes round it. On
+straight across a macro, so it left drivers of all four SRAMs in that
+band, with an SRAM between them and the pins, and the routed wire goes
+round it. On
 sign-off's parasitics of the routed base, 15 SRAM inputs read over 0.45 ns
 at the slow corner, and two over the limit of 0.5952 ns
 (``u_vrow1`` ``A_ADDR[1]`` 0.752 ns, ``A_DIN[29]`` 0.652 ns). The ECO's
