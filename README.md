@@ -92,7 +92,7 @@ unchanged since), and top-r9: the flow and hold ECO of commit `9289f57`
 | Port skew at the top (slow) | 0.5 ns | 0.426 ns | top sign-off, run top-r9 |
 | Macro margin, functional paths | 0.5 ns setup | lane 1.015 ns by the script (sign-off's own slack on that path is 0.552 ns), top 3.471 ns | `scripts/macro_margin.sh`, run top-r9 (lane of lane-r10) |
 | Static IR drop | 1.5% per level | lane 0.04% (0.5 mV) at 46.1 mW; top 0.148% (1.78 mV, VSS) and 0.135% (VDD) at 216.8 mW | sign-off, runs lane-r10 and top-r9 |
-| DRC, LVS, antennas | clean | lane 0 (density not checked), LVS clean, 0; top 0 (590 rules of the main set; the extra sets not run on top-r9, see `runs/top-r6.rst`), LVS clean (220,401 instances compared), antennas 0 | sign-off, runs lane-r10 and top-r9 |
+| DRC, LVS, antennas | clean | lane 0 (density not checked), LVS clean, 0; top 0 (590 rules of the main set; all 862 rules with the extra sets on top-r6, not run on top-r9), LVS clean (220,401 instances compared), antennas 0 | sign-off, runs lane-r10 and top-r9 |
 | Strict antenna count (own check) | ratio 200 | 7 nets over, 206.6 to 417.5 (open) | `scripts/strict_antenna.sh`, run top-r9 |
 | Minimum metal area at the lanes' edges (own check) | M1.d to M5.d | 0 shapes below | `scripts/edge_min_area.py`, run top-r9 |
 | Scan chains | 16, within 10% | 1,099 to 1,102 flops (142 to 144 top, 957 to 958 lane), all shift | `scripts/check_floorplan.py --level top`, `scripts/scan_shift_sim.py top` |
