@@ -2,7 +2,7 @@
 
 # Drive and load at the ports. The timing views for the top are written
 # without the drive, because the top times its own drivers into the lane.
-if {![info exists ::lane_views]} {
+if {![info exists ::level_views]} {
   set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
 }
 set_load 0.020 [all_outputs]

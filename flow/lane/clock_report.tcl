@@ -13,7 +13,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
 source $::env(LANE_FLOW_SDC)
-source $::env(LANE_FLOW)/clock_lead.tcl
+source $::env(COMMON_FLOW)/clock_lead.tcl
 
 # Register latencies, once the timing is up to date
 sta::worst_slack_cmd max

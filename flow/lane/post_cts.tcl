@@ -71,7 +71,7 @@ set ::clock_tree_built 1
 source $::env(LANE_FLOW_SDC)
 
 # Measure the banks' clock lead
-source $::env(LANE_FLOW)/clock_lead.tcl
+source $::env(COMMON_FLOW)/clock_lead.tcl
 
 # Delay the register tree at its root until the banks lead by the SRAM's
 # hold and read margin at both corners, 0.85 ns slow and 0.42 ns fast,
@@ -114,5 +114,5 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Record the repaired timing
-source $::env(LANE_FLOW)/timing.tcl
-report_lane_timing cts
+source $::env(COMMON_FLOW)/timing.tcl
+report_level_timing cts

@@ -1,4 +1,4 @@
 # Lane placement hook
 
-source $::env(LANE_FLOW)/timing.tcl
-report_lane_timing place
+source $::env(COMMON_FLOW)/timing.tcl
+report_level_timing place

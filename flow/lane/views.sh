@@ -12,7 +12,7 @@ views=$root/build/views
 for corner in fast typ slow; do
   echo "views: $corner corner"
   make --no-print-directory -C "$flow_home" DESIGN_CONFIG="$root/flow/lane/config.mk" \
-    run RUN_SCRIPT="$root/flow/lane/views.tcl" CORNERS=$corner RUN_LOG_NAME_STEM=views_$corner
+    run RUN_SCRIPT="$root/flow/common/views.tcl" CORNERS=$corner VIEW_SDC="$root/constraints/mci_lane_flow.sdc" RUN_LOG_NAME_STEM=views_$corner
   test -s "$results/mci_lane_$corner.lib" || { echo "views: no $corner view written" >&2; exit 1; }
 done
 
