@@ -22,7 +22,7 @@ ORFS_TOP_ROUTE = $(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES)
         lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-views-placed \
         lane-check lane-scan lane-early lane-margin lane-signoff lane-picture lane-clocks lane-routed-picture \
         top-synth top-floorplan top-place top-cts top-route top-final top-eco top-antenna-eco \
-        top-check top-early top-scan top-margin top-edge-area top-antenna top-signoff flat-timing top-picture top-routed-picture handoff signoff
+        top-check top-early top-scan top-margin top-edge-area top-antenna top-signoff flat-timing top-picture top-routed-picture handoff release-signoff signoff
 
 # Continuous integration
 ci: test lane-place lane-check lane-scan lane-early lane-views-placed top-early
@@ -196,6 +196,12 @@ top-routed-picture:
 handoff:
 	bash scripts/handoff.sh
 
-# Every level from a clean checkout, then the project's own checks and the hand-off views
+# Release bars of both levels, each in a folder of its own
+release-signoff:
+	signoff run signoff/mci_lane.toml --release --out build/signoff/mci_lane.release -j $(CORES)
+	signoff run signoff/mci_top.toml --release --out build/signoff/mci_top.release -j $(CORES)
+
+# Every level from a clean checkout, then the project's own checks, the
+# hand-off views, the release bars and the strict antenna count
 signoff: lane-signoff top-signoff
-	$(MAKE) --no-print-directory reset-sim lane-check lane-scan lane-margin top-check top-scan top-margin top-edge-area flat-timing handoff checks-bad
+	$(MAKE) --no-print-directory reset-sim lane-check lane-scan lane-margin top-check top-scan top-margin top-edge-area flat-timing handoff checks-bad release-signoff top-antenna
