@@ -11,17 +11,19 @@ derivations are in :doc:`specification`.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels in ``build/handoff/``
-once ``make signoff`` has built and signed them off, and fails on any
-view that is missing. The top's flow reads the lane's
-views from ``build/views/``, where the lane's build leaves them.
+``make handoff`` collects the views of both levels in
+``build/handoff/mci_top/`` and ``build/handoff/mci_lane/`` once ``make
+signoff`` has built and signed them off, and fails on any view that is
+missing. ``build/handoff/MANIFEST`` names the commit and gives the SHA-256
+of every file. The top's flow reads the lane's views from
+``build/views/``, where the lane's build leaves them.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 44 40
 
    * - View
-     - Files in ``build/handoff/``
+     - Files
      - Notes
    * - GDS
      - ``mci_top.gds``, ``mci_lane.gds``
@@ -40,8 +42,14 @@ views from ``build/views/``, where the lane's build leaves them.
      - ``mci_top_CORNER.spef``, ``mci_lane_CORNER.spef``
      - one file for each corner
    * - SDC
-     - ``mci_top_func.sdc``, ``mci_top_bist.sdc``, ``mci_top_shift.sdc``
-     - copied from ``constraints/``, one for each mode
+     - ``mci_top_func.sdc``, ``mci_top_bist.sdc``, ``mci_top_shift.sdc``,
+       ``mci_top_ports.sdc``, ``mci_top_flow.sdc``, and the same for
+       ``mci_lane``
+     - copied from ``constraints/``, one for each mode. Each mode file
+       sources the ports file. The flow file is the one the flow used.
+   * - scan chains
+     - ``mci_top_chains.txt``
+     - the order of the 16 chains, described in :doc:`test`
 
 Each Liberty view is written in a session that has only that corner
 loaded. With several corners loaded, each view would get the slow
@@ -55,36 +63,45 @@ The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 Placing the block
 -----------------
 
-The block is a rectangle of about 7,236 x 1,237 um (estimate, it follows
-the lane's height). It routes signals on Metal1 to TopMetal2 and has its
-supply pins (``VDD``, ``VSS``) on TopMetal2 straps. The static drop limit
-of 3% per rail is measured from those pins, 1.5% in the top and 1.5% in
-each lane. The drop in your chip grid up to those pins comes on top of
-the 3%.
+The block is a rectangle of 7,335.84 x 1,294.02 um (run top-r9). Its
+signals are routed on Metal2 to Metal5, and TopMetal1 and TopMetal2 carry
+only supply. The supply pins (``VDD``, ``VSS``) are TopMetal2 straps.
+The static drop limit of 3% per rail is measured from those
+pins, 1.5% in the top and 1.5% in each lane. The drop in your chip grid up
+to those pins comes on top of the 3%.
+
+The pins below are counted in the top's LEF (``mci_top.lef`` of top-r9,
+888 signal pins). Pins on one edge are at least 0.84 um (west) or 0.96 um
+(north and south) apart.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 58 30
+   :widths: 12 46 12 30
 
    * - Edge
      - Pins
-     - Count
+     - Layer
+     - Count (top-r9)
    * - north
      - ``ref_prev_*`` and ``ref_next_*`` above the west column,
        ``swb_in_data[64i + 63:64i]`` above channel ``ci``, and
        ``swb_in_valid``
+     - Metal2
      - 134 + 257 = 391
    * - west
      - ``clk``, ``rst_n``, ``vec_*``, ``reg_*``, ``test_mode``,
        ``scan_en``, ``scan_in[15:0]``
+     - Metal3
      - 2 + 51 + 77 + 2 + 16 = 148
    * - south
      - ``pixN_*`` below lane N, ``scan_out[4N + 3:4N]`` below lane N,
        ``swb_out_data[64i + 63:64i]`` below channel ``ci``, and
        ``swb_out_valid``
+     - Metal2
      - 76 + 16 + 257 = 349
    * - east
      - none
+     -
      - 0
 
 Place the search-window bus source to the north and its receiver to the
@@ -99,6 +116,52 @@ Clock and reset
 insertion delay, and the Liberty view gives the block's clock arrival, so
 your tree balances to the block as to any hard macro.
 
+.. list-table:: Clock insertion delay from the ``clk`` pin (ns)
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - Figure
+     - slow
+     - typ
+     - fast
+     - Source
+   * - block, mean arrival at the top's registers
+     - 5.077
+     - 3.237
+     - 2.244
+     - top-r9 sign-off
+   * - block view, clock tree path, min / max
+     - 3.087 / 5.221
+     - 2.044 / 3.419
+     - 1.450 / 2.463
+     - ``mci_top_CORNER.lib`` of top-r9
+   * - lane, mean arrival at its registers from its own ``clk`` pin
+     - 1.781
+     - 1.130
+     - 0.775
+     - lane-r10 sign-off
+   * - lane view, clock tree path, min / max
+     - 0.356 / 1.543
+     - 0.245 / 1.012
+     - 0.181 / 0.725
+     - ``mci_lane_CORNER.lib`` of lane-r10
+   * - each lane, from the block's ``clk`` to the lane's registers
+     - to be measured
+     - to be measured
+     - to be measured
+     - flat timing run
+
+The view figures are the rising-edge ``min_clock_tree_path`` and
+``max_clock_tree_path`` of each Liberty view. The arrival at each lane's
+clock pin inside the block is not reported as a figure. The sign-off path
+reports of top-r9 show it only where a path passes, with the early
+derate: ``u_lane0/clk`` at 3.386, 2.143 and 1.458 ns (slow, typ, fast),
+``u_lane2/clk`` at 3.207, 2.043 and 1.398 ns, and ``u_lane3/clk`` at
+3.191 ns (slow). The insertion into each lane will come from the flat run
+of both final netlists with their SPEF files (``scripts/flat_timing.sh``),
+which has to report the mean clock arrival at each lane's registers for
+this.
+
 ``rst_n`` is asserted asynchronously and released through the top's
 two-stage synchronizer, so the block leaves reset two rising edges after
 ``rst_n`` rises. You can reset this block alone while the rest of the chip
@@ -106,6 +169,50 @@ runs. Its ports accept nothing while it is in reset, and the search-window
 bus keeps flowing because its registers have no reset. The SRAMs keep their
 contents. The reference and vector sources must restart together at the
 same frame after a reset.
+
+Power
+-----
+
+Power is given on the bench's ``workload`` run (sustained traffic at
+9.876 ns), at the typical corner, with the activity of a simulation
+without cell delays, so glitch power is left out.
+
+.. list-table:: Power on the workload (mW, typical corner)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 24
+
+   * - Level
+     - Total
+     - Internal
+     - Switching
+     - Leakage
+     - Source
+   * - ``mci_lane``, one instance
+     - 46.12
+     - 36.63
+     - 9.48
+     - 0.010
+     - lane-r10 sign-off
+   * - ``mci_top``, own cells and vector SRAMs
+     - 32.33
+     - 22.92
+     - 9.40
+     - 0.005
+     - top-r9 sign-off
+   * - ``mci_top`` with its four lanes
+     - 216.81
+     -
+     -
+     -
+     - top-r9 sign-off
+
+In the top's sign-off each lane counts with the 46.12 mW of its own run.
+By group, the lane spends 17.09 mW in the clock tree, 16.74 mW in
+registers, 4.86 mW in other logic and 7.44 mW in its four SRAMs. The
+top's own part is 15.49 mW of clock tree, 11.67 mW of registers, 4.29 mW
+of other logic and 0.88 mW in the vector SRAMs. The static drop at these
+currents is 0.04% (0.5 mV) in the lane and 0.148% (1.78 mV, ``VSS``) in
+the top.
 
 Lane abstract
 -------------
@@ -121,10 +228,10 @@ views.
    * - Item
      - Value
    * - outline
-     - 1,598.88 x 1,156.68 um (estimate, the height is set from the
-       synthesized area)
+     - 1,598.88 x 1,213.38 um (lane-r10)
    * - signal layers
-     - Metal1 to Metal5, obstructed over the whole outline
+     - Metal1 to Metal5, obstructed over the whole outline. Wires use
+       Metal2 to Metal5.
    * - supply
      - Metal1 rails, TopMetal1 straps (pins ``VDD``, ``VSS``) and Metal5
        straps over the SRAMs
@@ -139,7 +246,9 @@ views.
    * - north and south edges
      - no pins
 
-All pins are placed at band height on Metal3. Each east pin is level with
+All pins are placed at band height on Metal3, at y = 417.06 to 796.74 um
+on the west edge and 441.42 to 796.74 um on the east edge, at least
+0.84 um apart (``mci_lane.lef`` of lane-r10). Each east pin is level with
 its partner on the west edge, so the pins of one lane face those of its
 neighbour across the 40 um channel. The top routes no signal across a
 lane, and TopMetal2 over the lanes carries only the top's supply straps.
@@ -205,10 +314,12 @@ run it:
 
 1. Write 1 to ``BIST_CTRL`` (0x008). You do not need to stop the sources,
    because the start halts traffic by itself.
-2. Poll ``BIST_STATUS`` (0x009) until bit 1 (done) is 1. A run takes about
-   10,300 cycles (102 us at 101.25 MHz) and must finish within 20,000.
+2. Poll ``BIST_STATUS`` (0x009) until bit 1 (done) is 1. A run takes
+   10,298 cycles (101.7 us at 101.25 MHz, bench run ``bist`` on the RTL
+   and the final netlists of top-r9 and lane-r10) and must finish within
+   20,000.
 3. Read ``BIST_FAIL`` (0x00A). Zero means that all SRAMs passed. The bit
-   of each SRAM is given in the interface specification.
+   of each SRAM, with its instance and place, is given in :doc:`test`.
 4. Restart the sources from a first-of-frame word. The three streams
    resume together at the first frame that none of them had begun.
 
@@ -245,8 +356,9 @@ lane's chain ``k``. The latch adds no shift cycle.
 
 Only shift is timed as a separate mode. Apply the capture pulse at the
 shift period too. Each chain holds 1,099 to 1,102 flops (142 to 144 in
-the top, 957 or 958 in the lane), as routed in run top-r9. The flow
-writes the order of each chain after stitching, and ``build/handoff/``
-contains it as ``mci_top_chains.txt``. The search-window bus registers are in the chains
-and have no reset. The SRAMs are tested by BIST only and their outputs are
-unknown in capture, so treat them as black boxes in pattern generation.
+the top, 957 or 958 in the lane) in run top-r9, so one load takes
+44.1 us. The chain order is handed off as
+``build/handoff/mci_top/mci_top_chains.txt``. The SRAMs are tested by
+BIST only and their outputs are unknown in capture, so treat them as
+black boxes in pattern generation. :doc:`test` gives the chains, the
+file format and the X sources.
