@@ -423,7 +423,7 @@ standard-cell area, scan flops included:
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Cell area ``A`` (estimate)
+   * - Cell area ``A``
      - Band between halos
      - Core rows
      - Lane height ``H``
@@ -439,6 +439,10 @@ standard-cell area, scan flops included:
      - 486.4 um
      - 312
      - 1,186.92 um
+   * - 0.423 mm2 (first synthesis, built in lane-r10)
+     - 532.0 um
+     - 319
+     - 1,213.38 um
 
 The planned outline was 1,598.88 x 1,156.68 um, an estimate from 17,000
 cells at about 22 um2 each. ``flow/lane/outline.py`` sets the band again
@@ -446,7 +450,9 @@ from the area of each synthesis. The first synthesis at a gather depth of
 2 gave ``A`` = 423,175 um2 (341,665 um2 of logic, 55,564 um2 for scan
 replacement of 3,828 flops and 25,946 um2 of tie cells), so the band is
 423,175 / (0.52 x 1,589.28) + 20 = 532.0 um, 319 rows (532.90 um), and
-the lane outline is 1,598.88 x 1,213.38 um. Each extra word of
+the lane outline is 1,598.88 x 1,213.38 um, as built in run lane-r10.
+The floorplan check measures 51.9% utilization in that band. Each extra
+word of
 gather depth adds 512 scan flops (64 bits x 4 banks x 2 layers) of
 63.5 um2, about 32,500 um2, which raises the band by 39 um.
 
@@ -456,8 +462,9 @@ The lane has no pins on its north and south edges. The west edge carries
 east edge carries ``fwd_out`` and ``ret_in``, 420 pins, each level with
 its partner on the west edge so that neighbours connect straight across
 the channel. All pins are on Metal3 at band height. At one track
-(0.42 um) per pin the 453 west pins need 190 um, and the 456 um band of
-the planned outline places them two tracks (0.84 um) apart.
+(0.42 um) per pin the 453 west pins need 190 um. The lane places them two
+tracks (0.84 um) apart, at y = 417.06 to 796.74 um inside the 532.90 um
+band (``mci_lane.lef`` of lane-r10).
 
 Top
 ~~~
@@ -467,22 +474,23 @@ port, the distributor and the BIST sequencer. East of it the four lanes
 stand in a row, each with a plain channel of 40 um on its west side
 (``c0`` to ``c3``). A strip of 30 um along the north and south edges
 carries the top's east-west nets (clock, reset, test controls and scan
-segments) to the channels, and a 20 um strip follows lane 3 on the east.
+segments) to the channels, and a 40 um strip follows lane 3 on the east.
 The core is inset 10.08 um from the die. Lane ``i``'s pixel stream and
 scan ports run down channel ``ci`` to the south pins below it.
 
 .. code-block:: text
 
-   column and lane row = 640 + 4 x (40 + 1,598.88) = 7,195.52 um
-   die width           = 7,195.52 + 2 x 10.08 + 20  = 7,236.00 um
-   die height          = 1,156.68 + 2 x 40.32       = 1,237.32 um
+   column and lane row = 720 + 4 x (40 + 1,598.88) = 7,275.52 um
+   die width           = 7,275.52 + 2 x 10.08 + 40  = 7,335.68 um, 7,335.84 um on the site grid
+   die height          = 1,213.38 + 2 x 40.32       = 1,294.02 um
 
 The die width is rounded up to the 0.48 um site grid. The 40.32 um above
 and below the lane row are the strip and the core inset, placed on the
-0.42 um Metal3 track grid. All three figures follow
-the lane outline. ``flow/top/die_area.py`` computes them from the lane's
-LEF. With the synthesized lane (1,213.38 um tall) and the column widened
-to 720 um (below), the placed die is 7,335.84 x 1,294.02 um.
+0.42 um Metal3 track grid. ``flow/top/die_area.py`` computes all three
+figures from the lane's LEF, and the die of run top-r9 is 7,335.84 x
+1,294.02 um. The plan started from a 640 um column, a 20 um east strip
+and the planned lane (1,156.68 um tall), which gave 7,236.00 x 1,237.32
+um.
 
 The column was planned at 640 um. About 300 nets cross each pair of
 vector SRAMs between the column's logic and the lane row, and a global
@@ -491,10 +499,36 @@ route of the placed top overflowed by 10,262 at 640 um and by none at
 across 100 um channels at both ends of the column, and the logic band
 sits at the height of the lanes' link pins. An SRAM ``RM_IHPSG13_1P_256x48_c2_bm_bist`` is
 596.48 x 118.78 um, 616.48 um wide with its halos. The four vector SRAMs
-take 4 x (118.78 + 20) = 555 um of the column's height, which leaves about
-640 x 600 um (0.38 mm2) for logic. The top's 12,000 cells are about
-0.26 mm2 (estimate), of which about 0.05 mm2 are the 780 bus flops in the
-channels. The column logic then runs near 55% (estimate).
+take 4 x (118.78 + 20) = 555 um of the column's height. The column is
+720 x 1,270.08 um, and less the four SRAMs with their halos it leaves
+0.57 mm2 for logic.
+
+.. list-table:: Top cells by region, final DEF of top-r9
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Region
+     - Cells
+     - Area (um2)
+     - Utilization
+   * - west column
+     - 9,562
+     - 185,909
+     - 32.5% of 0.57 mm2
+   * - channels and strips
+     - 6,589
+     - 112,146
+     -
+   * - all
+     - 16,151
+     - 298,055
+     -
+
+The cells east of the column include the 777 bus flops, the clock trunk
+and its delay cells, the hold buffers of the ECO and the antenna diodes.
+The bus has 12 stages of 65 flops, and synthesis removes the exit valid
+flops of three slices because only one ``swb_out_valid`` leaves the
+block.
 
 Each channel holds one bus slice of 65 flops per stage. Its 65 north pins
 need 33 x 0.84 um = 28 um on each of Metal2 and Metal4 at two tracks per
@@ -635,8 +669,8 @@ One operation is issued per cycle, and the march takes 10 x 1,024 = 10,240
 cycles. The halt at the start (readies low, memory enables forced low, at
 least two idle cycles before ``A_BIST_EN`` rises in any lane) and the end
 (last compare, return link, two idle cycles after ``A_BIST_EN`` falls) add
-a few tens of cycles. A run takes about 10,300 cycles against the limit
-of 20,000.
+a few tens of cycles. A run takes 10,298 cycles (bench run ``bist``, on
+the RTL and the final netlists) against the limit of 20,000.
 
 The SRAM must see ``A_MEN`` and ``A_BIST_MEN`` both at 0 in the cycle
 before and after each ``A_BIST_EN`` change. The halt and the idle cycles
@@ -665,40 +699,198 @@ segments. With ``L`` scan flops in a lane and ``T`` in the top:
 
 All four lanes are identical and the lane balances its four chains.
 The chain lengths therefore differ only by the rounding of ``T / 16`` and of
-``L / 4``, far inside the 10% limit. At an estimated 3,000 scan flops per
-lane and 1,600 in the top, a chain is about 850 flops long and one load
-takes 850 x 40 ns = 34 us (estimate).
+``L / 4``, far inside the 10% limit. With ``L`` = 3,830 (run lane-r10)
+and ``T`` = 2,293 (run top-r9), the chains are 1,099 to 1,102 flops long
+(0.3% apart), and one load takes 1,102 x 40 ns = 44.1 us. The chains are
+listed in :doc:`test`.
 
 Size
 ----
 
+The plan counted 17,000 cells per lane and 12,000 for the top's own
+logic. Cells are counted as sign-off counts them, at synthesis and without
+buffers and ties.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 22 13 13 13 13 13 13
 
-   * - Item
-     - Cells (estimate)
-     - SRAMs
+   * - Level
+     - Planned cells
+     - Corrected plan
+     - Cells at synthesis
+     - Placed cells
+     - Cell area (um2)
+     - Run
    * - ``mci_lane``
      - 17,000
-     - 4 x 1024x64
+     - 21,176
+     - 21,176
+     - 30,111
+     - 510,262
+     - lane-r10
    * - four lanes
      - 68,000
-     - 16
+     - 84,704
+     - 84,704
+     - 120,444
+     - 2,041,048
+     - lane-r10
    * - ``mci_top`` own logic
      - 12,000
-     - 4 x 256x48
+     - 12,000
+     - 6,636
+     - 16,151
+     - 298,055
+     - top-r9
    * - total
      - 80,000
-     - 20
+     - 96,704
+     - 91,340
+     - 136,595
+     - 2,339,103
+     -
+
+Placed cells also count the clock trees, the buffers of timing repair and
+of the hold ECO, tie cells and antenna diodes. The lane has 3,830 registers
+and the top 2,309, all of them on the scan chains but the top's 16 lockup
+latches.
 
 ``GATHER_DEPTH`` moves the lane's size most. The first synthesis in the
 flow (slow Liberty, area mapping, ABC buffers removed) gave 21,172 cells
 per lane at depth 2, and a typical-Liberty synthesis gave 16,585, 18,293
-and 18,814 cells at depths 2, 3 and 4. Depth 2 comes nearest 17,000 cells
-and is the module default. The top's own logic is 6,669 cells in the flow
-(149,746 um2), about half the planned 12,000. No logic is added to reach
-the plan.
+and 18,814 cells at depths 2, 3 and 4. Depth 2 is the module default and
+the smallest depth that the requirements accept, so no setting brings the
+lane nearer the 17,000 of the plan. The planned lane size is therefore
+corrected to the lane at depth 2, 21,176 cells (run lane-r10). The top's
+own logic is 6,636 cells (run top-r9), about half the planned 12,000. Its
+plan stays as it was, and no logic is added to reach it.
+
+Known risks
+-----------
+
+The requirements name three risks. Each is listed here with how it came
+out in runs lane-r10 and top-r9.
+
+SRAM pin edges
+~~~~~~~~~~~~~~
+
+Each lane bank has all 350 signal pins on one long edge on Metal2, and
+the macro blocks Metal1 to Metal4. The functional port uses 64 data
+inputs, 64 data outputs, 10 address pins and three controls, and the BIST
+port 10 address pins, four controls and one data net, because
+``A_BIST_DIN`` carries the same background bit on all 64 pins. Byte masks
+are tied. Both ports therefore reach the same edge, and the orientation
+(even banks R0 above the band, odd banks MX below it) turns every edge
+toward the band.
+
+The lane's global routing ended with no overflow, at 55.5% of the Metal2,
+53.7% of the Metal3, 13.6% of the Metal4 and 40.0% of the Metal5
+capacity left after blockages (``5_1_grt.log`` of lane-r10). Detailed
+routing left 0 violations, and DRC is clean. The table gives the signal
+wire in strips along the pin edges of the routed layouts, as a share of
+the tracks in each strip. Supply straps are not counted.
+
+.. list-table:: Track use along the SRAM pin edges (% of the tracks)
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Strip along the full edge
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+   * - lane banks, halo (0 to 10 um)
+     - 14.7 to 15.6
+     - 7.7 to 13.1
+     - 3.9 to 4.6
+     - 0.0 to 0.3
+   * - lane banks, 10 to 30 um
+     - 11.1 to 13.8
+     - 15.8 to 25.1
+     - 5.6 to 5.9
+     - 5.3 to 12.2
+   * - vector SRAMs, halo (0 to 10 um)
+     - 18.6 to 20.6
+     - 9.1 to 43.4
+     - 0.2 to 1.5
+     - 2.3 to 33.2
+   * - vector SRAMs, 10 to 30 um
+     - 9.8 to 16.6
+     - 27.8 to 50.6
+     - 0.1 to 3.1
+     - 0.0 to 35.9
+
+The lane figures come from the final DEF of lane-r10 and the vector
+SRAMs' from the final DEF of top-r9, where ``u_vrow1`` is the busiest.
+The top's global routing also ended with no overflow (27.9% of Metal2 and
+29.0% of Metal3). The risk did not occur.
+
+Search-window bus
+~~~~~~~~~~~~~~~~~
+
+The bus crosses the lane row in the four channels and not over the
+lanes. In top-r9 every channel is 40.00 um wide (lanes of 1,598.88 um on
+a pitch of 1,638.88 um). The final DEF places the stages as follows, with
+cell origins in um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Stage
+     - Place
+     - y
+   * - entry
+     - north strip, over 380 um around the channel in x
+     - 1,270.1 to 1,277.6
+   * - station
+     - inside the channel, 4.0 to 21.6 um from its west edge
+     - 540.5 to 782.5
+   * - exit
+     - south strip, over 380 um around the channel in x
+     - 11.3 to 18.9
+
+The latency is four cycles from the estimator's launch to the receiver's
+capture. Every bench run checks that ``swb_out`` equals ``swb_in`` of three
+edges earlier and that ``swb_out_data`` holds while ``swb_out_valid`` is 0.
+The ``workload`` run checks 43,440 words, and all 11 runs pass on the RTL
+and on the synthesized and final netlists of both levels (sign-off
+``bench`` and ``gatesim``). The bus carries the block's worst setup path,
+``swb_in_valid`` into the clock gate of ``u_swb3_entry`` at +0.641 ns
+(slow), and its worst hold path, ``swb_out_data[149]`` at +0.069 ns
+(fast). The skew of the port registers is 0.426 ns at slow against 0.5 ns,
+and the worst clock slew is 138.2 ps at typ against 150 ps, at a station
+(top-r9 sign-off).
+
+Matte recursion
+~~~~~~~~~~~~~~~
+
+The recursion register ``u_matte.state`` (16 bits) closes its loop in one
+cycle through a subtract, the programmable shift and an add. The
+per-endpoint slacks of the lane's sign-off timing run give its worst
+setup path from ``u_matte.state[2]`` to ``u_matte.state[14]``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Setup slack, mode ``func`` (ns)
+     - slow
+     - typ
+     - fast
+   * - matte recursion, lane-r10
+     - +3.120
+     - +5.584
+     - +6.986
+   * - worst path of the lane, lane-r10
+     - +0.552
+     - +2.70
+     - +3.41
+
+The figures are in ``build/signoff/mci_lane/timing/func/CORNER/sta.tsv``.
+The loop keeps about a third of the period at slow, so the one-cycle
+recursion is not a timing risk.
 
 Verification plan
 -----------------
