@@ -581,9 +581,9 @@ die does not balance them. The top is clocked in three parts:
    * - Part
      - Sinks and balance
    * - column tree
-     - The tree builder balances the column's 1,500 registers alone.
-       Delay cells at its root bring them to the arrival that the far
-       channel sinks need.
+     - The tree builder balances the column's registers alone (1,516 in
+       top-r9). Delay cells at its root bring them to the arrival that the
+       far channel sinks need.
    * - channel trunk
      - Buffers from the clock port through the column, up channel c0 and
        east along the north strip, with a spine down each channel. The

@@ -18,9 +18,9 @@ the four lanes and directly to the four vector SRAMs of ``mci_vec_buffer``.
 Each SRAM sits in an ``mci_bank`` with a BIST collar. The collar drives
 ``A_BIST_DIN`` with a solid background (all 0 or all 1), captures the read
 word in the bank's capture register, compares it two cycles after the read
-is issued and sets a sticky fail flag on any difference. The flags come
-back on the return link and are copied to ``BIST_FAIL`` at the end of the
-run. Byte masks are tied on in both ports.
+is issued and sets a sticky fail flag on any difference. The lanes' flags
+come back on the return link, and all 20 are copied to ``BIST_FAIL`` at
+the end of the run. Byte masks are tied on in both ports.
 
 Register sequence
 ~~~~~~~~~~~~~~~~~
