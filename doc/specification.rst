@@ -488,7 +488,8 @@ The die width is rounded up to the 0.48 um site grid. The 40.32 um above
 and below the lane row are the strip and the core inset, placed on the
 0.42 um Metal3 track grid. ``flow/top/die_area.py`` computes all three
 figures from the lane's LEF, and the die of run top-r9 is 7,335.84 x
-1,294.02 um. The plan started from a 640 um column, a 20 um east strip
+1,294.02 um. The lane row of top-r9 is placed one track lower, at
+y = 39.90 um, which leaves 40.74 um above it. The plan started from a 640 um column, a 20 um east strip
 and the planned lane (1,156.68 um tall), which gave 7,236.00 x 1,237.32
 um.
 
@@ -824,7 +825,7 @@ the tracks in each strip. Supply straps are not counted.
 The lane figures come from the final DEF of lane-r10 and the vector
 SRAMs' from the final DEF of top-r9, where ``u_vrow1`` is the busiest.
 The top's global routing also ended with no overflow (27.9% of Metal2 and
-29.0% of Metal3). The risk did not occur.
+29.0% of Metal3). No pin edge of either level runs short of tracks.
 
 Search-window bus
 ~~~~~~~~~~~~~~~~~
@@ -869,7 +870,8 @@ Matte recursion
 The recursion register ``u_matte.state`` (16 bits) closes its loop in one
 cycle through a subtract, the programmable shift and an add. The
 per-endpoint slacks of the lane's sign-off timing run give its worst
-setup path from ``u_matte.state[2]`` to ``u_matte.state[14]``:
+setup path into ``u_matte.state[14]``, from ``u_matte.state[2]`` at slow
+and fast and from ``u_matte.state[0]`` at typ:
 
 .. list-table::
    :header-rows: 1
@@ -916,7 +918,8 @@ The runs are selected with ``+test=NAME``.
        It prints ``FIGURE bist_cycles N`` (start write to done), at most
        20,000.
    * - ``bist_fault``
-     - a stuck bit planted in one SRAM model flags only that macro
+     - a stuck bit planted in one lane bank and one vector SRAM flags
+       only those two macros
    * - ``jumps``
      - a vector jump at every block boundary, pixels and stand-in count
        equal to the model at the chosen depth
