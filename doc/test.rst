@@ -253,7 +253,8 @@ following fault classes of the cell array:
      - each cell is written and read with both values
    * - transition faults, both directions
      - yes
-     - M1 to M4 read each cell after a write of the other value
+     - M2 to M5 read each cell after it was written with the other
+       value
    * - address decoder faults (no cell, no address, several cells or
        several addresses)
      - yes
@@ -422,8 +423,8 @@ Chains
 
 Chain ``n`` runs from ``scan_in[n]`` through a top segment, the lockup
 latch ``u_lockup<n>`` and chain ``n mod 4`` of lane ``n div 4`` to
-``scan_out[n]``. Each top segment starts in the west column and ends in
-the channel west of its lane. Its last flop is ``scan_tail[n]``, which
+``scan_out[n]``. Each top segment starts in the west column and ends
+among the bus stages of the channel west of its lane. Its last flop is ``scan_tail[n]``, which
 drives the lockup latch. The lengths come from the chain-order file and
 the scan shift simulation of top-r9.
 
@@ -435,7 +436,7 @@ the scan shift simulation of top-r9.
      - In
      - Out
      - Length
-     - Top segment (column + channel)
+     - Top flops (bus stages)
      - Lockup latch
      - Lane
      - Lane chain
@@ -444,7 +445,7 @@ the scan shift simulation of top-r9.
      - ``scan_in[0]``
      - ``scan_out[0]``
      - 1,100
-     - 143 (108 + 35)
+     - 143 (35)
      - ``u_lockup0``
      - ``u_lane0``
      - 0
@@ -453,7 +454,7 @@ the scan shift simulation of top-r9.
      - ``scan_in[1]``
      - ``scan_out[1]``
      - 1,101
-     - 143 (112 + 31)
+     - 143 (31)
      - ``u_lockup1``
      - ``u_lane0``
      - 1
@@ -462,7 +463,7 @@ the scan shift simulation of top-r9.
      - ``scan_in[2]``
      - ``scan_out[2]``
      - 1,100
-     - 143 (109 + 34)
+     - 143 (34)
      - ``u_lockup2``
      - ``u_lane0``
      - 2
@@ -471,7 +472,7 @@ the scan shift simulation of top-r9.
      - ``scan_in[3]``
      - ``scan_out[3]``
      - 1,102
-     - 144 (109 + 35)
+     - 144 (35)
      - ``u_lockup3``
      - ``u_lane0``
      - 3
@@ -480,7 +481,7 @@ the scan shift simulation of top-r9.
      - ``scan_in[4]``
      - ``scan_out[4]``
      - 1,099
-     - 142 (94 + 48)
+     - 142 (48)
      - ``u_lockup4``
      - ``u_lane1``
      - 0
@@ -489,7 +490,7 @@ the scan shift simulation of top-r9.
      - ``scan_in[5]``
      - ``scan_out[5]``
      - 1,102
-     - 144 (95 + 49)
+     - 144 (49)
      - ``u_lockup5``
      - ``u_lane1``
      - 1
@@ -498,7 +499,7 @@ the scan shift simulation of top-r9.
      - ``scan_in[6]``
      - ``scan_out[6]``
      - 1,100
-     - 143 (95 + 48)
+     - 143 (48)
      - ``u_lockup6``
      - ``u_lane1``
      - 2
@@ -507,7 +508,7 @@ the scan shift simulation of top-r9.
      - ``scan_in[7]``
      - ``scan_out[7]``
      - 1,102
-     - 144 (95 + 49)
+     - 144 (49)
      - ``u_lockup7``
      - ``u_lane1``
      - 3
@@ -516,7 +517,7 @@ the scan shift simulation of top-r9.
      - ``scan_in[8]``
      - ``scan_out[8]``
      - 1,099
-     - 142 (94 + 48)
+     - 142 (48)
      - ``u_lockup8``
      - ``u_lane2``
      - 0
@@ -525,7 +526,7 @@ the scan shift simulation of top-r9.
      - ``scan_in[9]``
      - ``scan_out[9]``
      - 1,102
-     - 144 (95 + 49)
+     - 144 (49)
      - ``u_lockup9``
      - ``u_lane2``
      - 1
@@ -534,7 +535,7 @@ the scan shift simulation of top-r9.
      - ``scan_in[10]``
      - ``scan_out[10]``
      - 1,100
-     - 143 (95 + 48)
+     - 143 (48)
      - ``u_lockup10``
      - ``u_lane2``
      - 2
@@ -543,7 +544,7 @@ the scan shift simulation of top-r9.
      - ``scan_in[11]``
      - ``scan_out[11]``
      - 1,102
-     - 144 (95 + 49)
+     - 144 (49)
      - ``u_lockup11``
      - ``u_lane2``
      - 3
@@ -552,7 +553,7 @@ the scan shift simulation of top-r9.
      - ``scan_in[12]``
      - ``scan_out[12]``
      - 1,100
-     - 143 (64 + 79)
+     - 143 (79)
      - ``u_lockup12``
      - ``u_lane3``
      - 0
@@ -561,7 +562,7 @@ the scan shift simulation of top-r9.
      - ``scan_in[13]``
      - ``scan_out[13]``
      - 1,102
-     - 144 (97 + 47)
+     - 144 (47)
      - ``u_lockup13``
      - ``u_lane3``
      - 1
@@ -570,7 +571,7 @@ the scan shift simulation of top-r9.
      - ``scan_in[14]``
      - ``scan_out[14]``
      - 1,100
-     - 143 (64 + 79)
+     - 143 (79)
      - ``u_lockup14``
      - ``u_lane3``
      - 2
@@ -579,14 +580,14 @@ the scan shift simulation of top-r9.
      - ``scan_in[15]``
      - ``scan_out[15]``
      - 1,102
-     - 144 (95 + 49)
+     - 144 (49)
      - ``u_lockup15``
      - ``u_lane3``
      - 3
      - 958
 
-The column count includes the tail flop, and the channel count holds the
-search-window bus stages of that channel (777 bus flops in all). The
+The top flops of a chain include its tail flop and the search-window bus
+stages of its channel (777 bus flops in all). The
 longest chain is 0.3% longer than the shortest, and one load takes
 1,102 x 40 ns = 44.1 us. The lane stitches its 3,830 scan flops into four
 chains of 957 or 958 by location (``flow/common/scan_stitch.tcl``), and
