@@ -109,10 +109,11 @@ The march covers addresses 0 to 1,023 in 10,240 cycles. A vector SRAM
 (256 words) takes part only at addresses 0 to 255 and is idle for the
 rest of each element, because a higher address would alias onto a word
 that the element has already written. Around the march the sequencer
-spends 16 cycles in the halt, 5 cycles with ``A_BIST_EN`` high before the
-first operation (the fail flags are cleared in the third), 4 cycles to
-drain the last compare before ``A_BIST_EN`` falls and 24 cycles to bring
-lane 3's flags back over the return link.
+holds the halt for 17 cycles, keeps ``A_BIST_EN`` high for 6 cycles before
+the first operation (the fail flags are cleared in the third), drains the
+last compare for 5 cycles before ``A_BIST_EN`` falls and takes 25 cycles
+to bring lane 3's flags back over the return link. The register accesses
+at each end make up the rest of the measured time.
 
 .. list-table::
    :header-rows: 1
@@ -291,12 +292,12 @@ by scan.
 Bench and netlist runs
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Three bench runs exercise BIST. ``bist`` checks three runs with every fail
-bit clear: one from idle, one during priming with an ignored second
-start, and one during the vector distribution. ``bist_fault`` plants bit 37 stuck at 1 at every
-address in ``u_lane2`` bank ``ne`` and in ``u_vrow0`` through the SRAM
-simulation models (``+fault_macro``, ``+fault_bit``, ``+fault_value``) and
-expects exactly bits 10 and 16. ``bist_midline`` starts BIST in the read
+Three bench runs exercise BIST. ``bist`` checks three runs with every
+fail bit clear: one from idle, one during priming with an ignored second
+start, and one during the vector distribution. ``bist_fault`` plants
+bit 37 stuck at 1 at every address in ``u_lane2`` bank ``ne`` and in
+``u_vrow0`` through the SRAM simulation models (``+fault_macro``,
+``+fault_bit``, ``+fault_value``) and expects exactly bits 10 and 16. ``bist_midline`` starts BIST in the read
 phase of a line and checks the restart of the streams.
 
 .. list-table::
@@ -306,20 +307,24 @@ phase of a line and checks the restart of the streams.
    * - Run
      - Netlist
      - Result
-   * - ``bist``, ``bist_midline``
+   * - ``bist``
      - RTL
      - pass, ``FIGURE bist_cycles 10298``, ``BIST_FAIL`` 0
+   * - ``bist_midline``
+     - RTL
+     - pass, ``BIST_FAIL`` 0
    * - ``bist_fault``
      - RTL
      - pass, ``BIST_FAIL`` 0x10400
    * - all three
      - synthesized and final netlist of ``mci_top`` (lanes in RTL)
-     - pass from three random starts and from all ones, 10,298 cycles,
-       0x10400 with the fault (sign-off ``gatesim``, top-r9)
+     - pass from three random starts and from all ones, 10,298 cycles
+       in ``bist``, 0x10400 with the fault (sign-off ``gatesim``, top-r9)
    * - all three
      - synthesized and final netlist of ``mci_lane`` in the RTL top
-     - pass from three random starts and from all ones, 10,298 cycles,
-       0x10400 with the fault (sign-off ``gatesim``, lane-r10)
+     - pass from three random starts and from all ones, 10,298 cycles
+       in ``bist``, 0x10400 with the fault (sign-off ``gatesim``,
+       lane-r10)
 
 The netlist runs use cells without delay. Note the following gaps:
 
@@ -328,9 +333,9 @@ The netlist runs use cells without delay. Note the following gaps:
   model can also hold a fault at a single address (``+fault_addr``), but
   no run uses it, and no transition, coupling or address fault is
   planted.
-* The fault sits in one lane bank and one vector SRAM. The mapping of the
-  other 18 fail bits is checked only by the clean runs, which expect
-  all of them to be 0.
+* The fault sits in one lane bank and one vector SRAM. No run sets any
+  of the other 18 fail bits, so their mapping to the macros is not
+  checked in simulation.
 
 You can repeat the RTL runs with ``bash tests/run_bench.sh bist bist_fault
 bist_midline``.
