@@ -592,8 +592,7 @@ the scan shift simulation of top-r9.
      - 958
 
 The top flops of a chain include its tail flop and the search-window bus
-stages of its channel (777 bus flops in all). The
-longest chain is 0.3% longer than the shortest, and one load takes
+stages of its channel (777 bus flops in all). The longest chain is 0.3% longer than the shortest, and one load takes
 1,102 x 40 ns = 44.1 us. The lane stitches its 3,830 scan flops into four
 chains of 957 or 958 by location (``flow/common/scan_stitch.tcl``), and
 the top its 2,293 into the 16 segments (``flow/top/scan_stitch.tcl``).
@@ -616,11 +615,12 @@ order, indented by two spaces:
      u_lockup0
      u_lane0 chain 0 scan_out[0]
 
-A flop line holds the instance name as the database and the final
-netlist spell it, with brackets escaped. The line after the flops names
-the lockup latch, and the last line names the lane, its chain and the
-scan output that ends the chain. The lane writes no chain-order file of
-its own. The order inside a lane is that of its final netlist
+A flop line holds the instance name as the database spells it, with a
+backslash before each bracket. The final netlist writes the same name as
+an escaped identifier (``\scan_tail[0]$_DFF_P_``). The line after the
+flops names the lockup latch, and the last line names the lane, its chain
+and the scan output that ends the chain. The lane writes no chain-order
+file of its own. The order inside a lane is that of its final netlist
 (``build/handoff/mci_lane/mci_lane.v``), and ``scripts/scan_shift_sim.py``
 traces it from ``scan_in[k]`` of the lane.
 
@@ -640,7 +640,7 @@ Black boxes, non-scan cells and X sources
    * - capture registers ``dout_q`` of the SRAMs
      - 1,216 (256 per lane, 192 in the top)
      - scan flops, but they capture ``A_DOUT`` and so hold X after every
-       capture. Mask them on unload.
+       capture until the next load. Mask them on unload.
    * - lockup latches ``sg13g2_dllrq_1``
      - 16, in the top
      - not scan cells, transparent while ``clk`` is low
