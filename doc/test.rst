@@ -292,13 +292,14 @@ by scan.
 Bench and netlist runs
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Three bench runs exercise BIST. ``bist`` checks three runs with every
-fail bit clear: one from idle, one during priming with an ignored second
-start, and one during the vector distribution. ``bist_fault`` plants
-bit 37 stuck at 1 at every address in ``u_lane2`` bank ``ne`` and in
-``u_vrow0`` through the SRAM simulation models (``+fault_macro``,
-``+fault_bit``, ``+fault_value``) and expects exactly bits 10 and 16. ``bist_midline`` starts BIST in the read
-phase of a line and checks the restart of the streams.
+Three bench runs exercise BIST. ``bist`` checks three runs with every fail
+bit clear: one from idle, one during priming with an ignored second start,
+and one during the vector distribution. ``bist_fault`` plants bit 37 stuck
+at 1 at every address in ``u_lane2`` bank ``ne`` and in ``u_vrow0``
+through the SRAM simulation models (``+fault_macro``, ``+fault_bit``,
+``+fault_value``) and expects exactly bits 10 and 16. ``bist_midline``
+starts BIST in the read phase of a line and checks the restart of the
+streams.
 
 .. list-table::
    :header-rows: 1
@@ -428,10 +429,10 @@ Chains
 
 Chain ``n`` runs from ``scan_in[n]`` through a top segment, the lockup
 latch ``u_lockup<n>`` and chain ``n mod 4`` of lane ``n div 4`` to
-``scan_out[n]``. Each top segment starts in the west column and ends
-among the bus stages of the channel west of its lane. Its last flop is ``scan_tail[n]``, which
-drives the lockup latch. The lengths come from the chain-order file and
-the scan shift simulation of top-r9.
+``scan_out[n]``. Each top segment starts in the west column and ends among
+the bus stages of the channel west of its lane. Its last flop is
+``scan_tail[n]``, which drives the lockup latch. The lengths come from the
+chain-order file and the scan shift simulation of top-r9.
 
 .. list-table::
    :header-rows: 1
@@ -592,10 +593,11 @@ the scan shift simulation of top-r9.
      - 958
 
 The top flops of a chain include its tail flop and the search-window bus
-stages of its channel (777 bus flops in all). The longest chain is 0.3% longer than the shortest, and one load takes
-1,102 x 40 ns = 44.1 us. The lane stitches its 3,830 scan flops into four
-chains of 957 or 958 by location (``flow/common/scan_stitch.tcl``), and
-the top its 2,293 into the 16 segments (``flow/top/scan_stitch.tcl``).
+stages of its channel (777 bus flops in all). The longest chain is 0.3%
+longer than the shortest, and one load takes 1,102 x 40 ns = 44.1 us. The
+lane stitches its 3,830 scan flops into four chains of 957 or 958 by
+location (``flow/common/scan_stitch.tcl``), and the top its 2,293 into the
+16 segments (``flow/top/scan_stitch.tcl``).
 
 Chain-order file
 ~~~~~~~~~~~~~~~~
