@@ -11,20 +11,21 @@ fail() {
   exit 1
 }
 
-usage="usage: scripts/macro_margin.sh lane|top [--db ODB] [--spef SPEF|none] [--lane-lib LIB] [--build DIR] [--timeout S]"
+usage="usage: scripts/macro_margin.sh lane|top [--db ODB] [--spef SPEF] [--signoff DIR] [--lane-lib LIB] [--build DIR] [--timeout S]"
 level=${1:-}
 [ "$level" = lane ] || [ "$level" = top ] || fail "$usage"
 shift
-results=build/flow_$level/results/ihp-sg13g2/mci_$level/base
+signoff_run=build/signoff/mci_$level
 db=
 spef=
-lane_lib=
+lane_lib=build/views/mci_lane_slow.lib
 build=build/scripts/macro_$level
 timeout=1800
 while [ $# -gt 0 ]; do
   case $1 in
     --db) db=$2; shift 2 ;;
     --spef) spef=$2; shift 2 ;;
+    --signoff) signoff_run=$2; shift 2 ;;
     --lane-lib) lane_lib=$2; shift 2 ;;
     --build) build=$2; shift 2 ;;
     --timeout) timeout=$2; shift 2 ;;
@@ -33,51 +34,44 @@ while [ $# -gt 0 ]; do
 done
 
 # Check the tools
-for tool in openroad timeout; do
+for tool in openroad timeout cmp; do
   command -v $tool >/dev/null || fail "$tool not found"
 done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 
-# Pick the database, routed first, and its SPEF
-if [ -z "$db" ]; then
-  db=$results/6_final.odb
-  [ -f "$db" ] || db=$results/3_place.odb
-fi
+# Take sign-off's slow-corner parasitics and the layout they were extracted from.
+# The flow's own SPEF is about 12% lighter, so it is never a substitute.
+[ -n "$spef" ] || spef=$signoff_run/parasitics/slow_1p08V_125C.spef
+[ -s "$spef" ] || fail "sign-off's slow-corner SPEF $spef is missing; run the sign-off of mci_$level first (make $level-signoff)"
+signoff_db=$signoff_run/layout/final.odb
+[ -f "$signoff_db" ] || fail "sign-off's layout $signoff_db is missing, so the SPEF has no database to belong to"
+[ -n "$db" ] || db=$signoff_db
 [ -f "$db" ] || fail "$db is missing"
-if [ -z "$spef" ] && [ "$(basename "$db")" = 6_final.odb ]; then
-  spef=$(dirname "$db")/6_final.spef
-  [ -f "$spef" ] || fail "$spef is missing beside the routed database"
-fi
-[ "$spef" = none ] && spef=
-[ -z "$spef" ] || [ -f "$spef" ] || fail "$spef is missing"
+cmp -s "$db" "$signoff_db" || fail "$db differs from sign-off's layout $signoff_db, which the SPEF was extracted from"
 
-# Copy the inputs, since the flows rewrite their own folders
+# Copy the inputs, since a sign-off run empties its folder
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
 cp "$db" "$build/$level.odb" || fail "cannot copy $db"
-copied_spef=
-if [ -n "$spef" ]; then
-  cp "$spef" "$build/$level.spef" || fail "cannot copy $spef"
-  copied_spef=$build/$level.spef
-fi
-echo "macro_margin: $level from $db${spef:+ with $spef}, output in ${build#$root/}"
+cp "$spef" "$build/$level.spef" || fail "cannot copy $spef"
+echo "macro_margin: $level from $db with $spef, output in ${build#$root/}"
 
-# Slow views: the cells, the flow's converted SRAM copies and, at the top, the lane
+# Slow views as sign-off reads them: the cells, the SRAMs (sign-off's mended
+# copy where it wrote one) and, at the top, the lane's view
 libs="$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-if [ "$level" = lane ]; then
-  libs="$libs $root/build/flow_lane/views/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib"
-else
-  libs="$libs $root/build/flow_top/views/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib"
-  if [ -z "$lane_lib" ]; then
-    lane_lib=build/flow_lane/results/ihp-sg13g2/mci_lane/base/mci_lane_slow.lib
-    [ -f "$lane_lib" ] || lane_lib=build/flow_top/lane_views/mci_lane_slow.lib
-  fi
+sram_dir=$(realpath "$FLOW_HOME")/platforms/ihp-sg13g2/lib
+for sram in RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist; do
+  lib=$signoff_run/liberty$sram_dir/${sram}_slow_1p08V_125C.lib
+  [ -f "$lib" ] || lib=$sram_dir/${sram}_slow_1p08V_125C.lib
+  libs="$libs $(realpath "$lib")"
+done
+if [ "$level" = top ]; then
   [ -f "$lane_lib" ] || fail "$lane_lib is missing"
   libs="$libs $(realpath "$lane_lib")"
-  echo "macro_margin: lane timing view $lane_lib"
 fi
 for lib in $libs; do
   [ -f "$lib" ] || fail "$lib is missing"
+  echo "macro_margin: view ${lib#$root/}"
 done
 
 # Time each mode in a session of its own
@@ -89,8 +83,8 @@ for mode in func bist; do
   log=$build/$mode.log
   echo "macro_margin: timing mode $mode with $sdc, log ${log#$root/}"
   MACRO_MARGIN_LEVEL=$level MACRO_MARGIN_MODE=$mode MACRO_MARGIN_DB=$build/$level.odb \
-    MACRO_MARGIN_SPEF=$copied_spef MACRO_MARGIN_LIBS="$libs" MACRO_MARGIN_SDC=$sdc \
-    MACRO_MARGIN_BUILD=$build MACRO_MARGIN_LIMIT=0.5 \
+    MACRO_MARGIN_SPEF=$build/$level.spef MACRO_MARGIN_LIBS="$libs" MACRO_MARGIN_SDC=$sdc \
+    MACRO_MARGIN_BUILD=$build MACRO_MARGIN_LIMIT=0.5 MACRO_MARGIN_ROOT=$root \
     timeout "$timeout" openroad -no_init -no_splash -threads 3 -exit scripts/macro_margin.tcl >"$log" 2>&1
   code=$?
   grep -E '^macro_margin: ' "$log" | grep -v 'macro_margin: reading'
@@ -126,11 +120,9 @@ echo "macro_margin: summary"
 for line in "${summary[@]}"; do
   echo "    $line"
 done
-estimate=
-grep -q ESTIMATE <<<"${summary[*]}" && estimate=" (estimate, placement parasitics)"
 if [ $status -eq 0 ]; then
-  echo "MACRO_MARGIN PASS$estimate"
+  echo "MACRO_MARGIN PASS"
 else
-  echo "MACRO_MARGIN FAIL$estimate"
+  echo "MACRO_MARGIN FAIL"
 fi
 exit $status

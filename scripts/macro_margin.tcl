@@ -1,7 +1,7 @@
 # SRAM macro setup margin
 
 # Settings from macro_margin.sh
-foreach name {LEVEL MODE DB SPEF LIBS SDC BUILD LIMIT} {
+foreach name {LEVEL MODE DB SPEF LIBS SDC BUILD LIMIT ROOT} {
   if {![info exists ::env(MACRO_MARGIN_$name)]} {
     puts "macro_margin: MACRO_MARGIN_$name is not set, run scripts/macro_margin.sh"
     puts "MACRO_MARGIN_MODE FAIL"
@@ -20,14 +20,7 @@ foreach lib $::env(MACRO_MARGIN_LIBS) {
 read_db $::env(MACRO_MARGIN_DB)
 set block [ord::get_db_block]
 
-# Look for a clock tree and for routing
-set tree_built 0
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]]} {
-    set tree_built 1
-    break
-  }
-}
+# Refuse a layout without routing, whose SPEF cannot be sign-off's
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -35,34 +28,32 @@ foreach net [$block getNets] {
     break
   }
 }
-puts "macro_margin: clock tree [expr {$tree_built ? {built} : {not built, ideal clock}}],\
-  [expr {$routed ? {routed} : {not routed}}]"
+if {!$routed} {
+  puts "macro_margin: $::env(MACRO_MARGIN_DB) is not routed"
+  puts "MACRO_MARGIN_MODE $mode FAIL"
+  exit 1
+}
 
-# Parasitics: extracted where the database is routed, else estimated from placement
+# Read the parasitics before the SDC, whose port budgets count from the tree's arrivals
 set spef $::env(MACRO_MARGIN_SPEF)
-if {$spef ne ""} {
-  puts "macro_margin: reading parasitics from $spef"
-  read_spef $spef
-  set parasitics "extracted ([file tail $spef])"
-} elseif {$routed} {
-  set spef [file join $::env(MACRO_MARGIN_BUILD) $mode.spef]
-  puts "macro_margin: extracting parasitics into $spef"
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  write_spef $spef
-  set parasitics "extracted (OpenRCX)"
-} else {
-  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "ESTIMATE (placement)"
-}
+puts "macro_margin: reading parasitics from $spef"
+read_spef $spef
+set parasitics "sign-off slow ([file tail $spef])"
 
-# Constraints of the mode
-# The port budgets follow the tree, so the SDC must know whether it exists.
-set ::clock_tree_built $tree_built
-read_sdc $::env(MACRO_MARGIN_SDC)
-if {$tree_built} {
-  set_propagated_clock [all_clocks]
+# Source the mode's SDC from the project's root, with the variables that sign-off sets
+foreach {name value} [list SIGNOFF_CORNER slow_1p08V_125C SIGNOFF_ROLE slow SIGNOFF_MODE $mode] {
+  set ::$name $value
+  set ::env($name) $value
 }
+set ::clock_tree_built 1
+cd $::env(MACRO_MARGIN_ROOT)
+source $::env(MACRO_MARGIN_SDC)
+set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+
+# Read the parasitics again, because loads that the SDC set after its first
+# arrival query do not reach the nets' reduced models otherwise
+read_spef $spef
 
 # Check the derate that the SDC sets
 set written [file join $::env(MACRO_MARGIN_BUILD) $mode.sdc]
@@ -155,6 +146,42 @@ foreach macro [lsort $macros] {
       set worst_pin $group_pin
     }
   }
+}
+
+# List the ten worst paths into or out of the SRAMs over all pin groups
+set pins_in {}
+set pins_out {}
+foreach macro $macros {
+  foreach {group patterns} $groups($mode) {
+    foreach pattern $patterns {
+      foreach pin [get_pins -quiet $macro/$pattern] {
+        if {[get_property $pin direction] eq "output"} {
+          lappend pins_out $pin
+        } else {
+          lappend pins_in $pin
+        }
+      }
+    }
+  }
+}
+set ranked {}
+foreach {option pins} [list -to $pins_in -through $pins_out] {
+  if {![llength $pins]} {
+    continue
+  }
+  foreach path [find_timing_paths $option $pins -path_delay max -group_path_count 10 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set slack [get_property $path slack]
+    if {$slack eq "INF" || $slack > 1e20} {
+      continue
+    }
+    lappend ranked [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+set rank 0
+foreach row [lrange [lsort -real -index 0 [lsort -unique $ranked]] 0 9] {
+  lassign $row slack start end
+  incr rank
+  puts [format "macro_margin: path %2d %s slack %.3f from %s to %s" $rank $mode $slack $start $end]
 }
 
 # Show the worst path

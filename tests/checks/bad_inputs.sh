@@ -194,23 +194,39 @@ else
 fi
 
 # Raise every lane capacitance by 20% through the SPEF unit
-label="macro_margin lane with the routed SPEF read at 1.2 times its capacitance"
+label="macro_margin lane with sign-off's slow SPEF read at 1.2 times its capacitance"
 say "$label"
 rm -rf "$work/macro"
-mkdir -p "$work/macro"
-if take "$lane_results/6_final.odb" "$work/macro/lane.odb" &&
-    take "$lane_results/6_final.spef" "$work/macro/6_final.spef"; then
-  sed '1,40s/^\*C_UNIT 1 PF$/*C_UNIT 1.2 PF/' "$work/macro/6_final.spef" >"$work/macro/heavy.spef"
-  if [ "$(changed_lines "$work/macro/6_final.spef" "$work/macro/heavy.spef")" = 1 ]; then
+mkdir -p "$work/macro/signoff/layout" "$work/macro/signoff/parasitics"
+if take build/signoff/mci_lane/layout/final.odb "$work/macro/signoff/layout/final.odb" &&
+    take build/signoff/mci_lane/parasitics/slow_1p08V_125C.spef "$work/macro/slow_1p08V_125C.spef"; then
+  sed '1,40s/^\*C_UNIT 1 PF$/*C_UNIT 1.2 PF/' "$work/macro/slow_1p08V_125C.spef" \
+    >"$work/macro/signoff/parasitics/slow_1p08V_125C.spef"
+  if [ "$(changed_lines "$work/macro/slow_1p08V_125C.spef" "$work/macro/signoff/parasitics/slow_1p08V_125C.spef")" = 1 ]; then
     log=$work/macro.log
-    timeout 1800 bash scripts/macro_margin.sh lane --db "$work/macro/lane.odb" --spef "$work/macro/heavy.spef" \
+    timeout 1800 bash scripts/macro_margin.sh lane --signoff "$work/macro/signoff" \
       --build "$work/macro/run" --timeout 900 >"$log" 2>&1
     judge "$label" $? "$log" '^MACRO_MARGIN FAIL' \
       "$log" '^MACRO_MARGIN_MODE func FAIL worst (-[0-9.]+|0\.[0-4][0-9]*) ' \
       "$log" '^macro_margin: .* [0-9]+ +[0-9]+ +-?[0-9]+\.[0-9]+ FAIL$'
   else
-    miss "$label: no '*C_UNIT 1 PF' header in $lane_results/6_final.spef"
+    miss "$label: no '*C_UNIT 1 PF' header in build/signoff/mci_lane/parasitics/slow_1p08V_125C.spef"
   fi
+else
+  miss "$label: input missing"
+fi
+
+# Leave out sign-off's SPEF, which the flow's own must not replace
+label="macro_margin lane with sign-off's slow SPEF missing"
+say "$label"
+rm -rf "$work/macro_nospef"
+mkdir -p "$work/macro_nospef/signoff/layout" "$work/macro_nospef/signoff/parasitics"
+if take build/signoff/mci_lane/layout/final.odb "$work/macro_nospef/signoff/layout/final.odb"; then
+  log=$work/macro_nospef.log
+  timeout 600 bash scripts/macro_margin.sh lane --signoff "$work/macro_nospef/signoff" \
+    --build "$work/macro_nospef/run" --timeout 300 >"$log" 2>&1
+  judge "$label" $? "$log" '^MACRO_MARGIN FAIL$' \
+    "$log" "^macro_margin: sign-off's slow-corner SPEF .*/slow_1p08V_125C.spef is missing"
 else
   miss "$label: input missing"
 fi
@@ -221,7 +237,7 @@ say "edge_min_area.py left to tests/checks/test_edge_min_area.py"
 
 # Give the verdict
 say "$shown of $((shown + missed)) checks failed on their bad inputs, $(( $(date +%s) - start )) s"
-if [ $missed -eq 0 ] && [ $shown -eq 5 ]; then
+if [ $missed -eq 0 ] && [ $shown -eq 6 ]; then
   echo "BAD_INPUTS PASS"
 else
   echo "BAD_INPUTS FAIL"
