@@ -96,6 +96,8 @@ done
 
 # Time every mode at every corner, one corner to a session
 status=0
+rm -f "$build/arrival.txt"
+
 results=()
 for mode in $modes; do
   sdc=constraints/mci_top_$mode.sdc
@@ -113,7 +115,9 @@ for mode in $modes; do
     lane_spef=$build/lane_$corner.spef
     [ -f "$top_spef" ] || top_spef=
     [ -f "$lane_spef" ] || lane_spef=
-    FLAT_TIMING_MODE=$mode FLAT_TIMING_CORNER=$corner FLAT_TIMING_LIBS="$libs" FLAT_TIMING_SDC=$sdc \
+    arrival=0
+    [ "$mode" = func ] && arrival=1
+    FLAT_TIMING_ARRIVAL=$arrival FLAT_TIMING_MODE=$mode FLAT_TIMING_CORNER=$corner FLAT_TIMING_LIBS="$libs" FLAT_TIMING_SDC=$sdc \
       FLAT_TIMING_TOP_NETLIST=$build/top.v FLAT_TIMING_LANE_NETLIST=$build/lane.v \
       FLAT_TIMING_TOP_SPEF=$top_spef FLAT_TIMING_LANE_SPEF=$lane_spef FLAT_TIMING_BUILD=$build \
       timeout "$timeout" sta -no_init -no_splash -threads 3 -exit scripts/flat_timing.tcl >"$log" 2>&1
@@ -129,6 +133,13 @@ for mode in $modes; do
     fi
     echo "flat_timing: $(( $(date +%s) - start )) s"
     results+=("${line#FLAT_TIMING_RUN }")
+    if [ $arrival -eq 1 ]; then
+      grep -E '^CLOCK_(ARRIVAL|SPREAD|PATHS) ' "$log" >>"$build/arrival.txt"
+      if ! grep -qE "^CLOCK_ARRIVAL $corner u_lane3 " "$log" || ! grep -qE "^CLOCK_PATHS $corner " "$log"; then
+        echo "flat_timing: no clock arrival report from mode $mode at the $corner corner"
+        status=1
+      fi
+    fi
     spef_lines=$(grep -c '\.spef line' "$log")
     if [ "$spef_lines" -gt 0 ]; then
       grep '\.spef line' "$log" | head -3 | sed 's/^/    /'
@@ -157,6 +168,20 @@ for result in "${results[@]}"; do
   printf '    %-6s %-5s %10s %12s %10s %12s  %s %s\n' "$mode" "$corner" "$setup_wns" "$setup_tns" \
     "$hold_wns" "$hold_tns" "$parasitics" "$verdict"
 done
+
+# Clock arrival and the paths between the levels, from the func sessions
+if [ -s "$build/arrival.txt" ]; then
+  echo "flat_timing: clock latency at the registers in ns (midway between early and late)"
+  printf '    %-6s %-14s %6s %7s %7s %7s\n' corner group count min mean max
+  awk '$1 == "CLOCK_ARRIVAL" { printf "    %-6s %-14s %6s %7s %7s %7s\n", $2, $3, $4, $5, $6, $7 }' "$build/arrival.txt"
+  echo "flat_timing: each lane's registers against the mean of the top's own, in ns"
+  awk '$1 == "CLOCK_SPREAD" { printf "    %-6s %-8s mean %s max %s\n", $2, $3, $5, $7 }' "$build/arrival.txt"
+  awk '$1 == "CLOCK_SPREAD" && ($5 + 0 > 0.3 || $5 + 0 < -0.3) {
+    printf "flat_timing: %s runs %s ns from the top'"'"'s mean at the %s corner, over 0.3 ns\n", $3, $5, $2 }' "$build/arrival.txt"
+  echo "flat_timing: worst slack between the levels in mode func, in ns"
+  printf '    %-6s %-8s %-8s %8s %8s %9s %8s\n' corner from to setup hold recovery removal
+  awk '$1 == "CLOCK_PATHS" { printf "    %-6s %-8s %-8s %8s %8s %9s %8s\n", $2, $3, $4, $6, $8, $10, $12 }' "$build/arrival.txt"
+fi
 
 # Verdict
 if [ ${#missing[@]} -gt 0 ]; then

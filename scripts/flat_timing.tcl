@@ -98,6 +98,11 @@ foreach side {max min} {
   puts "flat_timing: worst [expr {$side eq {max} ? {setup} : {hold}}] path"
   report_checks -path_delay $side -format full_clock_expanded -digits 3
 }
+
+# Clock arrival by level, in the sessions that flat_timing.sh picks
+if {[info exists ::env(FLAT_TIMING_ARRIVAL)] && $::env(FLAT_TIMING_ARRIVAL) eq "1"} {
+  source [file join [file dirname [info script]] clock_arrival.tcl]
+}
 puts [format "FLAT_TIMING_RUN %s %s setup_wns %.3f setup_tns %.3f hold_wns %.3f hold_tns %.3f parasitics %s" \
   $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $parasitics]
 exit 0
