@@ -36,17 +36,17 @@ names = [
   "ret_in[67]", "ret_in[68]", "ret_in[69]", "ret_in[70]", "ret_in[71]", "ret_in[72]", "ret_in[73]",
   "ret_in[74]", "ret_in[75]", "ret_in[76]", "ret_in[77]", "ret_in[78]", "ret_in[79]", "test_mode",
 ]
-reason = "ret_out passes on only ret_in[59:0] beside the lane's own 20-bit status, so the top 20 bits of ret_in are dropped at each lane; the lane has no clock gate or reset bypass for test_mode to drive, and keeps the port so that all lanes and the top share one port list"
+reason = "ret_out registers ret_in[59:0] above the lane's own 20-bit status (mci_lane_link), so ret_in[79:60] are dropped at every lane; test_mode drives nothing in the lane, which has no clock gate and takes rst_n unsynchronized, since the reset bypass sits in the top; the top still connects its test_mode to the port of all four lanes"
 
 [[timing.macro_pin]]
 name = ["u_bank_*.g_size.u_sram.u_macro/A_DOUT*"]
-reason = "the kit's SRAM Liberty states max_capacitance 6.4e-14 in a picofarad library, a unit slip for 64 fF that no load meets; the SDC holds these pins to 0.064 pF, as do the converted views that the flow repairs against"
+reason = "the SRAM Liberty that the flow and sign-off take, the flow platform's copy in $FLOW_HOME/platforms/ihp-sg13g2/lib, states max_capacitance 6.4e-14 on A_DOUT in a picofarad library, a unit slip for the 0.064 of the PDK's own copy in libs.ref/sg13g2_sram/lib; the flow repairs against its converted views (flow/common/sram_views.py) and sign-off times a mended copy of its own, both at 0.064, and the SDC holds these pins to the same 0.064 pF"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the lane's four chains are stitched after global placement"
+reason = "the lane's four chains are stitched by flow/common/scan_stitch.tcl after global placement (POST_GLOBAL_PLACE_TCL); the RTL ties scan_out to 0 and leaves scan_in unread"
 
 # Lane port budgets, derived from the top floorplan in constraints/mci_lane_ports.sdc
 [[timing.port]]

@@ -61,12 +61,12 @@ driver = "sg13g2_buf_4"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's scan segments are stitched after global placement"
+reason = "the top's sixteen scan segments are stitched by flow/top/scan_stitch.tcl after the first global placement, the one without pins (POST_GLOBAL_PLACE_SKIP_IO_TCL), and each ends in its tail flop ahead of the lockup latch"
 
 [[allow]]
 what = "latch"
 names = ["u_lockup0", "u_lockup1", "u_lockup2", "u_lockup3", "u_lockup4", "u_lockup5", "u_lockup6", "u_lockup7", "u_lockup8", "u_lockup9", "u_lockup10", "u_lockup11", "u_lockup12", "u_lockup13", "u_lockup14", "u_lockup15"]
-reason = "scan lockup latches, one in each chain between the top's segment and the lane's chain, open while the clock is low so that the lane's first flop takes the bit that the top's last flop held"
+reason = "scan lockup latches (sg13g2_dllrq_1 with GATE_N on clk), one in each of the 16 chains between the top segment's tail flop and the lane's chain; open while the clock is low, they hold the tail's bit through the high phase, so the lane's first flop takes at the next rising edge the bit that the tail flop held"
 
 [[allow]]
 what = "constant_output"
@@ -76,5 +76,5 @@ reason = "above bit 23 only the ID register drives read data, and its value 0x4D
 [[allow]]
 what = "unread_input"
 names = ["reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "the widest writable field is 11 bits (ACTIVE_LINES and FRAME_LINES), so writes ignore bits 31 to 11; the register map states that bits outside a field are ignored"
+reason = "the widest writable field is 11 bits (ACTIVE_LINES and FRAME_LINES), and mci_regs registers only reg_wdata[10:0], so writes ignore bits 31 to 11; the register map of the interface description states that bits outside the listed fields are ignored on writes"
 
