@@ -96,9 +96,8 @@ done
 
 # Time every mode at every corner, one corner to a session
 status=0
-rm -f "$build/arrival.txt"
-
 results=()
+rm -f "$build/arrival.txt"
 for mode in $modes; do
   sdc=constraints/mci_top_$mode.sdc
   [ -f "$sdc" ] || fail "$sdc is missing"
@@ -176,8 +175,9 @@ if [ -s "$build/arrival.txt" ]; then
   awk '$1 == "CLOCK_ARRIVAL" { printf "    %-6s %-14s %6s %7s %7s %7s\n", $2, $3, $4, $5, $6, $7 }' "$build/arrival.txt"
   echo "flat_timing: each lane's registers against the mean of the top's own, in ns"
   awk '$1 == "CLOCK_SPREAD" { printf "    %-6s %-8s mean %s max %s\n", $2, $3, $5, $7 }' "$build/arrival.txt"
-  awk '$1 == "CLOCK_SPREAD" && ($5 + 0 > 0.3 || $5 + 0 < -0.3) {
-    printf "flat_timing: %s runs %s ns from the top'"'"'s mean at the %s corner, over 0.3 ns\n", $3, $5, $2 }' "$build/arrival.txt"
+  awk '$1 == "CLOCK_SPREAD" && ($5 + 0 > 0.3 || $5 + 0 < -0.3 || $7 + 0 > 0.3) {
+    printf "flat_timing: %s runs %s ns (latest %s) from the top'"'"'s mean at the %s corner, over 0.3 ns\n", $3, $5, $7, $2 }' \
+    "$build/arrival.txt"
   echo "flat_timing: worst slack between the levels in mode func, in ns"
   printf '    %-6s %-8s %-8s %8s %8s %9s %8s\n' corner from to setup hold recovery removal
   awk '$1 == "CLOCK_PATHS" { printf "    %-6s %-8s %-8s %8s %8s %9s %8s\n", $2, $3, $4, $6, $8, $10, $12 }' "$build/arrival.txt"

@@ -200,8 +200,8 @@ rm -rf "$work/macro"
 mkdir -p "$work/macro/signoff/layout" "$work/macro/signoff/parasitics"
 if take build/signoff/mci_lane/layout/final.odb "$work/macro/signoff/layout/final.odb" &&
     take build/signoff/mci_lane/parasitics/slow_1p08V_125C.spef "$work/macro/slow_1p08V_125C.spef"; then
-  sed '1,40s/^\*C_UNIT 1 PF$/*C_UNIT 1.2 PF/' "$work/macro/slow_1p08V_125C.spef" \
-    >"$work/macro/signoff/parasitics/slow_1p08V_125C.spef"
+  awk 'NR <= 40 && $1 == "*C_UNIT" && !done { printf "*C_UNIT %g %s\n", $2 * 1.2, $3; done = 1; next } { print }' \
+    "$work/macro/slow_1p08V_125C.spef" >"$work/macro/signoff/parasitics/slow_1p08V_125C.spef"
   if [ "$(changed_lines "$work/macro/slow_1p08V_125C.spef" "$work/macro/signoff/parasitics/slow_1p08V_125C.spef")" = 1 ]; then
     log=$work/macro.log
     timeout 1800 bash scripts/macro_margin.sh lane --signoff "$work/macro/signoff" \
@@ -210,7 +210,7 @@ if take build/signoff/mci_lane/layout/final.odb "$work/macro/signoff/layout/fina
       "$log" '^MACRO_MARGIN_MODE func FAIL worst (-[0-9.]+|0\.[0-4][0-9]*) ' \
       "$log" '^macro_margin: .* [0-9]+ +[0-9]+ +-?[0-9]+\.[0-9]+ FAIL$'
   else
-    miss "$label: no '*C_UNIT 1 PF' header in build/signoff/mci_lane/parasitics/slow_1p08V_125C.spef"
+    miss "$label: no *C_UNIT header in build/signoff/mci_lane/parasitics/slow_1p08V_125C.spef"
   fi
 else
   miss "$label: input missing"
@@ -231,13 +231,28 @@ else
   miss "$label: input missing"
 fi
 
+# Pair sign-off's SPEF with another layout
+label="macro_margin lane on the placed database with sign-off's slow SPEF"
+say "$label"
+rm -rf "$work/macro_db"
+mkdir -p "$work/macro_db"
+if take "$lane_results/3_place.odb" "$work/macro_db/3_place.odb"; then
+  log=$work/macro_db.log
+  timeout 600 bash scripts/macro_margin.sh lane --db "$work/macro_db/3_place.odb" \
+    --build "$work/macro_db/run" --timeout 300 >"$log" 2>&1
+  judge "$label" $? "$log" '^MACRO_MARGIN FAIL$' \
+    "$log" "^macro_margin: .*/3_place.odb differs from sign-off's layout .*/final.odb"
+else
+  miss "$label: input missing"
+fi
+
 # Name the checks left out
 say "handoff.sh not run, because it writes into build/handoff and the top flow results"
 say "edge_min_area.py left to tests/checks/test_edge_min_area.py"
 
 # Give the verdict
 say "$shown of $((shown + missed)) checks failed on their bad inputs, $(( $(date +%s) - start )) s"
-if [ $missed -eq 0 ] && [ $shown -eq 6 ]; then
+if [ $missed -eq 0 ] && [ $shown -eq 7 ]; then
   echo "BAD_INPUTS PASS"
 else
   echo "BAD_INPUTS FAIL"
