@@ -11,20 +11,18 @@ fail() {
   exit 1
 }
 
-usage="usage: scripts/macro_margin.sh lane|top [--db ODB] [--spef SPEF] [--signoff DIR] [--lane-lib LIB] [--build DIR] [--timeout S]"
+usage="usage: scripts/macro_margin.sh lane|top [--db ODB] [--signoff DIR] [--lane-lib LIB] [--build DIR] [--timeout S]"
 level=${1:-}
 [ "$level" = lane ] || [ "$level" = top ] || fail "$usage"
 shift
 signoff_run=build/signoff/mci_$level
 db=
-spef=
 lane_lib=build/views/mci_lane_slow.lib
 build=build/scripts/macro_$level
 timeout=1800
 while [ $# -gt 0 ]; do
   case $1 in
     --db) db=$2; shift 2 ;;
-    --spef) spef=$2; shift 2 ;;
     --signoff) signoff_run=$2; shift 2 ;;
     --lane-lib) lane_lib=$2; shift 2 ;;
     --build) build=$2; shift 2 ;;
@@ -41,7 +39,7 @@ done
 
 # Take sign-off's slow-corner parasitics and the layout they were extracted from.
 # The flow's own SPEF is about 12% lighter, so it is never a substitute.
-[ -n "$spef" ] || spef=$signoff_run/parasitics/slow_1p08V_125C.spef
+spef=$signoff_run/parasitics/slow_1p08V_125C.spef
 [ -s "$spef" ] || fail "sign-off's slow-corner SPEF $spef is missing; run the sign-off of mci_$level first (make $level-signoff)"
 signoff_db=$signoff_run/layout/final.odb
 [ -f "$signoff_db" ] || fail "sign-off's layout $signoff_db is missing, so the SPEF has no database to belong to"
