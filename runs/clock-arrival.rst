@@ -1,0 +1,309 @@
+Clock arrival at the lanes, flat across both levels
+===================================================
+
+The top's port budgets count from the mean clock arrival at its own
+registers, and each lane is timed at its own level against its own tree.
+How late a lane's registers are clocked against the top's mean therefore
+decides how much of the budget on a lane's ports is real. An earlier
+estimate put the far lanes up to 0.44 ns late at the fast corner. This
+record measures it on the signed-off build (top-r9 with lane-r10).
+
+Method
+------
+
+``scripts/flat_timing.sh`` loads the top's sign-off netlist and four
+copies of the lane's, with each level's sign-off SPEF (the lane's under
+each ``u_laneN``), and times every mode with one corner to a session. In
+the ``func`` sessions it now sources ``scripts/clock_arrival.tcl``,
+which gives:
+
+* the clock latency at every register clock pin, taken midway between
+  its early and late rise arrival as the port budgets take it, grouped as
+  the top's own registers, the top's registers on its ports (those that
+  a data input reaches or that drive an output) and each lane's
+  registers, with the SRAM clock pins apart,
+* each lane's mean and latest register against the mean of the top's own
+  registers, with a note where a lane is more than 0.3 ns off,
+* the worst setup, hold, recovery and removal slack from each level to
+  each other (top to lane, lane to top, lane to lane).
+
+``make flat-timing`` runs it with the rest of the flat timing. The
+report adds about 80 s to each ``func`` session (140 and 151 s, against
+57 to 68 s for the other modes). The figures below come from that target
+(``build/scripts/flat/arrival.txt``), which also gave the flat totals of
+the top-r9 record again.
+
+Latency by level
+----------------
+
+.. list-table:: Clock latency at the registers (ns)
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - slow min
+     - slow mean
+     - slow max
+     - fast min
+     - fast mean
+     - fast max
+   * - top, own registers
+     - 2,309
+     - 4.651
+     - 5.077
+     - 5.440
+     - 2.011
+     - 2.244
+     - 2.497
+   * - top, port registers
+     - 759
+     - 4.651
+     - 4.998
+     - 5.440
+     - 2.056
+     - 2.190
+     - 2.497
+   * - ``u_lane0``
+     - 3,830
+     - 5.091
+     - 5.208
+     - 5.231
+     - 2.200
+     - 2.251
+     - 2.264
+   * - ``u_lane1``
+     - 3,830
+     - 5.148
+     - 5.264
+     - 5.287
+     - 2.239
+     - 2.289
+     - 2.303
+   * - ``u_lane2``
+     - 3,830
+     - 4.903
+     - 5.020
+     - 5.043
+     - 2.138
+     - 2.188
+     - 2.201
+   * - ``u_lane3``
+     - 3,830
+     - 4.886
+     - 5.002
+     - 5.025
+     - 2.161
+     - 2.211
+     - 2.225
+   * - SRAMs, top
+     - 4
+     - 3.904
+     - 3.911
+     - 3.919
+     - 1.687
+     - 1.692
+     - 1.697
+   * - SRAMs, four lanes
+     - 16
+     - 3.828
+     - 3.952
+     - 4.096
+     - 1.654
+     - 1.701
+     - 1.758
+
+.. list-table:: Each lane against the mean of the top's own registers (ns)
+   :header-rows: 1
+
+   * - Lane
+     - slow, mean
+     - slow, latest
+     - fast, mean
+     - fast, latest
+   * - ``u_lane0``
+     - +0.131
+     - +0.154
+     - +0.007
+     - +0.020
+   * - ``u_lane1``
+     - +0.187
+     - +0.210
+     - +0.046
+     - +0.059
+   * - ``u_lane2``
+     - -0.057
+     - -0.034
+     - -0.056
+     - -0.042
+   * - ``u_lane3``
+     - -0.074
+     - -0.052
+     - -0.033
+     - -0.019
+
+No lane is more than 0.3 ns from the top's mean at either corner. The
+largest offset is ``u_lane1`` at the slow corner, +0.187 ns on its mean
+and +0.210 ns on its latest register. Against the mean of the top's port
+registers alone (4.998 ns slow, 2.190 ns fast) it is +0.266 and +0.289 ns
+at slow, and +0.099 and +0.113 ns at fast, still below 0.3 ns. The 0.44 ns
+estimate is not borne out. At the fast corner the two far lanes,
+``u_lane2`` and ``u_lane3``, are clocked slightly early, not late.
+
+Trunk balancing is therefore not needed for this spread. The figure
+closest to 0.3 ns is ``u_lane1``'s latest register against the top's port
+registers at slow (0.289 ns, 11 ps short of it).
+
+Inside each lane the registers lie within 0.14 ns of each other at slow
+and 0.065 ns at fast, and the lane's SRAMs lead its registers by 1.172 ns
+at slow and 0.534 ns at fast on the means, as the lane's flow sets them. The top's own registers
+spread over 0.79 ns at slow (4.651 to 5.440 ns).
+
+Slack between the levels
+------------------------
+
+Worst slack in mode ``func`` from each level to another (ns). Recovery and
+removal are the reset paths from ``u_reset_sync`` into the lanes. Pairs
+of lanes that are not neighbours have no path and are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - setup slow
+     - hold slow
+     - setup fast
+     - hold fast
+     - recovery slow
+     - removal fast
+   * - top
+     - ``u_lane0``
+     - 2.459
+     - 0.438
+     - 3.842
+     - 0.183
+     - 5.051
+     - 0.593
+   * - top
+     - ``u_lane1``
+     - 2.881
+     - 5.293
+     - 4.002
+     - 4.993
+     - 3.402
+     - 1.192
+   * - top
+     - ``u_lane2``
+     - 2.552
+     - 5.749
+     - 3.867
+     - 5.184
+     - 1.822
+     - 1.880
+   * - top
+     - ``u_lane3``
+     - 2.890
+     - 5.566
+     - 3.982
+     - 5.131
+     - 0.623
+     - 2.386
+   * - ``u_lane0``
+     - top
+     - 5.054
+     - 0.300
+     - 7.999
+     - 0.108
+     -
+     -
+   * - ``u_lane1``
+     - top
+     - 7.481
+     - 0.586
+     - 8.756
+     - 0.222
+     -
+     -
+   * - ``u_lane2``
+     - top
+     - 7.845
+     - 0.369
+     - 8.888
+     - 0.156
+     -
+     -
+   * - ``u_lane3``
+     - top
+     - 7.629
+     - 0.732
+     - 8.816
+     - 0.289
+     -
+     -
+   * - ``u_lane0``
+     - ``u_lane1``
+     - 5.343
+     - 1.089
+     - 8.020
+     - 0.355
+     -
+     -
+   * - ``u_lane1``
+     - ``u_lane0``
+     - 5.813
+     - 1.081
+     - 8.103
+     - 0.396
+     -
+     -
+   * - ``u_lane1``
+     - ``u_lane2``
+     - 5.113
+     - 1.457
+     - 7.910
+     - 0.525
+     -
+     -
+   * - ``u_lane2``
+     - ``u_lane1``
+     - 6.177
+     - 0.848
+     - 8.269
+     - 0.285
+     -
+     -
+   * - ``u_lane2``
+     - ``u_lane3``
+     - 5.416
+     - 1.306
+     - 8.067
+     - 0.432
+     -
+     -
+   * - ``u_lane3``
+     - ``u_lane2``
+     - 6.031
+     - 1.133
+     - 8.181
+     - 0.437
+     -
+     -
+
+The tightest is hold at the fast corner from ``u_lane0`` to the top,
+0.108 ns (``u_lane0/u_link.fwd_out[22]`` to ``scan_tail[1]``), then top
+to ``u_lane0`` at 0.183 ns (``u_ref_dist.u_prev.link[18]`` to
+``u_lane0/u_link.fwd_out[18]``). The worst setup into a lane is the scan
+path from the lockup latch to the lane's first flop (``u_lockup3`` to
+``u_lane0/u_bank_pe.dout_q[0]`` ``SCD``, 2.459 ns at slow), and the worst
+reset path is recovery into ``u_lane3`` (0.623 ns at slow). The flat run's
+own totals in the same sessions are setup +0.565 ns slow and +3.262 ns
+fast, hold +0.283 ns slow and +0.070 ns fast.
+
+Not checked
+-----------
+
+The latency figures are rise arrivals only. The report runs in mode
+``func``, so the bist and shift modes have flat slack totals but no
+table between the levels. A missing report fails ``flat_timing.sh``, but
+the spread itself is reported and not judged, because the specification
+sets no limit on flat arrival.
