@@ -11,14 +11,14 @@ slack on the same path. The figures below come from lane-r10 and top-r9
 Cause
 -----
 
-Until now the script read the flow's own extraction
-(``6_final.spef``), which carries about 12% less capacitance than
-sign-off's slow corner, where the nominal rules are scaled by 1.12
-(``*C_UNIT 1.12 PF``). On lane-r10 it gave 1.015 ns on the path from
+Until now the script read the flow's own extraction (``6_final.spef``,
+``*C_UNIT 1 PF``). Sign-off's slow corner scales the same nominal rules
+by 1.12 (``*C_UNIT 1.12 PF``), so the flow's SPEF is about 11% lighter. On lane-r10 it gave 1.015 ns on the path from
 ``lane_id_q[0]`` to ``u_bank_ne`` ``A_MEN``, on which sign-off gives
-0.552 ns. The script also read the SDC with ``read_sdc`` before the
-parasitics had reached the nets that the SDC loads, and it fell back to
-OpenRCX or placement estimates when a SPEF was missing.
+0.552 ns. The script also read the SPEF only ahead of the SDC, where
+sign-off reads it again after the SDC, and it fell back to OpenRCX or to
+placement estimates when no SPEF was given. How much of the 0.463 ns
+difference each of these caused was not measured apart.
 
 Fix
 ---
