@@ -12,7 +12,7 @@ Cause
 -----
 
 Until now the script read the flow's own extraction (``6_final.spef``,
-``*C_UNIT 1 PF``). Sign-off's slow corner scales the same nominal rules
+``*C_UNIT 1 PF``). Sign-off's slow corner scales the nominal rules
 by 1.12 (``*C_UNIT 1.12 PF``), so the flow's SPEF is about 11% lighter. On lane-r10 it gave 1.015 ns on the path from
 ``lane_id_q[0]`` to ``u_bank_ne`` ``A_MEN``, on which sign-off gives
 0.552 ns. The script also read the SPEF only ahead of the SDC, where
