@@ -36,7 +36,7 @@ names = [
   "ret_in[67]", "ret_in[68]", "ret_in[69]", "ret_in[70]", "ret_in[71]", "ret_in[72]", "ret_in[73]",
   "ret_in[74]", "ret_in[75]", "ret_in[76]", "ret_in[77]", "ret_in[78]", "ret_in[79]", "test_mode",
 ]
-reason = "ret_out registers ret_in[59:0] above the lane's own 20-bit status (mci_lane_link), so ret_in[79:60] are dropped at every lane; test_mode drives nothing in the lane, which has no clock gate and takes rst_n unsynchronized, since the reset bypass sits in the top; the top still connects its test_mode to the port of all four lanes"
+reason = "ret_out registers ret_in[59:0] above the lane's own 20-bit status (mci_lane_link), so ret_in[79:60] are dropped at every lane; test_mode drives nothing in the lane, which has no clock gate and takes the reset that the top has already synchronized, with the test_mode bypass in the top; the top still connects its test_mode to the port of all four lanes"
 
 [[timing.macro_pin]]
 name = ["u_bank_*.g_size.u_sram.u_macro/A_DOUT*"]

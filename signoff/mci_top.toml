@@ -61,7 +61,7 @@ driver = "sg13g2_buf_4"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's sixteen scan segments are stitched by flow/top/scan_stitch.tcl after the first global placement, the one without pins (POST_GLOBAL_PLACE_SKIP_IO_TCL), and each ends in its tail flop ahead of the lockup latch"
+reason = "the top's sixteen scan segments are stitched by flow/top/scan_stitch.tcl after the first global placement, which ignores the pins and comes before pin placement (POST_GLOBAL_PLACE_SKIP_IO_TCL), and each ends in its tail flop ahead of the lockup latch"
 
 [[allow]]
 what = "latch"
