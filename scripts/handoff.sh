@@ -4,14 +4,17 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 root=$PWD
+source scripts/handoff_libs.sh
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 top_results=build/flow_top/results/ihp-sg13g2/mci_top/antenna
 top_placed=build/flow_top/results/ihp-sg13g2/mci_top/base
 lane_results=build/flow_lane/results/ihp-sg13g2/mci_lane/base
 top_signoff=build/signoff/mci_top
 lane_signoff=build/signoff/mci_lane
-corners="slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C"
+corners="slow typ fast"
+modes="func bist shift"
 out=build/handoff
+work=build/handoff_work
 
 fail() {
   echo "handoff: $*" >&2
@@ -20,52 +23,165 @@ fail() {
 }
 
 # Check the routed levels, and the parasitics by corner from their sign-off runs
-for file in $top_results/6_final.gds $top_results/6_final.odb $top_results/6_final.v $top_placed/scan_chains.txt \
-            $lane_results/6_final.gds $lane_results/6_final.v \
+for file in $top_results/6_final.gds $top_results/6_final.odb $top_results/6_final.spef $top_results/6_final.v \
+            $top_placed/scan_chains.txt \
+            $lane_results/6_final.gds $lane_results/6_final.odb $lane_results/6_final.def $lane_results/6_final.v \
             build/views/mci_lane.lef build/views/mci_lane_slow.lib build/views/mci_lane_typ.lib build/views/mci_lane_fast.lib; do
   [ -s "$file" ] || fail "$file is missing"
 done
-for entry in $corners; do
+for corner in $corners; do
   for run in $top_signoff $lane_signoff; do
-    [ -s "$run/parasitics/${entry#*:}.spef" ] || fail "$run/parasitics/${entry#*:}.spef is missing (run the level's sign-off first)"
+    [ -s "$run/parasitics/$(corner_pvt $corner).spef" ] ||
+      fail "$run/parasitics/$(corner_pvt $corner).spef is missing (run the level's sign-off first)"
   done
 done
 
-# Write the top's timing views, one corner in each session
+# Check that each level's sign-off passed on the GDS that is handed off
+signed_off() {
+  python3 - "$1" "$2" <<'EOF'
+import hashlib, json, sys
+report, gds = sys.argv[1], sys.argv[2]
+run = json.load(open(report))
+digest = hashlib.sha256(open(gds, "rb").read()).hexdigest()
+if run.get("verdict") != "PASS":
+    sys.exit(f"{report} gives {run.get('verdict')}, not PASS")
+if run.get("inputs", {}).get(gds) != digest:
+    sys.exit(f"{gds} is not the GDS that {report} judged")
+print(f"{run['name']} sign-off PASS, version {run['version']}, {gds} sha256 {digest}")
+EOF
+}
+lane_verdict=$(signed_off $lane_signoff/report.json $lane_results/6_final.gds) || fail "lane: see above"
+top_verdict=$(signed_off $top_signoff/report.json $top_results/6_final.gds) || fail "top: see above"
+echo "handoff: $lane_verdict"
+echo "handoff: $top_verdict"
+
+# Write the top's timing views, one corner in each session. The flow runs
+# with its own work folder here, so the routed results stay untouched.
+rm -rf $work
+views_home=$root/$work/flow_top
+views=$views_home/results/ihp-sg13g2/mci_top/antenna
+mkdir -p $views
+ln -s $root/$top_results/6_final.odb $views/6_final.odb
+ln -s $root/$top_results/6_final.spef $views/6_final.spef
 for corner in fast typ slow; do
   echo "handoff: top view at the $corner corner"
   make --no-print-directory -C "$flow_home" DESIGN_CONFIG="$root/flow/top/config.mk" FLOW_VARIANT=antenna run \
-    RUN_SCRIPT="$root/flow/common/views.tcl" CORNERS=$corner VIEW_SDC="$root/constraints/mci_top_flow.sdc" \
-    RUN_LOG_NAME_STEM=views_$corner > build/handoff_views_$corner.log 2>&1 ||
-    fail "the $corner view failed; see build/handoff_views_$corner.log"
-  [ -s $top_results/mci_top_$corner.lib ] || fail "no $corner view written"
+    WORK_HOME=$views_home NUM_CORES=3 RUN_SCRIPT="$root/flow/common/views.tcl" CORNERS=$corner \
+    VIEW_SDC="$root/constraints/mci_top_flow.sdc" RUN_LOG_NAME_STEM=views_$corner > $work/views_$corner.log 2>&1 ||
+    fail "the $corner view failed; see $work/views_$corner.log"
+  [ -s $views/mci_top_$corner.lib ] || fail "no $corner view written"
 done
-[ -s $top_results/mci_top.lef ] || fail "no top abstract written"
+[ -s $views/mci_top.lef ] || fail "no top abstract written"
+
+# Resolve each mode's SDC on the routed level, two sessions at a time. The
+# functional session also writes the netlist and the lane's budgets.
+resolve() {
+  local level=$1 mode=$2 database=$3 signoff_run=$4 lane_views=$5
+  local -a settings=(HANDOFF_LEVEL=$level HANDOFF_MODE=$mode HANDOFF_DB=$database HANDOFF_ROOT=$root
+    "HANDOFF_CORNERS=$corners" HANDOFF_SDC_OUT=$root/$work/sdc/${level}_$mode.sdc)
+  for corner in $corners; do
+    settings+=("HANDOFF_LIBS_$corner=$(corner_libs $level $corner $lane_views)"
+      HANDOFF_SPEF_$corner=$signoff_run/parasitics/$(corner_pvt $corner).spef)
+  done
+  if [ $mode = func ]; then
+    settings+=(HANDOFF_NETLIST_OUT=$root/$work/sdc/$level.v)
+    if [ $level = mci_lane ]; then
+      settings+=(HANDOFF_BUDGETS_OUT=$root/$work/sdc/mci_lane_budgets.sdc)
+    fi
+  fi
+  env "${settings[@]}" timeout 1800 openroad -no_init -no_splash -threads 3 -exit scripts/handoff_sdc.tcl \
+    > $work/sdc/${level}_$mode.log 2>&1
+}
+mkdir -p $work/sdc
+pids=()
+for mode in $modes; do
+  resolve mci_lane $mode $lane_results/6_final.odb $lane_signoff build/views &
+  pids+=($!)
+  resolve mci_top $mode $top_results/6_final.odb $top_signoff build/views &
+  pids+=($!)
+  for pid in "${pids[@]}"; do
+    wait $pid || true
+  done
+  pids=()
+done
+for level in mci_lane mci_top; do
+  for mode in $modes; do
+    grep -q '^HANDOFF_SDC PASS' $work/sdc/${level}_$mode.log ||
+      fail "the $level $mode SDC was not resolved; see $work/sdc/${level}_$mode.log"
+    grep '^HANDOFF_REFERENCE' $work/sdc/${level}_$mode.log | sed 's/^/handoff: /'
+  done
+done
 
 # Collect the views
 rm -rf $out
 mkdir -p $out/mci_top $out/mci_lane
 cp $top_results/6_final.gds $out/mci_top/mci_top.gds
-cp $top_results/mci_top.lef $out/mci_top/mci_top.lef
-cp $top_results/6_final.v $out/mci_top/mci_top.v
+cp $views/mci_top.lef $out/mci_top/mci_top.lef
+cp $work/sdc/mci_top.v $out/mci_top/mci_top.v
 cp $top_placed/scan_chains.txt $out/mci_top/mci_top_chains.txt
-for corner in slow typ fast; do
-  cp $top_results/mci_top_$corner.lib $out/mci_top/mci_top_$corner.lib
+for corner in $corners; do
+  cp $views/mci_top_$corner.lib $out/mci_top/mci_top_$corner.lib
   cp build/views/mci_lane_$corner.lib $out/mci_lane/mci_lane_$corner.lib
 done
-cp constraints/mci_top_*.sdc $out/mci_top/
 cp $lane_results/6_final.gds $out/mci_lane/mci_lane.gds
 cp build/views/mci_lane.lef $out/mci_lane/mci_lane.lef
-cp $lane_results/6_final.v $out/mci_lane/mci_lane.v
-for entry in $corners; do
-  cp $top_signoff/parasitics/${entry#*:}.spef $out/mci_top/mci_top_${entry%%:*}.spef
-  cp $lane_signoff/parasitics/${entry#*:}.spef $out/mci_lane/mci_lane_${entry%%:*}.spef
+cp $work/sdc/mci_lane.v $out/mci_lane/mci_lane.v
+cp $work/sdc/mci_lane_budgets.sdc $out/mci_lane/mci_lane_budgets.sdc
+for corner in $corners; do
+  cp $top_signoff/parasitics/$(corner_pvt $corner).spef $out/mci_top/mci_top_$corner.spef
+  cp $lane_signoff/parasitics/$(corner_pvt $corner).spef $out/mci_lane/mci_lane_$corner.spef
 done
-cp constraints/mci_lane_*.sdc $out/mci_lane/
+for level in mci_lane mci_top; do
+  for mode in $modes; do
+    cp $work/sdc/${level}_$mode.sdc $out/$level/${level}_$mode.sdc
+  done
+done
+
+# Check the lane abstract against the lane's layout
+python3 scripts/check_lane_lef.py --lef $out/mci_lane/mci_lane.lef --def $lane_results/6_final.def \
+  --gds $out/mci_lane/mci_lane.gds > $work/check_lane_lef.log 2>&1 || {
+  cat $work/check_lane_lef.log
+  fail "the lane abstract does not match its layout; see $work/check_lane_lef.log"
+}
+sed 's/^/handoff: /' $work/check_lane_lef.log
+
+# Check that the resolved SDC times each level as constraints/ does
+bash scripts/handoff_timing.sh --handoff $out --build $work/timing > $work/timing.log 2>&1 || {
+  cat $work/timing.log
+  fail "the hand-off SDC does not time as constraints/; see $work/timing.log"
+}
+grep '^handoff_timing: ' $work/timing.log | sed 's/^handoff_timing: /handoff: /'
+
+# Check that no view is missing or empty
+for level in mci_lane mci_top; do
+  expected="$level.gds $level.lef $level.v"
+  for corner in $corners; do
+    expected="$expected ${level}_$corner.lib ${level}_$corner.spef"
+  done
+  for mode in $modes; do
+    expected="$expected ${level}_$mode.sdc"
+  done
+  if [ $level = mci_top ]; then
+    expected="$expected mci_top_chains.txt"
+  else
+    expected="$expected mci_lane_budgets.sdc"
+  fi
+  for view in $expected; do
+    [ -s $out/$level/$view ] || fail "$out/$level/$view is missing or empty"
+  done
+done
 
 # Record what was handed off
-commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
+commit=$(git rev-parse HEAD 2>/dev/null || echo unknown)
+changes=$(git status --porcelain 2>/dev/null | grep -v '^??' | wc -l)
 sums=$(cd $out && find . -type f ! -name MANIFEST | sort | xargs sha256sum) || fail "cannot checksum $out"
-{ echo "# Baraboo-MCI hand-off views from commit $commit"; echo "$sums"; } > $out/MANIFEST
-echo "handoff: $(($(wc -l < $out/MANIFEST) - 1)) files in $out"
+{
+  echo "# Baraboo-MCI hand-off views"
+  echo "# commit $commit, $changes tracked files changed since"
+  echo "# run ${HANDOFF_RUN:-not named}"
+  echo "# $lane_verdict"
+  echo "# $top_verdict"
+  echo "$sums"
+} > $out/MANIFEST
+echo "handoff: $(echo "$sums" | wc -l) files in $out"
 echo "HANDOFF PASS"
