@@ -73,43 +73,58 @@ for corner in fast typ slow; do
 done
 [ -s $views/mci_top.lef ] || fail "no top abstract written"
 
-# Resolve each mode's SDC on the routed level, two sessions at a time. The
-# functional session also writes the netlist and the lane's budgets.
+# Resolve the SDC of each mode and corner on the routed level, in a session
+# with that corner alone, as sign-off reads it. The register nearest the
+# mean clock arrival differs from corner to corner, and at the top no single
+# register comes within 1 ps of the mean at all three.
 resolve() {
-  local level=$1 mode=$2 database=$3 signoff_run=$4 lane_views=$5
+  local level=$1 mode=$2 corner_list=$3 output=$4 lane_views=build/views database signoff_run
+  shift 4
+  if [ $level = mci_lane ]; then
+    database=$lane_results/6_final.odb signoff_run=$lane_signoff
+  else
+    database=$top_results/6_final.odb signoff_run=$top_signoff
+  fi
   local -a settings=(HANDOFF_LEVEL=$level HANDOFF_MODE=$mode HANDOFF_DB=$database HANDOFF_ROOT=$root
-    "HANDOFF_CORNERS=$corners" HANDOFF_SDC_OUT=$root/$work/sdc/${level}_$mode.sdc)
-  for corner in $corners; do
+    "HANDOFF_CORNERS=$corner_list" HANDOFF_SDC_OUT=$root/$work/sdc/$output.sdc "$@")
+  for corner in $corner_list; do
     settings+=("HANDOFF_LIBS_$corner=$(corner_libs $level $corner $lane_views)"
       HANDOFF_SPEF_$corner=$signoff_run/parasitics/$(corner_pvt $corner).spef)
   done
-  if [ $mode = func ]; then
-    settings+=(HANDOFF_NETLIST_OUT=$root/$work/sdc/$level.v)
-    if [ $level = mci_lane ]; then
-      settings+=(HANDOFF_BUDGETS_OUT=$root/$work/sdc/mci_lane_budgets.sdc)
-    fi
-  fi
   env "${settings[@]}" timeout 1800 openroad -no_init -no_splash -threads 3 -exit scripts/handoff_sdc.tcl \
-    > $work/sdc/${level}_$mode.log 2>&1
+    > $work/sdc/$output.log 2>&1
 }
+
+# Write the netlists in the slow functional sessions, and the lane's budgets
+# in a session with all corners, so that one reference pin serves them all
 mkdir -p $work/sdc
-pids=()
-for mode in $modes; do
-  resolve mci_lane $mode $lane_results/6_final.odb $lane_signoff build/views &
-  pids+=($!)
-  resolve mci_top $mode $top_results/6_final.odb $top_signoff build/views &
-  pids+=($!)
-  for pid in "${pids[@]}"; do
-    wait $pid || true
-  done
-  pids=()
-done
+running=0
+start_session() {
+  resolve "$@" &
+  running=$((running + 1))
+  if [ $running -ge 2 ]; then
+    wait -n || true
+    running=$((running - 1))
+  fi
+}
+start_session mci_lane func "$corners" mci_lane_budgets_session HANDOFF_BUDGETS_OUT=$root/$work/sdc/mci_lane_budgets.sdc
 for level in mci_lane mci_top; do
   for mode in $modes; do
-    grep -q '^HANDOFF_SDC PASS' $work/sdc/${level}_$mode.log ||
-      fail "the $level $mode SDC was not resolved; see $work/sdc/${level}_$mode.log"
-    grep '^HANDOFF_REFERENCE' $work/sdc/${level}_$mode.log | sed 's/^/handoff: /'
+    for corner in $corners; do
+      if [ $mode = func ] && [ $corner = slow ]; then
+        start_session $level $mode $corner ${level}_${mode}_$corner HANDOFF_NETLIST_OUT=$root/$work/sdc/$level.v
+      else
+        start_session $level $mode $corner ${level}_${mode}_$corner
+      fi
+    done
   done
+done
+wait
+echo "handoff: resolved SDC in $work/sdc"
+for session in mci_lane_budgets_session $(for level in mci_lane mci_top; do for mode in $modes; do
+    for corner in $corners; do echo ${level}_${mode}_$corner; done; done; done); do
+  grep -q '^HANDOFF_SDC PASS' $work/sdc/$session.log || fail "the SDC of $session was not resolved; see $work/sdc/$session.log"
+  grep '^HANDOFF_REFERENCE' $work/sdc/$session.log | sed 's/^/handoff: /'
 done
 
 # Collect the views
@@ -133,9 +148,18 @@ for corner in $corners; do
 done
 for level in mci_lane mci_top; do
   for mode in $modes; do
-    cp $work/sdc/${level}_$mode.sdc $out/$level/${level}_$mode.sdc
+    for corner in $corners; do
+      cp $work/sdc/${level}_${mode}_$corner.sdc $out/$level/
+    done
   done
 done
+
+# Write the order of the lane's scan chains, which the top's order refers to
+python3 scripts/chain_order.py $out/mci_lane/mci_lane.v $out/mci_lane/mci_lane_chains.txt > $work/chain_order.log 2>&1 || {
+  cat $work/chain_order.log
+  fail "the lane's chains could not be traced; see $work/chain_order.log"
+}
+grep '^chain_order: chain' $work/chain_order.log | sed 's/^/handoff: /'
 
 # Check the lane abstract against the lane's layout
 python3 scripts/check_lane_lef.py --lef $out/mci_lane/mci_lane.lef --def $lane_results/6_final.def \
@@ -159,12 +183,14 @@ for level in mci_lane mci_top; do
     expected="$expected ${level}_$corner.lib ${level}_$corner.spef"
   done
   for mode in $modes; do
-    expected="$expected ${level}_$mode.sdc"
+    for corner in $corners; do
+      expected="$expected ${level}_${mode}_$corner.sdc"
+    done
   done
   if [ $level = mci_top ]; then
     expected="$expected mci_top_chains.txt"
   else
-    expected="$expected mci_lane_budgets.sdc"
+    expected="$expected mci_lane_budgets.sdc mci_lane_chains.txt"
   fi
   for view in $expected; do
     [ -s $out/$level/$view ] || fail "$out/$level/$view is missing or empty"

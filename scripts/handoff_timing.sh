@@ -57,10 +57,13 @@ for level in $levels; do
     [ -s "$handoff/$level/${level}_$corner.spef" ] || fail "$handoff/$level/${level}_$corner.spef is missing"
   done
   for mode in $modes; do
-    [ -s "$handoff/$level/${level}_$mode.sdc" ] || fail "$handoff/$level/${level}_$mode.sdc is missing"
-    if grep -n '/opt/signoff\|^ *source ' "$handoff/$level/${level}_$mode.sdc"; then
-      fail "$handoff/$level/${level}_$mode.sdc sources another file"
-    fi
+    for corner in $corners; do
+      sdc=$handoff/$level/${level}_${mode}_$corner.sdc
+      [ -s "$sdc" ] || fail "$sdc is missing"
+      if grep -n '/opt/signoff\|^ *source ' "$sdc"; then
+        fail "$sdc sources another file"
+      fi
+    done
   done
 done
 rm -rf "$build"
@@ -79,7 +82,7 @@ run_side() {
   else
     tool="sta -no_init -no_splash -threads 3 -exit"
     settings+=(HANDOFF_TIMING_LIBS="$(corner_libs $level $corner $handoff/mci_lane)"
-      HANDOFF_TIMING_NETLIST=$handoff/$level/$level.v HANDOFF_TIMING_SDC=$handoff/$level/${level}_$mode.sdc
+      HANDOFF_TIMING_NETLIST=$handoff/$level/$level.v HANDOFF_TIMING_SDC=$handoff/$level/${level}_${mode}_$corner.sdc
       HANDOFF_TIMING_SPEF=$handoff/$level/${level}_$corner.spef)
   fi
   env "${settings[@]}" timeout $timeout $tool scripts/handoff_timing.tcl > "$log" 2>&1
