@@ -192,9 +192,12 @@ top-picture:
 top-routed-picture:
 	klayout -b -r flow/lane/routed_png.py -rd gds=$(TOP_FINAL)/6_final.gds -rd png=runs/mci_top_routed.png -rd width=1400
 
-# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF, SDC
+# Hand-off views of both levels in build/handoff: GDS, LEF, Liberty and SPEF
+# by corner, netlist, resolved SDC by mode and corner, the lane's budgets, the
+# chain order and a manifest. HANDOFF_RUN names the runs in the manifest.
+HANDOFF_RUN ?=
 handoff:
-	bash scripts/handoff.sh
+	HANDOFF_RUN="$(HANDOFF_RUN)" bash scripts/handoff.sh
 
 # Every level from a clean checkout, then the project's own checks and the hand-off views
 signoff: lane-signoff top-signoff

@@ -196,6 +196,116 @@ still leaves about 19 ns for the short path to the lane's first flop. The
 flat timing run across both levels checks these paths with extracted
 parasitics.
 
+Port budgets
+------------
+
+The lane was closed against the budgets in
+``constraints/mci_lane_ports.sdc``. ``make handoff`` writes them in
+resolved form to ``build/handoff/mci_lane/mci_lane_budgets.sdc``, with
+plain numbers and without the sign-off helper, so that the file reads in a
+plain OpenSTA session with the lane's netlist. It holds the functional
+clock (9.876 ns), and the mode files ``mci_lane_MODE_CORNER.sdc`` add the
+case analysis and the 40 ns shift clock.
+
+Each budget counts from the mean clock arrival at the lane's registers,
+with the SRAMs left out. The budget file names the register clock pin
+that is nearest that mean at all three corners as the reference pin of
+every port delay. That pin is ``u_link.fwd_out[102]$_DFF_PN0_/CLK``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Corner
+     - Mean arrival
+     - Reference pin against the mean
+   * - slow
+     - 1.7805 ns
+     - +0.01 ps
+   * - typical
+     - 1.1304 ns
+     - -0.04 ps
+   * - fast
+     - 0.7745 ns
+     - -0.09 ps
+
+Every minimum delay is 0, because data from a neighbouring register can
+change at the mean clock arrival. The maximum delays are derived as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 12 44
+
+   * - Ports
+     - Direction
+     - ``func``, ``bist``
+     - ``shift``
+     - Derivation
+   * - ``fwd_in``, ``ret_in``
+     - input
+     - 4.9 ns
+     - 4.9 ns
+     - Driven by a register in the neighbouring lane across the 40 um
+       channel. Each lane keeps 9.876 - 0.3 - 4.9 = 4.68 ns of the
+       period for its own side, and 0.22 ns remain for the channel and
+       the skew between the two lanes' trees.
+   * - ``fwd_out``, ``ret_out``
+     - output
+     - 4.9 ns
+     - 4.9 ns
+     - Captured by a register in the neighbouring lane, and split as for
+       the inputs.
+   * - ``pix_data``, ``pix_valid``, ``pix_sol``, ``pix_eol``
+     - output
+     - 5.0 ns
+     - 5.0 ns
+     - The top's south pins have 4.0 ns of output delay. The run of about
+       700 um down the channel, with its repeaters and the top's port
+       buffer, is allowed 1.0 ns.
+   * - ``rst_n``
+     - input
+     - 5.0 ns
+     - 5.0 ns
+     - Comes from the top's reset synchronizer in the west column, up to
+       5 mm from the farthest lane.
+   * - ``lane_id``
+     - input
+     - 1.0 ns
+     - 1.0 ns
+     - Tied to constants by the top beside the lane, so it never
+       switches. The figure covers the tie cell and its wire. Its paths
+       into the bank addresses are about 25 cells deep and could not take
+       the 5 ns of a switching input.
+   * - ``scan_in``, ``scan_out``
+     - input, output
+     - 2.469 ns
+     - 10.0 ns
+     - A quarter of the period, as at the top's scan pins.
+   * - ``test_mode``, ``scan_en``
+     - input
+     - 4.969 ns
+     - 12.5 ns
+     - A quarter of the period outside the chip's test pins, and 2.5 ns
+       across up to 5 mm of the top.
+
+The budget file also sets the lane's environment. Every input, ``clk``
+included, is driven by ``sg13g2_buf_4`` and every output is loaded with
+20 fF. The bank data outputs (``A_DOUT``) are held to 64 fF, because the
+SRAM views state their limit as 6.4e-14 in picofarads. Cell and net delays
+are derated by 5% early and late, and the clock uncertainty is 0.3 ns for
+setup and 0.05 ns for hold.
+
+The mode files are resolved for each corner alone, as sign-off reads
+them. At the top the register clock pin nearest the mean at every corner
+is still 21 ps from it at the fast corner, and one file for all corners
+changed the top's worst slack by up to 28 ps. ``make handoff`` times each
+level in each mode at the slow, typical and fast corners twice. The first
+run reads ``constraints/`` on the final database, and the second reads the
+hand-off netlist, SPEF and resolved SDC in plain ``sta``. The hand-off
+fails if the worst setup or hold slack of the two differs by more than
+1 ps.
+
 Memory BIST
 -----------
 
