@@ -215,13 +215,58 @@ else
   miss "$label: input missing"
 fi
 
+# Move one lane pin in the abstract 1 um north
+label="check_lane_lef with fwd_in[0] moved 1 um north in the LEF"
+say "$label"
+rm -rf "$work/lef"
+mkdir -p "$work/lef"
+if take build/views/mci_lane.lef "$work/lef/mci_lane.lef"; then
+  awk '$1 == "PIN" && $2 == "fwd_in[0]" { inside = 1 }
+    inside && !done && $1 == "RECT" { $3 = sprintf("%.2f", $3 + 1); $5 = sprintf("%.2f", $5 + 1); $0 = "        " $0; done = 1 }
+    { print }' "$work/lef/mci_lane.lef" >"$work/lef/moved.lef"
+  if [ "$(changed_lines "$work/lef/mci_lane.lef" "$work/lef/moved.lef")" = 1 ]; then
+    log=$work/lef.log
+    timeout 600 python3 scripts/check_lane_lef.py --lef "$work/lef/moved.lef" >"$log" 2>&1
+    judge "$label" $? "$log" '^CHECK_LANE_LEF FAIL$' \
+      "$log" "^FAIL  every signal pin has the DEF's layer and rectangle$" \
+      "$log" '^ +fwd_in\[0\]: LEF \[\(.Metal3., 0, 442320, 1000, 442520\)\]'
+  else
+    miss "$label: no pin fwd_in[0] to move in build/views/mci_lane.lef"
+  fi
+else
+  miss "$label: input missing"
+fi
+
+# Count the lane's port delays from the clock edge instead of the mean arrival
+label="handoff_timing lane func slow with the reference pin left out of the hand-off SDC"
+say "$label"
+rm -rf "$work/handoff" "$work/handoff_timing"
+mkdir -p "$work/handoff/mci_lane"
+if take build/handoff/mci_lane/mci_lane_func_slow.sdc "$work/handoff/resolved.sdc" &&
+    take build/handoff/mci_lane/mci_lane.v "$work/handoff/mci_lane/mci_lane.v" &&
+    take build/handoff/mci_lane/mci_lane_slow.spef "$work/handoff/mci_lane/mci_lane_slow.spef"; then
+  sed 's/ -reference_pin \[get_pins {[^}]*}\]//' "$work/handoff/resolved.sdc" >"$work/handoff/mci_lane/mci_lane_func_slow.sdc"
+  if grep -q ' -reference_pin ' "$work/handoff/resolved.sdc" &&
+      ! grep -q ' -reference_pin ' "$work/handoff/mci_lane/mci_lane_func_slow.sdc"; then
+    log=$work/handoff_timing.log
+    timeout 1800 bash scripts/handoff_timing.sh --handoff "$work/handoff" --build "$work/handoff_timing" \
+      --levels mci_lane --modes func --corners slow --timeout 900 >"$log" 2>&1
+    judge "$label" $? "$log" '^HANDOFF_TIMING FAIL$' \
+      "$log" '^handoff_timing: mci_lane +func +slow +[0-9.-]+ +[0-9.-]+ +[0-9.-]+ +[0-9.-]+ +[0-9.]+ FAIL$'
+  else
+    miss "$label: no -reference_pin to drop in build/handoff/mci_lane/mci_lane_func_slow.sdc"
+  fi
+else
+  miss "$label: input missing"
+fi
+
 # Name the checks left out
-say "handoff.sh not run, because it writes into build/handoff and the top flow results"
+say "handoff.sh not run, because it writes into build/handoff and build/handoff_work"
 say "edge_min_area.py left to tests/checks/test_edge_min_area.py"
 
 # Give the verdict
 say "$shown of $((shown + missed)) checks failed on their bad inputs, $(( $(date +%s) - start )) s"
-if [ $missed -eq 0 ] && [ $shown -eq 5 ]; then
+if [ $missed -eq 0 ] && [ $shown -eq 7 ]; then
   echo "BAD_INPUTS PASS"
 else
   echo "BAD_INPUTS FAIL"
