@@ -199,11 +199,11 @@ done
 
 # Record what was handed off
 commit=$(git rev-parse HEAD 2>/dev/null || echo unknown)
-changes=$(git status --porcelain 2>/dev/null | grep -v '^??' | wc -l)
+changes=$(git status --porcelain --untracked-files=no 2>/dev/null | wc -l)
 sums=$(cd $out && find . -type f ! -name MANIFEST | sort | xargs sha256sum) || fail "cannot checksum $out"
 {
   echo "# Baraboo-MCI hand-off views"
-  echo "# commit $commit, $changes tracked files changed since"
+  echo "# commit $commit, $changes tracked files differing from it"
   echo "# run ${HANDOFF_RUN:-not named}"
   echo "# $lane_verdict"
   echo "# $top_verdict"

@@ -108,19 +108,18 @@ puts "handoff_sdc: [llength $::handoff::calls] constraints recorded"
 
 # Find the reference pins and their offset from the mean at each corner
 set references {}
-foreach key [array names ::clock_arrival::chosen] {
+foreach key [lsort [array names ::clock_arrival::chosen]] {
   lassign [split $key ,] clock pin_name
   set pin $::clock_arrival::chosen($key)
   lassign [::clock_arrival::measure $clock] name pins means
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  set notes {}
+  lappend references "Port delays on $clock count from $pin_name," "the register clock pin nearest the mean clock arrival."
   foreach corner $corners {
     set mean [sta::time_sta_ui [dict get $means $corner]]
     set offset [expr {[sta::time_sta_ui [dict get $arrivals $clock $corner]] - $mean}]
-    lappend notes [format "%s %.4f ns (pin %+.4f)" $corner $mean $offset]
+    lappend references [format "At %s the mean arrival is %.4f ns and the pin is %+.4f ns from it." $corner $mean $offset]
     puts [format "HANDOFF_REFERENCE %s %s %s %s mean %.6f offset %.6f" $level $mode $corner $pin_name $mean $offset]
   }
-  lappend references "$clock at $pin_name: [join $notes {, }]"
 }
 
 # Write the constraints, each group under the comment that the source gave it
@@ -151,12 +150,12 @@ proc write_constraints {path title calls skip} {
   puts $handle "# $title"
   puts $handle ""
   puts $handle "# Written by scripts/handoff_sdc.tcl from $source_sdc on the routed $level."
-  puts $handle "# Port delays count from the register clock pin nearest the mean clock arrival,"
-  puts $handle "# whose arrival and offset are given for each corner:"
   foreach reference $references {
     puts $handle "# $reference"
   }
+  puts $handle ""
   set shown {}
+  set written 0
   foreach call $calls {
     lassign $call command site words
     if {$command in $skip} {
@@ -166,11 +165,14 @@ proc write_constraints {path title calls skip} {
       lassign [comment_above {*}$site] key text
       if {$key ne "" && $key ni $shown} {
         lappend shown $key
-        puts $handle ""
+        if {$written} {
+          puts $handle ""
+        }
         puts $handle [join $text "\n"]
       }
     }
     puts $handle [join [concat $command $words]]
+    incr written
   }
   puts $handle ""
   puts $handle "# Routed block, so the clock is propagated"
@@ -179,9 +181,10 @@ proc write_constraints {path title calls skip} {
   puts "handoff_sdc: wrote $path"
 }
 
-write_constraints $::env(HANDOFF_SDC_OUT) "$level $mode mode, resolved" $::handoff::calls {}
+write_constraints $::env(HANDOFF_SDC_OUT) "$level $mode mode at the [join $corners {, }] corner, resolved" $::handoff::calls {}
 if {[info exists ::env(HANDOFF_BUDGETS_OUT)]} {
-  write_constraints $::env(HANDOFF_BUDGETS_OUT) "$level port budgets, resolved" $::handoff::calls {set_case_analysis}
+  write_constraints $::env(HANDOFF_BUDGETS_OUT) "$level port budgets at the functional period, resolved" $::handoff::calls \
+    {set_case_analysis}
 }
 
 # Write the netlist with every cell that has a signal pin, antenna diodes
