@@ -85,6 +85,96 @@ source $::env(TOP_FLOW)/clock_report.tcl
 set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
 
+# Station clock trees
+# Clear the one-row blockages that stations.tcl left beside each station's
+# registers, and move the station's gated tree into them, leaves first, each
+# buffer to the room nearest the centre of its loads.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_orients [dict create]
+foreach row [$block getRows] {
+  dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+}
+set rooms {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box getDY] == $row_height} {
+    lappend rooms [list [$box xMin] [$box yMin] [$box getDX]]
+    odb::dbBlockage_destroy $blockage
+  }
+}
+set moved 0
+set station_gates 0
+foreach gate [$block getInsts] {
+  if {![string match *lgcp* [[$gate getMaster] getName]] || ![string match u_swb?_station.u_gate* [$gate getName]]} {
+    continue
+  }
+  incr station_gates
+  lassign [$gate getLocation] gate_x gate_y
+  set levels {}
+  set frontier [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $frontier]} {
+    set level {}
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && ![[$inst getMaster] isSequential] && [$inst findITerm X] ne "NULL"} {
+          lappend level $inst
+          lappend next [[$inst findITerm X] getNet]
+        }
+      }
+    }
+    if {[llength $level]} {
+      lappend levels $level
+    }
+    set frontier $next
+  }
+  foreach level [lreverse $levels] {
+    foreach buffer $level {
+      set sum_x 0
+      set sum_y 0
+      set loads 0
+      foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lassign [$iterm getAvgXY] found x y
+          incr sum_x $x
+          incr sum_y $y
+          incr loads
+        }
+      }
+      set target_x [expr {$sum_x / $loads}]
+      set target_y [expr {$sum_y / $loads}]
+      set width [[$buffer getMaster] getWidth]
+      set best ""
+      for {set index 0} {$index < [llength $rooms]} {incr index} {
+        lassign [lindex $rooms $index] room_x room_y room_width
+        if {$room_width < $width || abs($room_x - $gate_x) > 40 * $dbu || abs($room_y - $gate_y) > 300 * $dbu} {
+          continue
+        }
+        set distance [expr {abs($room_x + $width / 2 - $target_x) + abs($room_y + $row_height / 2 - $target_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $index]
+        }
+      }
+      if {$best eq ""} {
+        error "post_cts: no room left for [$buffer getName] beside [$gate getName]"
+      }
+      lassign [lindex $rooms [lindex $best 1]] room_x room_y
+      set rooms [lreplace $rooms [lindex $best 1] [lindex $best 1]]
+      $buffer setOrient [dict get $row_orients $room_y]
+      $buffer setLocation $room_x $room_y
+      $buffer setPlacementStatus PLACED
+      incr moved
+    }
+  }
+}
+if {$station_gates != 4} {
+  error "post_cts: found $station_gates station clock gates, expected 4"
+}
+detailed_placement
+estimate_parasitics -placement
+puts "post_cts: $moved station clock buffers moved beside their registers, [llength $rooms] rooms left free"
+
 # Bus clock gates
 # Measure how far each gate's registers lie behind its clock pin, then take
 # the gates off the tree builder's branch, whose buffers are then removed.
