@@ -86,22 +86,14 @@ set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
 
 # Station clock trees
-# Clear the one-row blockages that stations.tcl left beside each station's
-# registers, and move the station's gated tree into them, leaves first, each
-# buffer to the room nearest the centre of its loads.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set row_orients [dict create]
-foreach row [$block getRows] {
-  dict set row_orients [[$row getBBox] yMin] [$row getOrient]
-}
-set rooms {}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$box getDY] == $row_height} {
-    lappend rooms [list [$box xMin] [$box yMin] [$box getDX]]
-    odb::dbBlockage_destroy $blockage
-  }
-}
+# The tree builder takes the lanes and the channels' mouth blockages for one
+# obstruction, the box round the whole lane row, and moves every buffer that
+# falls inside it to the row's north or south edge, 500 to 700 um from the
+# station. Move each station's tree back, leaves first, each buffer to the
+# centre of its loads. The leaves become sg13g2_buf_4 and the root
+# sg13g2_buf_8, and the root net loses its wide rule. With the builder's
+# sg13g2_buf_16 and the rule, in room kept beside the registers, global
+# routing overflowed in the channels by 5,139.
 set moved 0
 set station_gates 0
 foreach gate [$block getInsts] {
@@ -109,7 +101,6 @@ foreach gate [$block getInsts] {
     continue
   }
   incr station_gates
-  lassign [$gate getLocation] gate_x gate_y
   set levels {}
   set frontier [list [[$gate findITerm GCLK] getNet]]
   while {[llength $frontier]} {
@@ -129,12 +120,20 @@ foreach gate [$block getInsts] {
     }
     set frontier $next
   }
+  set depth [llength $levels]
   foreach level [lreverse $levels] {
+    incr depth -1
     foreach buffer $level {
+      set master [[ord::get_db] findMaster [expr {$depth == 0 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]]
+      $buffer swapMaster $master
+      set output [[$buffer findITerm X] getNet]
+      if {$depth == 0} {
+        $output setNonDefaultRule NULL
+      }
       set sum_x 0
       set sum_y 0
       set loads 0
-      foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+      foreach iterm [$output getITerms] {
         if {[$iterm isInputSignal]} {
           lassign [$iterm getAvgXY] found x y
           incr sum_x $x
@@ -142,27 +141,7 @@ foreach gate [$block getInsts] {
           incr loads
         }
       }
-      set target_x [expr {$sum_x / $loads}]
-      set target_y [expr {$sum_y / $loads}]
-      set width [[$buffer getMaster] getWidth]
-      set best ""
-      for {set index 0} {$index < [llength $rooms]} {incr index} {
-        lassign [lindex $rooms $index] room_x room_y room_width
-        if {$room_width < $width || abs($room_x - $gate_x) > 40 * $dbu || abs($room_y - $gate_y) > 300 * $dbu} {
-          continue
-        }
-        set distance [expr {abs($room_x + $width / 2 - $target_x) + abs($room_y + $row_height / 2 - $target_y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $index]
-        }
-      }
-      if {$best eq ""} {
-        error "post_cts: no room left for [$buffer getName] beside [$gate getName]"
-      }
-      lassign [lindex $rooms [lindex $best 1]] room_x room_y
-      set rooms [lreplace $rooms [lindex $best 1] [lindex $best 1]]
-      $buffer setOrient [dict get $row_orients $room_y]
-      $buffer setLocation $room_x $room_y
+      $buffer setLocation [expr {$sum_x / $loads - [$master getWidth] / 2}] [expr {$sum_y / $loads - [$master getHeight] / 2}]
       $buffer setPlacementStatus PLACED
       incr moved
     }
@@ -173,7 +152,7 @@ if {$station_gates != 4} {
 }
 detailed_placement
 estimate_parasitics -placement
-puts "post_cts: $moved station clock buffers moved beside their registers, [llength $rooms] rooms left free"
+puts "post_cts: $moved station clock buffers moved to their loads"
 
 # Bus clock gates
 # Measure how far each gate's registers lie behind its clock pin, then take

@@ -164,18 +164,13 @@ proc fill_rows {names x0 x1 y0 y1 from} {
 
 # Place a station, one register a row from the top, with its clock gate
 # beside the middle register
-# The tree builder takes the lanes and the channels' mouth blockages for one
-# obstruction, the box round the whole lane row, and moves every buffer that
-# falls inside it to the row's north or south edge, 500 to 700 um from the
-# station. One-row blockages beside the registers keep room for the gated
-# tree, which post_cts.tcl clears and moves the tree into.
 proc place_station {names x0 x1 y0 y1} {
   set block [ord::get_db_block]
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMin] >= $y0 && [$box yMax] <= $y1 && [$box xMin] < $x1 && [$box xMax] > $x0} {
-      lappend rows [list [$box yMin] [$row getOrient] [$box xMin] [[$row getSite] getWidth] [$box yMax]]
+      lappend rows [list [$box yMin] [$row getOrient] [$box xMin] [[$row getSite] getWidth]]
     }
   }
   set rows [lreverse [lsort -integer -index 0 $rows]]
@@ -192,10 +187,8 @@ proc place_station {names x0 x1 y0 y1} {
     error "stations: [llength $registers] station registers for [llength $rows] rows"
   }
   set middle [expr {[llength $registers] / 2}]
-  set rooms 0
   for {set index 0} {$index < [llength $registers]} {incr index} {
-    lassign [lindex $rows $index] row_y orient row_x0 site row_y1
-    set room [expr {[[[ord::get_db] findMaster sg13g2_buf_16] getWidth] + $site}]
+    lassign [lindex $rows $index] row_y orient row_x0 site
     set x [expr {$row_x0 + (($x0 - $row_x0 + $site - 1) / $site) * $site}]
     set beside [list [lindex $registers $index]]
     if {$index == $middle} {
@@ -211,15 +204,8 @@ proc place_station {names x0 x1 y0 y1} {
     if {$x - $site > $x1} {
       error "stations: row at [expr {$row_y / 1000.0}] um overflows the station"
     }
-    if {$index % 4 == 2 || ($index != $middle && abs($index - $middle) <= 3 && ($index - $middle) % 2)} {
-      if {$x + $room > $x1} {
-        error "stations: no room for a clock buffer beside the station register at [expr {$row_y / 1000.0}] um"
-      }
-      odb::dbBlockage_create $block $x $row_y [expr {$x + $room}] $row_y1
-      incr rooms
-    }
   }
-  puts "stations: [llength $registers] registers, [llength $gates] clock gate beside row $middle, room for $rooms clock buffers"
+  puts "stations: [llength $registers] registers, [llength $gates] clock gate beside row $middle"
 }
 
 # Place each stage by hand, so the bus keeps to its channel
