@@ -1,4 +1,4 @@
-# Vector SRAM interface cells
+# Vector SRAM edge buffers
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -17,7 +17,7 @@ if {[dict size $srams] != 4} {
   error "sram_edges: found [dict size $srams] vector SRAMs, expected 4"
 }
 
-# Rows of a channel, bottom up, each with its free space from the west
+# Rows of a channel, bottom up
 proc channel_rows {y0 y1 x1} {
   set rows {}
   foreach row [[ord::get_db_block] getRows] {
@@ -82,9 +82,8 @@ proc driver_cell {net} {
 # band reaches the pins only round a macro, a wire that the placer's
 # straight-line estimate does not see. Each input net gets a buffer in the
 # channel for every eight of its pins there. Fixed, the buffers outlast the
-# placer's buffer removal. The output registers are
-# left to the placer: fixed on the rows beside their SRAM, they made global
-# placement diverge.
+# placer's buffer removal. The output registers are left to the placer:
+# fixed on the rows beside their SRAM, they made global placement diverge.
 set count 0
 foreach {name upper lower} {north 0 1 south 2 3} {
   set upper_box [[dict get $srams $upper] getBBox]
