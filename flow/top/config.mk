@@ -132,9 +132,6 @@ export LANE_VIEWS
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/lane_diodes.tcl
-# The channels at the stations' height take the router more than the stock
-# 30 rounds to clear.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 80 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1

@@ -211,5 +211,3 @@ dict for {slice channel} $channels {
 }
 puts "stations: placement blocked over 160 um at both ends of [dict size $channels] channels"
 
-# Buffers of the vector SRAMs' inputs
-source $::env(TOP_FLOW)/sram_edges.tcl
