@@ -1,6 +1,12 @@
 top-floorplan: vector SRAM inputs driven from their channels
 ============================================================
 
+Outcome: not kept. The top built with this change stopped in global
+routing (below), so no routed base, sign-off parasitics or hold ECO came
+of it. The change was taken out of the flow again, and the closing run
+keeps top-r9's floorplan with the hold ECO's buffers at slow SRAM inputs.
+The SRAM input slew and the station clock trees stay open.
+
 The four vector SRAMs stand in facing pairs at both ends of the west
 column, ``u_vrow0`` over ``u_vrow1`` across the north SRAM channel and
 ``u_vrow2`` over ``u_vrow3`` across the south one. Every SRAM pin lies on
