@@ -27,7 +27,7 @@ export LANE_SDC_DIR = $(PROJECT_ROOT)/constraints
 SRAM = RM_IHPSG13_1P_1024x64_c2_bm_bist
 SRAM_VIEWS = $(WORK_HOME)/views
 SRAM_SOURCES = $(foreach corner,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(FLOW_HOME)/platforms/$(PLATFORM)/lib/$(SRAM)_$(corner).lib)
-export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/$(PLATFORM)/lef/$(SRAM).lef
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/$(SRAM).lef
 export ADDITIONAL_GDS = $(FLOW_HOME)/platforms/$(PLATFORM)/gds/$(SRAM).gds
 export ADDITIONAL_LIBS = $(SRAM_VIEWS)/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/$(SRAM)_slow_1p08V_125C.lib
@@ -38,6 +38,13 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_VIEWS)/$(SRAM)_typ_1p20V_25C.lib
 $(shell $(PYTHON3) $(COMMON_FLOW)/sram_views.py $(SRAM_VIEWS) $(SRAM_SOURCES) >&2)
 ifneq ($(.SHELLSTATUS),0)
   $(error sram_views.py could not write the SRAM views)
+endif
+
+# Give the repair the bank's own metal on each input, which the antenna
+# checker leaves out of a macro pin's ratio
+$(shell $(PYTHON3) $(LANE_FLOW)/sram_lef.py $(SRAM_VIEWS) $(FLOW_HOME)/platforms/$(PLATFORM)/lef/$(SRAM).lef >&2)
+ifneq ($(.SHELLSTATUS),0)
+  $(error sram_lef.py could not write the SRAM LEF)
 endif
 
 # Corners: repair setup and hold at slow and fast together
@@ -90,5 +97,5 @@ export CAP_MARGIN = 20
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/pre_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
