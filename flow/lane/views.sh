@@ -23,6 +23,18 @@ for supply in VDD VSS; do
     exit 1
   fi
 done
+# Add each pin's antenna data from the lane's database, which the abstract
+# leaves out, so that the top's repair sees the lane's gates and wire
+stage=${VIEW_STAGE:-6_final}
+echo "views: antenna data from $stage.odb"
+openroad -python -no_init "$root/flow/lane/antenna_lef.py" "$results/$stage.odb" "$results/mci_lane.lef"
+if ! awk '$1 == "PIN" {pin = $2; data = 0; power = 0}
+          pin != "" && $1 == "USE" && ($2 == "POWER" || $2 == "GROUND") {power = 1}
+          pin != "" && $1 ~ /^ANTENNA/ {data = 1}
+          pin != "" && $1 == "END" && $2 == pin {if (!power && !data) {print "views: pin " pin " has no antenna data" > "/dev/stderr"; bad = 1}; pin = ""}
+          END {exit bad}' "$results/mci_lane.lef"; then
+  exit 1
+fi
 mkdir -p "$views"
 cp "$results/mci_lane.lef" "$views/"
 if [ "${VIEW_STAGE:-6_final}" = 6_final ]; then
