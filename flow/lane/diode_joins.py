@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-LOW_LAYERS = ("Metal1", "Metal2")
+ROUTING_ORDER = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
 DIODE = "sg13g2_antennanp"
 
 
@@ -228,8 +228,8 @@ def touches(first, second):
     return first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
 
 
-def low_groups(net, layers, vias, def_vias, macros, components, dbu):
-    """Join the net's shapes on Metal1 and Metal2 and the vias between them."""
+def low_groups(net, low_layers, layers, vias, def_vias, macros, components, dbu):
+    """Join the net's shapes on the given layers and the vias between them."""
     terms, wires = net
     shapes = []
     for component, pin in terms:
@@ -241,7 +241,7 @@ def low_groups(net, layers, vias, def_vias, macros, components, dbu):
             fail(f"no LEF pin {master}/{pin}")
         size = (cell["size"][0] * dbu, cell["size"][1] * dbu)
         for layer, rect in cell["pins"][pin]:
-            if layer in LOW_LAYERS:
+            if layer in low_layers:
                 box = transform([value * dbu for value in rect], location, orient, size)
                 shapes.append(((component, pin), layer, box))
     for number, (kind, name, start, end) in enumerate(wires):
@@ -251,11 +251,11 @@ def low_groups(net, layers, vias, def_vias, macros, components, dbu):
                 fail(f"via {name} is defined in neither the DEF nor the LEF")
             metals = [layer for layer in stack if layers.get(layer, {}).get("type") == "ROUTING"]
             point = (start[0], start[1], start[0], start[1])
-            if all(layer in LOW_LAYERS for layer in metals):
+            if all(layer in low_layers for layer in metals):
                 for layer in metals:
                     shapes.append((("via", number), layer, point))
             continue
-        if name not in LOW_LAYERS:
+        if name not in low_layers:
             continue
         if kind == "rect":
             box = (min(start[0], end[0]), min(start[1], end[1]), max(start[0], end[0]), max(start[1], end[1]))
@@ -274,10 +274,23 @@ def low_groups(net, layers, vias, def_vias, macros, components, dbu):
     return groups
 
 
+def join_layer(net, gates, diodes, layers, vias, def_vias, macros, components, dbu):
+    """Lowest metal through which every gate of the net reaches a diode, or None."""
+    for top in range(1, len(ROUTING_ORDER)):
+        low = ROUTING_ORDER[:top + 1]
+        groups = low_groups(net, low, layers, vias, def_vias, macros, components, dbu)
+        diode_groups = {groups.find(diode) for diode in diodes}
+        if all(groups.find(gate) in diode_groups for gate in gates):
+            return ROUTING_ORDER[top]
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="routed DEF of the lane")
     parser.add_argument("lef", nargs="+", help="technology and cell LEF files")
+    parser.add_argument("--highest", default="Metal3", choices=ROUTING_ORDER[1:],
+                        help="highest metal through which a diode may join its gate (the pins' layer)")
     args = parser.parse_args()
 
     try:
@@ -286,8 +299,9 @@ def main():
     except (OSError, ValueError, IndexError) as error:
         fail(f"cannot read the inputs: {error}")
 
+    limit = ROUTING_ORDER.index(args.highest)
     checked = 0
-    joined = 0
+    levels = {}
     problems = []
     for name, (net_name, direction, use) in sorted(pins.items()):
         if direction != "INPUT" or use in ("CLOCK", "POWER", "GROUND") or name == "clk":
@@ -305,13 +319,11 @@ def main():
         if not diodes:
             problems.append(f"{name}: no diode on net {net_name}")
             continue
-        groups = low_groups(nets[net_name], layers, vias, def_vias, macros, components, dbu)
-        diode_groups = {groups.find(diode) for diode in diodes}
-        loose = [f"{component}/{pin}" for component, pin in gates if groups.find((component, pin)) not in diode_groups]
-        if loose:
-            problems.append(f"{name}: {', '.join(loose)} joined to the diode only through Metal3 or above")
-        else:
-            joined += 1
+        layer = join_layer(nets[net_name], gates, diodes, layers, vias, def_vias, macros, components, dbu)
+        levels[layer] = levels.get(layer, 0) + 1
+        if layer is None or ROUTING_ORDER.index(layer) > limit:
+            gate_names = ", ".join(f"{component}/{pin}" for component, pin in gates)
+            problems.append(f"{name}: {gate_names} joined to the diode only through {layer or 'no shape'}")
 
     if checked == 0:
         fail("no input with a gate found in the DEF")
@@ -319,7 +331,10 @@ def main():
         print(f"diode_joins: {problem}")
     if len(problems) > 40:
         print(f"diode_joins: ... and {len(problems) - 40} more")
-    print(f"diode_joins: {joined} of {checked} inputs have a diode joined to their gates on Metal1 or Metal2")
+    for layer in ROUTING_ORDER[1:]:
+        if layer in levels:
+            print(f"diode_joins: {levels[layer]} inputs join their diode through {layer} at most")
+    print(f"diode_joins: {checked} inputs checked, {len(problems)} without a diode joined through {args.highest} or below")
     if problems:
         print("DIODE_JOINS FAIL")
         sys.exit(1)

@@ -39,6 +39,24 @@ if {$gates eq ""} {
   error "input_diodes: no input gate found"
 }
 
+# Open a diode's width to the right of each gate. The gates near the pins
+# stand shoulder to shoulder, and a diode a few rows away was joined only
+# through Metal4 or Metal5 on a trial run.
+set gate_cells {}
+foreach gate $gates {
+  set name [[lindex $gate 1] getName]
+  set cell [get_cells -quiet [string map {\[ \\[ \] \\]} $name]]
+  if {$cell eq ""} {
+    error "input_diodes: no cell $name"
+  }
+  lappend gate_cells $cell
+}
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set diode_sites [expr {($diode_width + $site - 1) / $site}]
+set_placement_padding -instances $gate_cells -right $diode_sites
+detailed_placement
+set_placement_padding -instances $gate_cells -right 0
+
 # Rows by height, and the gates' spans in them
 set rows {}
 foreach row [$block getRows] {
@@ -74,21 +92,17 @@ proc free_slot {y x} {
   return ""
 }
 
-# Put each diode against its gate, in the gate's row or straight above or
-# below it, where Metal2 runs. The gates and diodes are locked while the
-# neighbours that they cover are legalised, so that no diode drifts from
-# its gate in the crowded rows along the edges.
+# Put each diode in the gap beside its gate, or failing that in the nearest
+# free site, where a row up or down counts as half a site across since the
+# vertical Metal2 joins those directly. The gates and diodes are locked
+# while the neighbours that they cover are legalised.
 set row_height [[lindex [$block getRows] 0] getBBox]
 set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
-set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set count 0
 set placed {}
 foreach gate $gates {
   lassign $gate net inst
   set box [$inst getBBox]
-
-  # Try the nearest sites first, counting a row up or down as half a site
-  # across, since the vertical Metal2 joins those directly
   set candidates {}
   for {set offset -6} {$offset <= 6} {incr offset} {
     set y [expr {[$box yMin] + $offset * $row_height}]
