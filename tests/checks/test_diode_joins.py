@@ -29,6 +29,13 @@ LAYER Metal3
   TYPE ROUTING ;
   WIDTH 0.2 ;
 END Metal3
+LAYER Via3
+  TYPE CUT ;
+END Via3
+LAYER Metal4
+  TYPE ROUTING ;
+  WIDTH 0.2 ;
+END Metal4
 Via V12 DEFAULT
   LAYER Metal1 ;
     RECT -0.1 -0.1 0.1 0.1 ;
@@ -37,6 +44,14 @@ Via V12 DEFAULT
   LAYER Metal2 ;
     RECT -0.1 -0.1 0.1 0.1 ;
   END V12
+Via V34 DEFAULT
+  LAYER Metal3 ;
+    RECT -0.1 -0.1 0.1 0.1 ;
+  LAYER Via3 ;
+    RECT -0.05 -0.05 0.05 0.05 ;
+  LAYER Metal4 ;
+    RECT -0.1 -0.1 0.1 0.1 ;
+  END V34
 VIARULE V23RULE GENERATE
   LAYER Metal2 ;
     ENCLOSURE 0.05 0.05 ;
@@ -71,6 +86,10 @@ GOOD = "+ ROUTED Metal3 ( 0 1750 ) ( 10350 * ) V23\n      NEW Metal2 ( 10350 175
        "      NEW Metal2 ( 10350 1750 ) ( * 900 ) ( 12700 * ) V12"
 THROUGH_METAL3 = "+ ROUTED Metal3 ( 0 1750 ) ( 12700 * ) V23\n      NEW Metal3 ( 10350 1750 ) V23\n" \
                  "      NEW Metal2 ( 10350 1750 ) V12\n      NEW Metal2 ( 12700 1750 ) ( * 900 ) V12"
+THROUGH_METAL4 = "+ ROUTED Metal3 ( 0 1750 ) ( 5000 * ) V34\n      NEW Metal4 ( 5000 1750 ) ( * 3000 )\n" \
+                 "      NEW Metal4 ( 5000 3000 ) ( 12700 * ) V34\n      NEW Metal3 ( 5000 1750 ) ( 10350 * ) V23\n" \
+                 "      NEW Metal2 ( 10350 1750 ) V12\n      NEW Metal3 ( 12700 3000 ) V23\n" \
+                 "      NEW Metal2 ( 12700 3000 ) ( * 900 ) V12"
 
 
 def write_def(path, routing, diode=True):
@@ -98,25 +117,40 @@ END DESIGN
 """)
 
 
-def run(tmp_path, def_file):
+def run(tmp_path, def_file, *options):
     lef = tmp_path / "cells.lef"
     lef.write_text(LEF)
-    return subprocess.run([sys.executable, SCRIPT, str(def_file), str(lef)], capture_output=True, text=True)
+    return subprocess.run([sys.executable, SCRIPT, str(def_file), str(lef), *options], capture_output=True, text=True)
 
 
 def test_diode_on_metal2_passes(tmp_path):
     write_def(tmp_path / "good.def", GOOD)
-    result = run(tmp_path, tmp_path / "good.def")
+    result = run(tmp_path, tmp_path / "good.def", "--highest", "Metal2")
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "1 of 1 inputs" in result.stdout
+    assert "1 inputs join their diode through Metal2 at most" in result.stdout
     assert "DIODE_JOINS PASS" in result.stdout
 
 
-def test_diode_through_metal3_fails(tmp_path):
-    write_def(tmp_path / "bad.def", THROUGH_METAL3)
+def test_diode_on_metal3_passes_at_the_pin_layer(tmp_path):
+    write_def(tmp_path / "metal3.def", THROUGH_METAL3)
+    result = run(tmp_path, tmp_path / "metal3.def")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "1 inputs join their diode through Metal3 at most" in result.stdout
+
+
+def test_diode_on_metal3_fails_below_it(tmp_path):
+    write_def(tmp_path / "metal3.def", THROUGH_METAL3)
+    result = run(tmp_path, tmp_path / "metal3.def", "--highest", "Metal2")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "input_gate/A joined to the diode only through Metal3" in result.stdout
+    assert "DIODE_JOINS FAIL" in result.stdout
+
+
+def test_diode_through_metal4_fails(tmp_path):
+    write_def(tmp_path / "bad.def", THROUGH_METAL4)
     result = run(tmp_path, tmp_path / "bad.def")
     assert result.returncode == 1, result.stdout + result.stderr
-    assert "input_gate/A joined to the diode only through Metal3 or above" in result.stdout
+    assert "input_gate/A joined to the diode only through Metal4" in result.stdout
     assert "DIODE_JOINS FAIL" in result.stdout
 
 
@@ -129,4 +163,5 @@ def test_input_without_diode_fails(tmp_path):
 
 def test_missing_def_fails(tmp_path):
     result = run(tmp_path, tmp_path / "absent.def")
-    assert result.returncode != 0
+    assert result.returncode == 1
+    assert "DIODE_JOINS FAIL" in result.stdout
