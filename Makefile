@@ -20,7 +20,7 @@ ORFS_TOP_ROUTE = $(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES)
 
 .PHONY: ci test model-test checks-test checks-bad reset-sim bench bench-signoff lane-signoff-rtl \
         lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-views-placed \
-        lane-check lane-scan lane-early lane-margin lane-antenna lane-signoff lane-picture lane-clocks lane-routed-picture \
+        lane-check lane-scan lane-early lane-margin lane-antenna lane-diodes lane-signoff lane-picture lane-clocks lane-routed-picture \
         top-synth top-floorplan top-place top-cts top-route top-final top-eco top-antenna-eco \
         top-check top-early top-scan top-margin top-edge-area top-antenna top-signoff flat-timing top-picture top-routed-picture handoff signoff
 
@@ -108,13 +108,15 @@ lane-early:
 lane-margin:
 	bash scripts/macro_margin.sh lane
 
-# The strict antenna count on the lane's GDS alone, and the input diodes'
-# joins in the routed DEF. Sign-off's antenna check passes gates that the
-# count marks, so the lane's sign-off runs this first.
-PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+# The strict antenna count on the lane's GDS alone. Sign-off's antenna check
+# passes gates that the count marks, so the lane's sign-off runs this first.
 lane-antenna:
-	@echo "make: strict antenna count and input diodes of mci_lane"
+	@echo "make: strict antenna count of mci_lane"
 	STRICT_ANTENNA_BUILD=build/scripts/antenna_lane_check STRICT_ANTENNA_TOP=mci_lane bash scripts/strict_antenna.sh build/views/mci_lane.gds
+
+# The layer through which each input's diode joins its gate, in the routed DEF
+PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+lane-diodes:
 	python3 flow/lane/diode_joins.py $(LANE_RESULTS)/6_final.def $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 	  $(PLATFORM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 
