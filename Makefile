@@ -10,8 +10,8 @@ LANE_RESULTS = build/flow_lane/results/ihp-sg13g2/mci_lane/base
 TOP_RESULTS = build/flow_top/results/ihp-sg13g2/mci_top/base
 TOP_ECO = build/flow_top/results/ihp-sg13g2/mci_top/eco
 TOP_FINAL = build/flow_top/results/ihp-sg13g2/mci_top/antenna
-ORFS_LANE = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LANE_CONFIG)
-ORFS_TOP = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG)
+ORFS_LANE = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LANE_CONFIG)
+ORFS_TOP = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_CONFIG)
 # Threads of the top's detailed routing, ECO and final stages. Results follow
 # the thread count, so it is fixed here (the stages before take 4 from the
 # top's config.mk, the lane 6 from its own).
@@ -22,7 +22,7 @@ ORFS_TOP_ROUTE = $(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES)
         lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-views-placed \
         lane-check lane-scan lane-early lane-margin lane-antenna lane-diodes lane-signoff lane-picture lane-clocks lane-routed-picture \
         top-synth top-floorplan top-place top-cts top-route top-final top-eco top-antenna-eco \
-        top-check top-early top-scan top-margin top-edge-area top-antenna top-signoff flat-timing top-picture top-routed-picture handoff release-signoff signoff
+        top-check top-early top-scan top-margin top-edge-area top-antenna top-signoff flat-timing top-picture top-routed-picture handoff lane-release top-release release-signoff lane-closing own-checks antenna-checks signoff
 
 # Continuous integration
 ci: test lane-place lane-check lane-scan lane-early lane-views-placed top-early
@@ -121,8 +121,14 @@ lane-diodes:
 	  $(PLATFORM_LEF)/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
 
 lane-signoff: lane-views
-	$(MAKE) --no-print-directory lane-antenna
 	signoff run signoff/mci_lane.toml --out build/signoff/mci_lane -j $(CORES) --record
+
+lane-release:
+	signoff run signoff/mci_lane.toml --release --out build/signoff/mci_lane.release -j $(CORES)
+
+# The lane's sign-off and release runs, in that order
+lane-closing: lane-signoff
+	$(MAKE) -j 1 --no-print-directory lane-release
 
 lane-picture:
 	openroad -python flow/common/layout_png.py $(LANE_RESULTS)/3_place.odb runs/mci_lane_placed.png
@@ -165,8 +171,11 @@ top-eco: top-final
 # check on the lane's GDS alone names the lane's own gates, which the ECO
 # leaves out, and lane_gates.py lists the cells on each lane input net.
 top-antenna-eco: top-eco
-	-STRICT_ANTENNA_BUILD=build/scripts/antenna_eco bash scripts/strict_antenna.sh $(TOP_ECO)/6_final.gds
-	-STRICT_ANTENNA_BUILD=build/scripts/antenna_lane STRICT_ANTENNA_TOP=mci_lane bash scripts/strict_antenna.sh build/views/mci_lane.gds
+	mkdir -p build/scripts
+	-STRICT_ANTENNA_BUILD=build/scripts/antenna_lane STRICT_ANTENNA_TOP=mci_lane STRICT_ANTENNA_THREADS=2 \
+	  bash scripts/strict_antenna.sh build/views/mci_lane.gds > build/scripts/antenna_lane.log 2>&1 & \
+	STRICT_ANTENNA_BUILD=build/scripts/antenna_eco bash scripts/strict_antenna.sh $(TOP_ECO)/6_final.gds; \
+	status=$$?; wait; cat build/scripts/antenna_lane.log; exit $$status
 	python3 flow/top/lane_gates.py $(LANE_RESULTS)/6_final.def $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef build/scripts/antenna_eco/lane_gates.tsv
 	mkdir -p $(TOP_FINAL)
 	$(ORFS_TOP) FLOW_VARIANT=antenna run RUN_SCRIPT=$(CURDIR)/flow/top/eco_antenna.tcl RUN_LOG_NAME_STEM=eco_antenna \
@@ -212,12 +221,24 @@ HANDOFF_RUN ?=
 handoff:
 	HANDOFF_RUN="$(HANDOFF_RUN)" bash scripts/handoff.sh
 
-# Release bars of both levels, each in a folder of its own
-release-signoff:
-	signoff run signoff/mci_lane.toml --release --out build/signoff/mci_lane.release -j $(CORES)
+top-release:
 	signoff run signoff/mci_top.toml --release --out build/signoff/mci_top.release -j $(CORES)
 
-# Every level from a clean checkout, then the project's own checks, the
-# hand-off views, the release bars and the strict antenna count
-signoff: lane-signoff top-signoff
-	$(MAKE) --no-print-directory reset-sim lane-check lane-scan lane-margin top-check top-scan top-margin top-edge-area flat-timing handoff checks-bad release-signoff top-antenna
+release-signoff: lane-release top-release
+
+# The project's own checks on both signed-off levels, then the hand-off views
+own-checks:
+	$(MAKE) -j 1 --no-print-directory reset-sim lane-check lane-scan lane-margin top-check top-scan top-margin top-edge-area flat-timing handoff checks-bad
+
+# Antenna checks of the GDS beyond sign-off's
+antenna-checks:
+	$(MAKE) -j 1 --no-print-directory -k lane-antenna lane-diodes top-antenna
+
+# Every level from a clean checkout. The lane's sign-off and release runs go
+# beside the top's flow, which needs only the lane's views. Then the top's
+# release run, the own checks and the antenna checks go side by side, and
+# each of them runs even if another fails.
+signoff:
+	$(MAKE) --no-print-directory lane-views
+	$(MAKE) --no-print-directory -j 2 -o lane-views lane-closing top-signoff
+	$(MAKE) --no-print-directory -k -j 3 top-release own-checks antenna-checks
