@@ -30,26 +30,35 @@ of every file. The top's flow reads the lane's views from
      - the top's GDS refers to the lane's cell
    * - LEF
      - ``mci_top.lef``, ``mci_lane.lef``
-     - abstracts with pins, obstructions and supply pins
+     - abstracts with pins, obstructions and supply pins. The lane's
+       pins also carry their antenna data (gate, diffusion and metal
+       areas by layer), so that your router can check its own wires
    * - Liberty
      - ``mci_top_slow.lib``, ``mci_top_typ.lib``, ``mci_top_fast.lib``,
        and the same for ``mci_lane``
      - timing models of the routed levels
    * - netlist
      - ``mci_top.v``, ``mci_lane.v``
-     - final netlists with scan and clock tree
+     - final netlists with scan, clock tree and antenna diodes
    * - SPEF
      - ``mci_top_CORNER.spef``, ``mci_lane_CORNER.spef``
      - one file for each corner
    * - SDC
-     - ``mci_top_func.sdc``, ``mci_top_bist.sdc``, ``mci_top_shift.sdc``,
-       ``mci_top_ports.sdc``, ``mci_top_flow.sdc``, and the same for
-       ``mci_lane``
-     - copied from ``constraints/``, one for each mode. Each mode file
-       sources the ports file. The flow file is the one the flow used.
+     - ``mci_top_MODE_CORNER.sdc``, ``mci_lane_MODE_CORNER.sdc``
+     - resolved for each mode (``func``, ``bist``, ``shift``) and corner,
+       with plain numbers, so that each reads in a plain OpenSTA session
+       (see Port budgets below)
+   * - port budgets
+     - ``mci_lane_budgets.sdc``
+     - the budgets that the lane was closed against
    * - scan chains
-     - ``mci_top_chains.txt``
-     - the order of the 16 chains, described in :doc:`test`
+     - ``mci_top_chains.txt``, ``mci_lane_chains.txt``
+     - the order of the 16 chains and of the lane's four, described in
+       :doc:`test`
+   * - manifest
+     - ``MANIFEST``
+     - the commit, the runs, both sign-off verdicts and the SHA-256 of
+       every file
 
 Each Liberty view is written in a session that has only that corner
 loaded. With several corners loaded, each view would get the slow
@@ -253,57 +262,12 @@ its partner on the west edge, so the pins of one lane face those of its
 neighbour across the 40 um channel. The top routes no signal across a
 lane, and TopMetal2 over the lanes carries only the top's supply straps.
 
-Lane port budgets
-~~~~~~~~~~~~~~~~~
-
-The lane's budgets are derived from the top floorplan and are not locked.
-They are set in ``constraints/mci_lane_ports.sdc``, apply in all modes
-(9.876 ns in ``func`` and ``bist``, 40 ns in ``shift``) and count from the
-mean clock arrival at the lane's registers. Every minimum delay is 0.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 10 22 42
-
-   * - Port
-     - Edge
-     - Budget
-     - Reason
-   * - ``fwd_in``, ``ret_in``
-     - west, east
-     - input 4.9 ns
-     - driven by a register in the neighbour across the channel
-   * - ``fwd_out``, ``ret_out``
-     - east, west
-     - output 4.9 ns
-     - captured by a register in the neighbour across the channel
-   * - ``pix_data``, ``pix_valid``, ``pix_sol``, ``pix_eol``
-     - west
-     - output 5.0 ns
-     - the top's 4.0 ns plus 1.0 ns for about 700 um down channel ``ci``
-       and the top's port buffer
-   * - ``rst_n``, ``lane_id``
-     - west
-     - input 5.0 ns
-     - from the top's west column, up to 5 mm away
-   * - ``test_mode``, ``scan_en``
-     - west
-     - input 25% of the period + 2.5 ns
-     - from the chip's test pins, across up to 5 mm of the top
-   * - ``scan_in``, ``scan_out``
-     - west
-     - 25% of the period
-     - the same as the top's scan pins
-
-A link path runs from a register in one lane to a register in the next.
-With 4.9 ns on each side, each lane has 9.876 - 0.30 - 4.9 = 4.68 ns for
-its part of the path, and 9.576 - 2 x 4.68 = 0.22 ns remain for the 40 um
-channel and the skew between the two lanes' trees. Note that the top's
-lockup latch passes scan data only after the falling clock edge, so data
-reaches ``scan_in`` later than its 25% budget assumes. In ``shift`` that
-still leaves about 19 ns for the short path to the lane's first flop. The
-flat timing run across both levels checks these paths with extracted
-parasitics.
+Every input pin except ``clk`` and the inputs that nothing reads has an
+antenna diode beside its first gate inside the lane. Each signal pin in
+``mci_lane.lef`` gives ``ANTENNAGATEAREA``, ``ANTENNADIFFAREA`` and
+``ANTENNAPARTIALMETALAREA`` by layer for what its net reaches inside the
+lane, so that your router can add the lane's share to its own wire when it
+checks and repairs antennas.
 
 Port budgets
 ------------
