@@ -96,6 +96,12 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 # routing of the placed top is checked instead.
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
+# Stop global placement at an overflow of 0.3. Below that the Nesterov
+# steps oscillate here: top-r9 reverted to its snapshot at 0.194, and the
+# first build with the lane's input diodes ran to 5,000 iterations at 0.3 to
+# 0.6, after which repair_design added 26,322 buffers. The stalled run's
+# trajectory matched top-r9's down to 0.29.
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.3
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2 Metal4
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
