@@ -139,5 +139,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/lane_diodes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
+# Give global routing 80 rounds. Its overflow falls slowly in the channels'
+# through bus: top-r9 cleared after 24 rounds, and the first placement that
+# stopped at an overflow of 0.3 still had one gcell over after 30.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 80 -congestion_report_iter_step 5 -verbose
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 1
