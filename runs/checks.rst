@@ -5,9 +5,11 @@ Each of the project's own checks was run once on an input with a planted
 fault, and each failed on it. ``make checks-bad`` (``tests/checks/bad_inputs.sh``)
 repeats these runs on copies in ``build/checks_bad/`` and passes only when
 every check fails for the planted reason. It needs the routed lane, both
-sign-off runs and the flows' views, so it runs at the end of
-``make signoff`` and not in CI. It took 83 s on the lane-r10 and top-eco
-results.
+sign-off runs, the flows' views and the hand-off folder, so it runs at the
+end of ``make signoff`` and not in CI. At commit ``dcbec8f`` it gave
+``BAD_INPUTS PASS`` with 9 of 9 checks failing as planted, in 239 s, on
+the results of lane-r10 and top-r9 with the hand-off that ``make handoff``
+wrote from them.
 
 .. list-table::
    :header-rows: 1
@@ -32,10 +34,27 @@ results.
      - ``hold8104/X ... -0.140 slack (VIOLATED)``, against +0.001 ns on
        the unchanged netlist
    * - ``macro_margin.sh lane``
-     - every capacitance of the lane's SPEF read 20% higher
+     - every capacitance of sign-off's slow SPEF read 20% higher
        (``*C_UNIT 1.2 PF``)
-     - ``u_bank_ne ... A_WEN/A_REN/A_MEN ... 0.245 FAIL``, against
-       1.015 ns unchanged
+     - ``u_bank_ne ... A_WEN/A_REN/A_MEN ... -0.320 FAIL``, against
+       0.552 ns unchanged
+   * - ``macro_margin.sh lane``
+     - sign-off's slow SPEF left out
+     - ``sign-off's slow-corner SPEF ... is missing``
+   * - ``macro_margin.sh lane``
+     - the placed database given with sign-off's SPEF
+     - ``3_place.odb differs from sign-off's layout ... final.odb``
+   * - ``check_lane_lef.py``
+     - ``fwd_in[0]`` moved 1 um north in a copy of the lane's LEF
+     - ``FAIL  every signal pin has the DEF's layer and rectangle``
+   * - ``handoff_timing.sh`` (lane, func, slow)
+     - the reference pin left out of a copy of the resolved SDC
+     - ``mci_lane func slow 0.5521 0.2396 0.3217 -1.3699 ... FAIL``: hold
+       -1.370 ns against 0.322 ns through ``constraints/``
+   * - ``diode_joins.py``
+     - a Metal3-only join, a Metal4 join and an input without a diode
+       (``tests/checks``, in CI)
+     - ``DIODE_JOINS FAIL``
    * - ``edge_min_area.py``
      - a short Metal4 wire without its via pad (``tests/checks``, in CI)
      - ``M4.d 0.1350 um2 < 0.144``
@@ -44,8 +63,7 @@ results.
        CI)
      - ``Ant.b_Metal1: 1 marker(s)``
 
-The macro-margin fault depends on the lane's present margin. A factor of
-1.1 left 0.629 ns, which passes, so a later lane with more margin needs a
-larger factor. ``handoff.sh`` is not part of these runs, because it writes
-into the hand-off folder and the top's flow results. It fails on a missing
-input only.
+The first macro-margin fault depends on the lane's present margin, so a
+later lane with more margin may need a larger factor. ``handoff.sh`` is
+not part of these runs, because it writes into the hand-off folder. Its
+failure on a missing or empty view was not tried on a planted fault.
