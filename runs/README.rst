@@ -191,6 +191,42 @@ tool on extracted parasitics.
      - 0
      - 0 (main set)
      - 298,055
+   * - lane-antenna
+     - lane
+     - input diodes, bank antenna repair, LEF antenna data; SIGNOFF PASS
+     - +0.402
+     - 0
+     - +0.080 (fast)
+     - 0
+     - clean (density not checked)
+     - 512,151
+   * - top-floorplan
+     - top
+     - SRAM edge buffers and station trees; stopped in global routing
+     - +0.231 (after tree)
+     - not timed
+     - -2.543 after global routing
+     - 0 after 70 rounds
+     - not run
+     - 281,802 (after tree)
+   * - lane-r11
+     - lane
+     - ``make signoff`` in a new clone, SIGNOFF PASS, same layout as lane-antenna
+     - +0.402
+     - 0
+     - +0.080 (fast)
+     - 0
+     - clean (density not checked)
+     - 512,151
+   * - top-r10
+     - top
+     - same clone as lane-r11; stopped in detailed placement after global routing
+     - +0.263 (after tree)
+     - 0 (after tree)
+     - -0.226 after global routing, 890 hold buffers
+     - 0 after 48 rounds
+     - not run
+     - not recorded
 
 Layout pictures: ``mci_lane_placed.png`` (lane-r4), ``mci_lane_routed.png``
 (lane-r10), ``mci_top_placed.png`` (top-p1), ``mci_top_cts.png`` (top-r1,
@@ -213,37 +249,40 @@ Records:
 * :doc:`top-r6` SRAM input buffers in the hold ECO, and the top that
   ``make signoff`` builds (top-r6, top-r7, top-r8)
 * :doc:`top-r9` the antenna ECO's lane markers, the signed-off top
+* :doc:`macro-margin` the macro-margin script on sign-off's parasitics
+* :doc:`clock-arrival` the lanes' clock arrival across corners
+* :doc:`lane-antenna` antenna closure inside the lane
+* :doc:`top-floorplan` SRAM edge buffers and station clock trees (not kept)
+* :doc:`top-r10` the closing run: lane-r11 signed off, the top stopped
 * :doc:`checks` the project's own checks on planted faults
 
 Open items
 ----------
 
-* The strict antenna count (``make top-antenna``) marks 7 nets on top-r9
-  at cumulative ratios of 206.6 to 417.5 against 200 (:doc:`top-r9`).
-  Four are inside the lane and are marked on the lane's GDS alone too
-  (206.6 to 230.7); the lane's own sign-off antenna check passes. Three
-  are the lane inputs ``fwd_in[172]`` of ``u_lane2`` (417.5) and
-  ``ret_in[2]`` of ``u_lane1`` and ``u_lane2`` (211.5 each): the router
-  joins the top's diodes to them only above Metal3, so a diode on the net
-  does not help. Sign-off's antenna check passes at both levels, but from
-  the top it cannot see the lanes' input gates.
-* Hold at the fast corner is +0.069 ns at the top's sign-off and +0.070 ns
-  in flat timing (top-r9).
-* The top's clock trunk and the delay cells at the column's root scale
-  differently between corners: at fast the far lanes' registers run up to
-  0.44 ns after the top's mean (estimated from their views).
-* The tree builder places each bus station's gated clock tree near the
-  north edge, 500 to 700 um from the station's flops. The clock slew there
-  passes on top-r9 (138.2 ps against 150 at typ), but broke the typical
-  corner's 150 ps on the top-r4 layout.
+The signed-off pair is still lane-r10 and top-r9. The lane of the current
+flow, lane-r11, signs off alone, but no top has been built with it.
+
+* The top does not build with lane-r11 (:doc:`top-r10`). After global
+  routing, hold repair inserts 890 buffers round bus station 1 and
+  detailed placement fails (DPL-0036). The station's gated clock tree,
+  which the tree builder puts 500 to 700 um from its registers, is the
+  first suspect (:doc:`top-floorplan`).
+* Macro margin: lane-r11's worst SRAM path has 0.402 ns at sign-off's
+  slow corner against the 0.5 ns rule (lane-r10: 0.552 ns).
+* Strict antenna count: lane-r11 marks one gate at 200.68 (the flow reads
+  a cumulative ratio of 199.96 there); top-r9 marks 7 nets at 206.6 to
+  417.5, with lane-r10 inside.
+* Input diodes: 70 of lane-r11's 408 join their gate only through Metal4
+  or Metal5, behind hold buffers that repair adds after global routing.
+* Vector SRAM input slew is repaired by the hold ECO's buffers at the
+  pins, not in the floorplan. The attempt in :doc:`top-floorplan` did not
+  route.
 * Each bus register gets a tie cell of its own for its unused reset pin.
 * Mutant survivors that the top cannot reach are listed with their
   reasons in the design review: the halt's clear of ``rec_valid`` in the
   lane, a ``lane_id_q`` bit stuck at its strap, and ``dist_tick`` and
   ``carry_step`` changed during a halt in ``mci_vec_buffer``.
-* ``flow/lane`` keeps its own copies of the clock-lead and timing-report
-  scripts that ``flow/common`` holds for the top.
-* The top's sign-off runs DRC with the main rule set only, as a release
-  does for a block of this size. The extra sets passed on top-eco and on
-  top-r6 (all 862 rules, 8,801 s); they were not run on top-r9, which
-  differs from top-r6 only in the antenna ECO's diodes.
+* The top's sign-off runs DRC with the main rule set only. The extra sets
+  passed on top-r6 (all 862 rules, 8,801 s) and were not run on top-r9.
+* No release run has been made: ``signoff run --release`` has not given
+  a verdict on a top.

@@ -9,97 +9,110 @@ built in IHP SG13G2 at 101.25 MHz as one top, `mci_top`, with four
 instances of one hardened lane, `mci_lane`, 20 SRAM macros, memory BIST
 and 16 scan chains.
 
-![Routed lane](runs/mci_lane_routed.png)
-
-The routed lane (1,598.88 x 1,213.38 um, run lane-r10): previous-frame
-banks on the west, next-frame banks on the east, and the logic band
-between them.
-
 ![Routed top](runs/mci_top_routed.png)
 
-The routed top (7,335.84 x 1,294.02 um, run top-r9): the west column
-with the four vector SRAMs, then the four lanes with a 40 um channel before
+The routed top (7,335.84 x 1,294.02 um, run top-r9): the west column with
+the four vector SRAMs, then the four lanes with a 40 um channel before
 each.
 
-## Status
+## Targets
 
-Both levels give **SIGNOFF PASS** on layouts that `make signoff` builds
-from the repository: the lane partition in run lane-r10 and the top in
-run top-r9.
-
-* The lane partition `mci_lane` gives **SIGNOFF PASS** (run lane-r10; DRC
-  without the density deck, which the tool notes it did not check). A
-  clean checkout rebuilds it exactly (same database, DEF, netlist, LEF and
-  Liberty checksums).
-* The top `mci_top` is routed by the flow, repaired by a scripted hold
-  ECO against sign-off's parasitics of the routed base (`make top-eco`),
-  and given antenna diodes by a second scripted ECO (`make
-  top-antenna-eco`). The hold ECO puts a buffer beside each SRAM input
-  with a slow transition, whose wire runs round the macro; the earlier
-  clean rebuild top-r5 failed on two of them (`runs/top-r6.rst`). The
-  top's sign-off gives **SIGNOFF PASS** (30 checks; DRC with the main rule
-  set, as a release run checks a block of this size).
-* Rebuilds: top-r7 ran `make signoff` in a new clone with an empty build
-  folder and an empty `HOME` (2 h 19 min). It rebuilt the lane exactly as
-  lane-r10 and the top exactly as top-r6 (the same DEF after global
-  routing, the routed base and both ECOs, and the same final netlist), and
-  both sign-off runs and every own check in `make signoff` passed. top-r9
-  continued that clone from the antenna ECO on, after the ECO learned to
-  map the strict count's markers inside a lane to the right lane input
-  (`runs/top-r9.rst`); its sign-off and own checks passed again.
-* The project's own checks pass on top-r9: flat timing across both
-  levels, scan shift through all 16 chains, macro margins, minimum metal
-  area along the lanes' edges, the floorplan and chain checks, the
-  four-state reset simulation and the hand-off views. Each was also seen
-  to fail on a planted fault (`make checks-bad`, `runs/checks.rst`).
-* Open: the strict antenna count (`make top-antenna`, the kit's antenna
-  deck with each diode counted only where the net reaches it) is not met:
-  7 nets over the ratio of 200 on top-r9, at 206.6 to 417.5. Four are
-  inside the lane and are marked on the lane's GDS alone as well (206.6 to
-  230.7). Three are lane inputs (`fwd_in[172]` of `u_lane2` at 417.5,
-  `ret_in[2]` of `u_lane1` and `u_lane2` at 211.5), where the router joins
-  the top's diodes only above Metal3. Sign-off's own antenna check passes
-  at both levels, but from the top it cannot see the lanes' input gates.
-* The earlier signed-off top, top-antenna, was globally routed by a state
-  of the flow that no commit holds (`runs/top-r4.rst`); the tops that
-  `make` builds replace it.
-
-**RTL freeze** is declared at commit `992237d`. Later RTL changes need a
-reason from a report, a review or a failing test. The last two RTL changes
-before it came from sign-off reports: `lane_id` registered in the lane
-(macro margin) and a tail flop ending each top scan segment (equivalence).
-Figures below come from the runs recorded in `runs/`: lane-r10 with the
-lane flow and RTL of commit `107c7cd` (the lane's RTL and flow are
-unchanged since), and top-r9: the flow and hold ECO of commit `9289f57`
-(top-r7) and the antenna ECO of commit `4902b0a`, on the frozen RTL.
+The signed-off pair is lane-r10 (lane flow and RTL of commit `107c7cd`)
+and top-r9 (top flow and hold ECO of commit `9289f57`, antenna ECO of
+commit `4902b0a`, on the frozen RTL). Its figures are below. The current
+lane flow builds lane-r11 (commit `5fdbedd`), which signs off alone; no
+top has yet been built with it (see Status).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Line throughput (`bench_line_cycles`) | exactly 1,500 cycles | 1,500 | bench run `workload` |
 | BIST time (`bench_bist_cycles`) | at most 20,000 cycles | 10,298 | bench run `bist` |
 | Bench runs | all pass | 11 of 11, on RTL and both netlists of each level | sign-off `bench`, `gatesim` |
-| Coverage, lines and branches | 90% | top run 99.2% and 98.9%, lane run 99.6% and 99.1% | sign-off `coverage`, in CI |
-| Mutants, lane | 85% all, 70% control | 96.7% and 100%, one survivor that the top cannot reach | lane sign-off, run lane-r10 |
-| Mutants, top | 85% all, 70% control | 96.7% and 90.0%, survivors listed in the design review | top sign-off, run top-r9 |
-| Lane cells | 17,000 planned, 34,000 ceiling | 21,176 logic cells at synthesis, 30,111 placed, 510,262 um2 | run lane-r10 |
-| Top's own cells | 12,000 planned, 24,000 ceiling | 7,418 cells at synthesis, 16,151 placed, 298,055 um2 of cells | run top-r9 |
-| Lane utilization at floorplan | 52% | 51.9% | `scripts/check_floorplan.py --level lane` |
-| Lane setup, func and bist, slow / typ / fast | no negative slack | +0.552 / +2.70 / +3.41 ns | lane sign-off, run lane-r10 |
-| Lane hold, all modes, slow / typ / fast | no negative slack | +0.322 / +0.157 / +0.068 ns | lane sign-off, run lane-r10 |
-| Top setup, func and bist, slow / typ / fast | no negative slack | +0.641 / +2.374 / +3.260 ns | top sign-off, run top-r9 |
-| Top hold, all modes, slow / typ / fast | no negative slack | +0.226 / +0.167 / +0.069 ns | top sign-off, run top-r9 |
-| Flat timing, both levels, every mode | no negative slack | setup +0.565 slow / +3.262 fast, hold +0.283 slow / +0.070 fast | `scripts/flat_timing.sh`, run top-r9 |
-| Port skew at the top (slow) | 0.5 ns | 0.426 ns | top sign-off, run top-r9 |
-| Macro margin, functional paths | 0.5 ns setup | lane 1.015 ns by the script (sign-off's own slack on that path is 0.552 ns), top 3.471 ns | `scripts/macro_margin.sh`, run top-r9 (lane of lane-r10) |
-| Static IR drop | 1.5% per level | lane 0.04% (0.5 mV) at 46.1 mW; top 0.148% (1.78 mV, VSS) and 0.135% (VDD) at 216.8 mW | sign-off, runs lane-r10 and top-r9 |
-| DRC, LVS, antennas | clean | lane 0 (density not checked), LVS clean, 0; top 0 (590 rules of the main set; all 862 rules with the extra sets on top-r6, not run on top-r9), LVS clean (220,401 instances compared), antennas 0 | sign-off, runs lane-r10 and top-r9 |
-| Strict antenna count (own check) | ratio 200 | 7 nets over, 206.6 to 417.5 (open) | `scripts/strict_antenna.sh`, run top-r9 |
-| Minimum metal area at the lanes' edges (own check) | M1.d to M5.d | 0 shapes below | `scripts/edge_min_area.py`, run top-r9 |
+| Coverage, lines and branches | 90% | top 99.2% and 98.9%, lane 99.6% and 99.1% | sign-off `coverage`, in CI |
+| Mutants, lane | 85% all, 70% control | 96.7% and 100%, one survivor that the top cannot reach | lane sign-off, lane-r10 |
+| Mutants, top | 85% all, 70% control | 96.7% and 90.0%, survivors listed in the design review | top sign-off, top-r9 |
+| Outline, lane | at most 1,950,000 um2 | 1,598.88 x 1,213.38 um, 1,940,049 um2 | lane sign-off, lane-r10 and lane-r11 |
+| Outline, top | at most 9,540,000 um2 | 7,335.84 x 1,294.02 um, 9,492,724 um2 | top floorplan of top-r9 (the goal was not yet judged by a top sign-off) |
+| Lane cells | 17,000 planned, 34,000 ceiling | 21,176 logic cells at synthesis, 30,111 placed, 510,262 um2 | lane-r10 |
+| Top's own cells | 12,000 planned, 24,000 ceiling | 7,418 cells at synthesis, 16,151 placed, 298,055 um2 of cells | top-r9 |
+| Lane setup, func and bist, slow / typ / fast | no negative slack | +0.552 / +2.70 / +3.41 ns | lane sign-off, lane-r10 |
+| Lane hold, all modes, slow / typ / fast | no negative slack | +0.322 / +0.157 / +0.068 ns | lane sign-off, lane-r10 |
+| Top setup, func and bist, slow / typ / fast | no negative slack | +0.641 / +2.374 / +3.260 ns | top sign-off, top-r9 |
+| Top hold, all modes, slow / typ / fast | no negative slack | +0.226 / +0.167 / +0.069 ns | top sign-off, top-r9 |
+| Flat timing, both levels, every mode | no negative slack | setup +0.565 slow / +3.262 fast, hold +0.283 slow / +0.070 fast | `scripts/flat_timing.sh`, top-r9 |
+| Lane clock arrival against the top's mean | 0.3 ns | at most +0.187 ns (slow, `u_lane1`), +0.059 ns (fast) | `scripts/clock_arrival.tcl`, top-r9 (`runs/clock-arrival.rst`) |
+| Port skew at the top (slow) | 0.5 ns | 0.426 ns | top sign-off, top-r9 |
+| Macro margin, functional paths | 0.5 ns setup | lane 0.552 ns, top 3.248 ns, equal to sign-off's slack on the same paths | `scripts/macro_margin.sh`, lane-r10 and top-r9 (`runs/macro-margin.rst`) |
+| Static IR drop | 1.5% per level | lane 0.04% (0.5 mV) at 46.1 mW; top 0.148% (1.78 mV, VSS) and 0.135% (VDD) at 216.8 mW | sign-off, lane-r10 and top-r9 |
+| DRC, LVS, antennas | clean | lane 0 (density not checked), LVS clean, 0; top 0 (590 rules of the main set), LVS clean (220,401 instances compared), antennas 0 | sign-off, lane-r10 and top-r9 |
+| Strict antenna count (own check) | ratio 200 | top-r9: 7 nets over, 206.6 to 417.5 (open) | `scripts/strict_antenna.sh` |
+| Minimum metal area at the lanes' edges (own check) | M1.d to M5.d | 0 shapes below | `scripts/edge_min_area.py`, top-r9 |
 | Scan chains | 16, within 10% | 1,099 to 1,102 flops (142 to 144 top, 957 to 958 lane), all shift | `scripts/check_floorplan.py --level top`, `scripts/scan_shift_sim.py top` |
-| Top floorplan, pins, stations | as planned | 53 of 53 checks pass | `scripts/check_floorplan.py --level top` |
-| Sign-off verdict | SIGNOFF PASS | lane PASS, top PASS | runs lane-r10 and top-r9 |
+| Sign-off verdict | SIGNOFF PASS | lane PASS, top PASS; `--release` not yet run on a top | lane-r10 and top-r9 |
 
-Open items are listed at the end of `runs/README.rst`.
+## Status
+
+The block is **not signed off** as a release. Both levels gave SIGNOFF
+PASS on layouts that `make signoff` built (lane-r10 and top-r9), but the
+strict antenna count, an own check, still fails on that pair, and no
+release run has been made. The closing run of the current flow
+(`runs/top-r10.rst`) signed off the new lane and then stopped in the top.
+
+Closed since top-r9:
+
+* Lane antenna work (`runs/lane-antenna.rst`): the four bank address gates
+  that the strict count marked are repaired at their cause (a run-time
+  copy of the SRAM LEF scales the pins' gate areas by the bank's own
+  metal), every lane input has a diode beside its first gate, and each pin
+  of the lane's LEF carries its antenna data. `make lane-antenna` runs the
+  strict count on the lane's GDS, and `make lane-diodes` checks where each
+  diode joins its gate.
+* The macro-margin script reads sign-off's layout, slow SPEF, views and
+  SDC, and gives sign-off's own slack on each level's worst SRAM path to
+  within 1 ps (`runs/macro-margin.rst`).
+* The lanes' clock arrival was measured flat across both levels: no lane
+  is more than 0.3 ns off the top's mean at either corner, so the trunk
+  needs no balancing (`runs/clock-arrival.rst`).
+* The exception reasons in `signoff/` name the views that the tools read.
+* The lane's flow uses the clock-lead, timing-report and view scripts of
+  `flow/common`. Built at commit `035c704`, before the antenna work, the
+  lane's final database, DEF, netlist, LEF and Liberty views had the same
+  checksums as lane-r10's.
+* Hand-off views: resolved SDC for each mode and corner that reads in
+  plain OpenSTA and gives the same worst slack as `constraints/`, the
+  lane's budgets, a LEF check, chain orders and a manifest (see Hand-off
+  views). The test team's description of BIST and scan is in
+  `doc/test.rst`.
+* `make signoff` runs the lane's sign-off and release runs beside the
+  top's flow, and then the top's release run, the own checks and the
+  antenna checks.
+
+Open (also in `signoff/pending` and `runs/README.rst`):
+
+* The top does not build with lane-r11. After global routing, hold
+  repair inserts 890 buffers round bus station 1, and detailed placement
+  then fails (DPL-0036). The station's gated clock tree, which the tree
+  builder puts 500 to 700 um from its registers, is the first suspect;
+  the attempt to move it (`runs/top-floorplan.rst`) overflowed the
+  channels. On the way, the top's global placement had to be stopped at
+  an overflow of 0.3, and its global routing needed 48 rounds.
+* lane-r11's worst SRAM path has 0.402 ns of setup slack at sign-off's
+  slow corner, against the 0.5 ns margin (lane-r10: 0.552 ns).
+* The strict antenna count marks one gate at 200.68 in lane-r11, and 7
+  nets at 206.6 to 417.5 in top-r9.
+* 70 of lane-r11's 408 input diodes join their gate only through Metal4
+  or Metal5, behind hold buffers added after global routing.
+* Vector SRAM input slew is repaired by the hold ECO's buffers at the
+  pins, not in the floorplan; the floorplan attempt did not route.
+* Each bus register gets a tie cell of its own for its unused reset pin.
+* Mutant survivors that the top cannot reach are listed with their
+  reasons in the design review.
+* The top's sign-off runs DRC with the main rule set only. The extra sets
+  passed on top-r6 (all 862 rules) and were not run on top-r9.
+* No release run (`signoff run --release`) has given a verdict on a top.
+
+**RTL freeze** is declared at commit `992237d`. Later RTL changes need a
+reason from a report, a review or a failing test. None was made since.
 
 ## Tools
 
@@ -127,20 +140,45 @@ through placement, the floorplan and scan target check, the scan shift
 simulation of the placed lane, and `signoff run --early` on the placed
 lane and on the synthesized top. It takes 11 to 15 minutes.
 
-`make signoff` rebuilds both levels from a clean checkout and runs the
-sign-off command on each. The top goes through the routed base, the hold
-ECO (`make top-eco`) and the antenna ECO (`make top-antenna-eco`). It then
-runs the project's own scripts, writes the hand-off views (`make handoff`:
-GDS, LEF, Liberty by corner, netlist, SPEF and SDC of both levels, with a
-manifest) and runs each own check on a planted fault (`make checks-bad`).
-It runs outside CI. It took 2 h 19 min in run top-r7; the antenna ECO's
-strict count on the lane's GDS, added since, took 10 minutes more in
-top-r9. The strict antenna
-count (`make top-antenna`) is not part of it, because it still fails.
-Thread counts are pinned, so a rebuild repeats: the lane's databases come
-out byte for byte, and the top's DEF at every stage that was compared
-(global routing, the routed base and both ECOs); the top's `.odb` files
-differ from global routing on in bytes that the DEF does not show.
+`make signoff` rebuilds both levels from a clean checkout. It builds the
+lane to GDS and views, then runs the lane's sign-off and release runs
+beside the top's flow, which needs only the lane's views. The top goes
+through the routed base, the hold ECO (`make top-eco`), the antenna ECO
+(`make top-antenna-eco`) and its sign-off. Last, the top's release run,
+the project's own checks with the hand-off views (`make own-checks`) and
+the antenna checks (`make antenna-checks`: the strict count on both
+levels' GDS and the lane's diode joins) run side by side, each to its end
+even if another fails. It runs outside CI. Before the lane got its input
+diodes it took 2 h 19 min (top-r7); the closing run of the current flow
+stopped in the top (`runs/top-r10.rst`). Thread counts are pinned, so a
+rebuild repeats: the lane's databases come out byte for byte, and the
+top's DEF at every stage that was compared.
+
+## Hand-off views
+
+`make handoff` writes each level's views to `build/handoff/mci_top/` and
+`build/handoff/mci_lane/`, and fails if any is missing or empty, if a
+level's sign-off did not pass on the GDS that it hands off, or if the
+resolved SDC gives a worst slack more than 1 ps from that of
+`constraints/`. CORNER is slow, typ or fast, and MODE is func, bist or
+shift.
+
+| View | `mci_top` | `mci_lane` |
+|---|---|---|
+| GDS, LEF | `mci_top.gds`, `mci_top.lef` | `mci_lane.gds`, `mci_lane.lef` |
+| Liberty | `mci_top_CORNER.lib` | `mci_lane_CORNER.lib` |
+| Netlist (with antenna diodes) | `mci_top.v` | `mci_lane.v` |
+| SPEF | `mci_top_CORNER.spef` | `mci_lane_CORNER.spef` |
+| SDC, resolved for plain OpenSTA | `mci_top_MODE_CORNER.sdc` | `mci_lane_MODE_CORNER.sdc` |
+| Port budgets | | `mci_lane_budgets.sdc` |
+| Scan chain order | `mci_top_chains.txt` | `mci_lane_chains.txt` |
+
+`build/handoff/MANIFEST` gives the commit, the runs (`make handoff
+HANDOFF_RUN="..."`), both sign-off verdicts and the SHA-256 of every file;
+check it with `grep -v '^#' MANIFEST | sha256sum -c`. The hand-off views
+were last written from lane-r10 and top-r9, by the hand-off script of
+commit `c9ff34b`, and not from a clean `make signoff`. doc/integration.rst
+describes the views and derives the lane's budgets.
 
 ## Layout of the repository
 
