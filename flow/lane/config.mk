@@ -98,5 +98,6 @@ export CAP_MARGIN = 20
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/post_global_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(LANE_FLOW)/post_detail_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
