@@ -218,6 +218,15 @@ tool on extracted parasitics.
      - 0
      - clean (density not checked)
      - 512,151
+   * - lane-antenna2
+     - lane
+     - rejoined input diodes and margin diodes; GDS at 3 threads, flow's report only
+     - +0.992 (flow's report)
+     - 0
+     - +0.082 (fast, flow's report)
+     - 0
+     - not run
+     - not recorded
    * - top-r10
      - top
      - same clone as lane-r11; stopped in detailed placement after global routing
@@ -254,6 +263,7 @@ Records:
 * :doc:`lane-antenna` antenna closure inside the lane
 * :doc:`top-floorplan` SRAM edge buffers and station clock trees (not kept)
 * :doc:`top-r10` the closing run: lane-r11 signed off, the top stopped
+* :doc:`lane-antenna2` the lane's last antenna misses (3-thread experiment)
 * :doc:`checks` the project's own checks on planted faults
 
 Open items
