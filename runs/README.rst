@@ -236,6 +236,15 @@ tool on extracted parasitics.
      - 0 after 48 rounds
      - not run
      - not recorded
+   * - lane-r12
+     - lane
+     - lane-antenna2's flow from an empty folder at 6 threads, SIGNOFF PASS, also with ``--release``
+     - +0.530
+     - 0
+     - +0.078 (fast)
+     - 0
+     - clean (density not checked)
+     - 512,189
 
 Layout pictures: ``mci_lane_placed.png`` (lane-r4), ``mci_lane_routed.png``
 (lane-r10), ``mci_top_placed.png`` (top-p1), ``mci_top_cts.png`` (top-r1,
@@ -264,26 +273,23 @@ Records:
 * :doc:`top-floorplan` SRAM edge buffers and station clock trees (not kept)
 * :doc:`top-r10` the closing run: lane-r11 signed off, the top stopped
 * :doc:`lane-antenna2` the lane's last antenna misses (3-thread experiment)
+* :doc:`lane-r12` the lane of the current flow, signed off with every own check
 * :doc:`checks` the project's own checks on planted faults
 
 Open items
 ----------
 
-The signed-off pair is still lane-r10 and top-r9. The lane of the current
-flow, lane-r11, signs off alone, but no top has been built with it.
+The last signed-off top is top-r9, which holds lane-r10. The lane of the
+current flow, lane-r12, signs off alone with ``--release`` and passes
+every own check of the lane, but no top has been built with it.
 
-* The top does not build with lane-r11 (:doc:`top-r10`). After global
-  routing, hold repair inserts 890 buffers round bus station 1 and
-  detailed placement fails (DPL-0036). The station's gated clock tree,
-  which the tree builder puts 500 to 700 um from its registers, is the
-  first suspect (:doc:`top-floorplan`).
-* Macro margin: lane-r11's worst SRAM path has 0.402 ns at sign-off's
-  slow corner against the 0.5 ns rule (lane-r10: 0.552 ns).
-* Strict antenna count: lane-r11 marks one gate at 200.68 (the flow reads
-  a cumulative ratio of 199.96 there); top-r9 marks 7 nets at 206.6 to
-  417.5, with lane-r10 inside.
-* Input diodes: 70 of lane-r11's 408 join their gate only through Metal4
-  or Metal5, behind hold buffers that repair adds after global routing.
+* The top does not yet build with the new lane (:doc:`top-r10`, built
+  with lane-r11). After global routing, hold repair inserted 890 buffers
+  round bus station 1 and detailed placement failed (DPL-0036). The
+  station's gated clock tree, which the tree builder puts 500 to 700 um
+  from its registers, is the first suspect (:doc:`top-floorplan`).
+* Strict antenna count: top-r9 marks 7 nets at 206.6 to 417.5, with
+  lane-r10 inside. lane-r12 alone marks none.
 * Vector SRAM input slew is repaired by the hold ECO's buffers at the
   pins, not in the floorplan. The attempt in :doc:`top-floorplan` did not
   route.
@@ -294,5 +300,4 @@ flow, lane-r11, signs off alone, but no top has been built with it.
   ``carry_step`` changed during a halt in ``mci_vec_buffer``.
 * The top's sign-off runs DRC with the main rule set only. The extra sets
   passed on top-r6 (all 862 rules, 8,801 s) and were not run on top-r9.
-* No release run has been made: ``signoff run --release`` has not given
-  a verdict on a top.
+* No release run has been made on a top.

@@ -17,11 +17,13 @@ each.
 
 ## Targets
 
-The signed-off pair is lane-r10 (lane flow and RTL of commit `107c7cd`)
-and top-r9 (top flow and hold ECO of commit `9289f57`, antenna ECO of
-commit `4902b0a`, on the frozen RTL). Its figures are below. The current
-lane flow builds lane-r11 (commit `5fdbedd`), which signs off alone; no
-top has yet been built with it (see Status).
+The lane's figures come from lane-r12, which the current lane flow
+builds (commit `38342dd`); it gives SIGNOFF PASS, with `--release` too,
+and passes every own check of the lane. The top's figures come from
+top-r9 (top flow and hold ECO of commit `9289f57`, antenna ECO of commit
+`4902b0a`), the last signed-off top, which holds the earlier lane
+lane-r10 (commit `107c7cd`). No top has yet been built with lane-r12 (see
+Status).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -29,47 +31,54 @@ top has yet been built with it (see Status).
 | BIST time (`bench_bist_cycles`) | at most 20,000 cycles | 10,298 | bench run `bist` |
 | Bench runs | all pass | 11 of 11, on RTL and both netlists of each level | sign-off `bench`, `gatesim` |
 | Coverage, lines and branches | 90% | top 99.2% and 98.9%, lane 99.6% and 99.1% | sign-off `coverage`, in CI |
-| Mutants, lane | 85% all, 70% control | 96.7% and 100%, one survivor that the top cannot reach | lane sign-off, lane-r10 |
+| Mutants, lane | 85% all, 70% control | 96.7% and 100%, one survivor that the top cannot reach | lane sign-off, lane-r12 |
 | Mutants, top | 85% all, 70% control | 96.7% and 90.0%, survivors listed in the design review | top sign-off, top-r9 |
-| Outline, lane | at most 1,950,000 um2 | 1,598.88 x 1,213.38 um, 1,940,049 um2 | lane sign-off, lane-r10 and lane-r11 |
+| Outline, lane | at most 1,950,000 um2 | 1,598.88 x 1,213.38 um, 1,940,049 um2 | lane sign-off, lane-r12 |
 | Outline, top | at most 9,540,000 um2 | 7,335.84 x 1,294.02 um, 9,492,724 um2 | top floorplan of top-r9 (the goal was not yet judged by a top sign-off) |
-| Lane cells | 17,000 planned, 34,000 ceiling | 21,176 logic cells at synthesis, 30,111 placed, 510,262 um2 | lane-r10 |
+| Lane cells | 17,000 planned, 34,000 ceiling | 21,176 logic cells at synthesis, 30,469 placed, 512,189 um2 | lane-r12 |
 | Top's own cells | 12,000 planned, 24,000 ceiling | 7,418 cells at synthesis, 16,151 placed, 298,055 um2 of cells | top-r9 |
-| Lane setup, func and bist, slow / typ / fast | no negative slack | +0.552 / +2.70 / +3.41 ns | lane sign-off, lane-r10 |
-| Lane hold, all modes, slow / typ / fast | no negative slack | +0.322 / +0.157 / +0.068 ns | lane sign-off, lane-r10 |
+| Lane setup, func and bist, slow / typ / fast | no negative slack | +0.530 / +2.835 / +3.487 ns | lane sign-off, lane-r12 |
+| Lane hold, all modes, slow / typ / fast | no negative slack | +0.344 / +0.171 / +0.078 ns | lane sign-off, lane-r12 |
 | Top setup, func and bist, slow / typ / fast | no negative slack | +0.641 / +2.374 / +3.260 ns | top sign-off, top-r9 |
 | Top hold, all modes, slow / typ / fast | no negative slack | +0.226 / +0.167 / +0.069 ns | top sign-off, top-r9 |
 | Flat timing, both levels, every mode | no negative slack | setup +0.565 slow / +3.262 fast, hold +0.283 slow / +0.070 fast | `scripts/flat_timing.sh`, top-r9 |
 | Lane clock arrival against the top's mean | 0.3 ns | at most +0.187 ns (slow, `u_lane1`), +0.059 ns (fast) | `scripts/clock_arrival.tcl`, top-r9 (`runs/clock-arrival.rst`) |
 | Port skew at the top (slow) | 0.5 ns | 0.426 ns | top sign-off, top-r9 |
-| Macro margin, functional paths | 0.5 ns setup | lane 0.552 ns, top 3.248 ns, equal to sign-off's slack on the same paths | `scripts/macro_margin.sh`, lane-r10 and top-r9 (`runs/macro-margin.rst`) |
-| Static IR drop | 1.5% per level | lane 0.04% (0.5 mV) at 46.1 mW; top 0.148% (1.78 mV, VSS) and 0.135% (VDD) at 216.8 mW | sign-off, lane-r10 and top-r9 |
-| DRC, LVS, antennas | clean | lane 0 (density not checked), LVS clean, 0; top 0 (590 rules of the main set), LVS clean (220,401 instances compared), antennas 0 | sign-off, lane-r10 and top-r9 |
-| Strict antenna count (own check) | ratio 200 | top-r9: 7 nets over, 206.6 to 417.5 (open) | `scripts/strict_antenna.sh` |
+| Macro margin, functional paths | 0.5 ns setup | lane MARGIN ns (lane-r12), top 3.248 ns (top-r9), equal to sign-off's slack on the same paths | `scripts/macro_margin.sh` (`runs/macro-margin.rst`) |
+| Static IR drop | 1.5% per level | lane 0.04% (0.5 mV) at 46.1 mW; top 0.148% (1.78 mV, VSS) and 0.135% (VDD) at 216.8 mW | sign-off, lane-r12 and top-r9 |
+| DRC, LVS, antennas | clean | lane 0 (density not checked), LVS clean, 0; top 0 (590 rules of the main set), LVS clean (220,401 instances compared), antennas 0 | sign-off, lane-r12 and top-r9 |
+| Strict antenna count (own check) | ratio 200 | lane-r12: 0; top-r9 (with lane-r10): 7 nets over, 206.6 to 417.5 (open) | `scripts/strict_antenna.sh` |
+| Lane input diodes joined below Metal4 (own check) | every input | 408 of 408 | `flow/lane/diode_joins.py`, lane-r12 |
 | Minimum metal area at the lanes' edges (own check) | M1.d to M5.d | 0 shapes below | `scripts/edge_min_area.py`, top-r9 |
 | Scan chains | 16, within 10% | 1,099 to 1,102 flops (142 to 144 top, 957 to 958 lane), all shift | `scripts/check_floorplan.py --level top`, `scripts/scan_shift_sim.py top` |
-| Sign-off verdict | SIGNOFF PASS | lane PASS, top PASS; `--release` not yet run on a top | lane-r10 and top-r9 |
+| Sign-off verdict | SIGNOFF PASS | lane PASS, with `--release` too (lane-r12); top PASS (top-r9), `--release` not yet run on a top | lane-r12 and top-r9 |
 
 ## Status
 
-The block is **not signed off** as a release. Both levels gave SIGNOFF
-PASS on layouts that `make signoff` built (lane-r10 and top-r9), but the
-strict antenna count, an own check, still fails on that pair, and no
-release run has been made. The closing run of the current flow
-(`runs/top-r10.rst`) signed off the new lane and then stopped in the top.
+The block is **not signed off** as a release. The lane that the current
+flow builds, lane-r12, gives SIGNOFF PASS with `--release` and passes
+every own check of the lane (`runs/lane-r12.rst`). The top has not been
+rebuilt with it: the closing run of the flow stopped in the top after
+global routing (`runs/top-r10.rst`). The last signed-off top, top-r9,
+holds the earlier lane-r10, and the strict antenna count, an own check,
+still fails on it.
 
 Closed since top-r9:
 
-* Lane antenna work (`runs/lane-antenna.rst`): the four bank address gates
-  that the strict count marked are repaired at their cause (a run-time
-  copy of the SRAM LEF scales the pins' gate areas by the bank's own
-  metal), every lane input has a diode beside its first gate, and each pin
-  of the lane's LEF carries its antenna data. `make lane-antenna` runs the
-  strict count on the lane's GDS, and `make lane-diodes` checks where each
-  diode joins its gate.
+* Lane antennas (`runs/lane-antenna.rst`, `runs/lane-antenna2.rst`,
+  `runs/lane-r12.rst`). The four bank address gates that the strict count
+  marked are repaired at their cause: a run-time copy of the SRAM LEF
+  scales the pins' gate areas by the bank's own metal. Every lane input
+  has a diode beside its first gate, held there through global routing's
+  repair, and all 408 join their gate through Metal3 or below. Nets at
+  95% of their antenna limit get a diode after detailed routing. The
+  strict count on lane-r12's GDS finds 0 gates over 200. Each pin of the
+  lane's LEF carries its antenna data. `make lane-antenna` and `make
+  lane-diodes` run these checks.
 * The macro-margin script reads sign-off's layout, slow SPEF, views and
   SDC, and gives sign-off's own slack on each level's worst SRAM path to
-  within 1 ps (`runs/macro-margin.rst`).
+  within 1 ps (`runs/macro-margin.rst`). lane-r12 keeps MARGIN ns on its
+  worst path, `lane_id_q[0]` to `u_bank_ne` `A_MEN`.
 * The lanes' clock arrival was measured flat across both levels: no lane
   is more than 0.3 ns off the top's mean at either corner, so the trunk
   needs no balancing (`runs/clock-arrival.rst`).
@@ -89,19 +98,16 @@ Closed since top-r9:
 
 Open (also in `signoff/pending` and `runs/README.rst`):
 
-* The top does not build with lane-r11. After global routing, hold
-  repair inserts 890 buffers round bus station 1, and detailed placement
-  then fails (DPL-0036). The station's gated clock tree, which the tree
-  builder puts 500 to 700 um from its registers, is the first suspect;
-  the attempt to move it (`runs/top-floorplan.rst`) overflowed the
-  channels. On the way, the top's global placement had to be stopped at
-  an overflow of 0.3, and its global routing needed 48 rounds.
-* lane-r11's worst SRAM path has 0.402 ns of setup slack at sign-off's
-  slow corner, against the 0.5 ns margin (lane-r10: 0.552 ns).
-* The strict antenna count marks one gate at 200.68 in lane-r11, and 7
-  nets at 206.6 to 417.5 in top-r9.
-* 70 of lane-r11's 408 input diodes join their gate only through Metal4
-  or Metal5, behind hold buffers added after global routing.
+* The top does not yet build with the new lane. With lane-r11, hold
+  repair after global routing inserted 890 buffers round bus station 1,
+  and detailed placement then failed (DPL-0036). The station's gated
+  clock tree, which the tree builder puts 500 to 700 um from its
+  registers, is the first suspect; the attempt to move it
+  (`runs/top-floorplan.rst`) overflowed the channels. On the way, the
+  top's global placement had to be stopped at an overflow of 0.3, and its
+  global routing needed 48 rounds.
+* The strict antenna count marks 7 nets at 206.6 to 417.5 in top-r9,
+  whose lane has no input diodes.
 * Vector SRAM input slew is repaired by the hold ECO's buffers at the
   pins, not in the floorplan; the floorplan attempt did not route.
 * Each bus register gets a tie cell of its own for its unused reset pin.
