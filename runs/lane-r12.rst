@@ -37,9 +37,12 @@ minutes to GDS and views.
    DIODE_JOINS PASS
    strict_antenna: 31 rules, 0 markers
    STRICT_ANTENNA PASS
+   MACRO_MARGIN_MODE func PASS worst 0.530 parasitics sign-off slow (lane.spef)
+   SIGNOFF PASS mci_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS mci_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The last line is the release run (``signoff run --release``).
+The last two lines are the sign-off run (with ``--record``, which renewed
+``runs/signoff.csv``) and the release run (``signoff run --release``).
 
 .. list-table:: The lane through its antenna work
    :header-rows: 1
@@ -71,7 +74,7 @@ The last line is the release run (``signoff run --release``).
    * - Macro margin (limit 0.5 ns)
      - 0.552 ns
      - 0.402 ns
-     - MARGIN
+     - 0.530 ns
    * - Placed cells, cell area (um2)
      - 30,111, 510,262
      - 30,462, 512,151

@@ -1,18 +1,18 @@
 name,figure,value
 mci_lane,bench_bist_cycles,10298
 mci_lane,bench_line_cycles,1500
-mci_lane,cell_area_um2,512151
+mci_lane,cell_area_um2,512189
 mci_lane,core_area_um2,1.91639e+06
 mci_lane,die_area_um2,1.94005e+06
 mci_lane,excepted_endpoints,0
 mci_lane,exceptions,7
-mci_lane,hold_slack_ns,0.080018
+mci_lane,hold_slack_ns,0.077805
 mci_lane,period_ns,9.876
-mci_lane,power_mw,46.1082
-mci_lane,setup_slack_ns,0.402056
+mci_lane,power_mw,46.116
+mci_lane,setup_slack_ns,0.530139
 mci_lane,synth_cells,22522
 mci_lane,timed_endpoints,28470
-mci_lane,wire_length_um,1.66637e+06
+mci_lane,wire_length_um,1.66455e+06
 mci_top,bench_bist_cycles,10298
 mci_top,bench_line_cycles,1500
 mci_top,cell_area_um2,298055

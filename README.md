@@ -44,7 +44,7 @@ Status).
 | Flat timing, both levels, every mode | no negative slack | setup +0.565 slow / +3.262 fast, hold +0.283 slow / +0.070 fast | `scripts/flat_timing.sh`, top-r9 |
 | Lane clock arrival against the top's mean | 0.3 ns | at most +0.187 ns (slow, `u_lane1`), +0.059 ns (fast) | `scripts/clock_arrival.tcl`, top-r9 (`runs/clock-arrival.rst`) |
 | Port skew at the top (slow) | 0.5 ns | 0.426 ns | top sign-off, top-r9 |
-| Macro margin, functional paths | 0.5 ns setup | lane MARGIN ns (lane-r12), top 3.248 ns (top-r9), equal to sign-off's slack on the same paths | `scripts/macro_margin.sh` (`runs/macro-margin.rst`) |
+| Macro margin, functional paths | 0.5 ns setup | lane 0.530 ns (lane-r12), top 3.248 ns (top-r9), equal to sign-off's slack on the same paths | `scripts/macro_margin.sh` (`runs/macro-margin.rst`) |
 | Static IR drop | 1.5% per level | lane 0.04% (0.5 mV) at 46.1 mW; top 0.148% (1.78 mV, VSS) and 0.135% (VDD) at 216.8 mW | sign-off, lane-r12 and top-r9 |
 | DRC, LVS, antennas | clean | lane 0 (density not checked), LVS clean, 0; top 0 (590 rules of the main set), LVS clean (220,401 instances compared), antennas 0 | sign-off, lane-r12 and top-r9 |
 | Strict antenna count (own check) | ratio 200 | lane-r12: 0; top-r9 (with lane-r10): 7 nets over, 206.6 to 417.5 (open) | `scripts/strict_antenna.sh` |
@@ -77,7 +77,7 @@ Closed since top-r9:
   lane-diodes` run these checks.
 * The macro-margin script reads sign-off's layout, slow SPEF, views and
   SDC, and gives sign-off's own slack on each level's worst SRAM path to
-  within 1 ps (`runs/macro-margin.rst`). lane-r12 keeps MARGIN ns on its
+  within 1 ps (`runs/macro-margin.rst`). lane-r12 keeps 0.530 ns on its
   worst path, `lane_id_q[0]` to `u_bank_ne` `A_MEN`.
 * The lanes' clock arrival was measured flat across both levels: no lane
   is more than 0.3 ns off the top's mean at either corner, so the trunk
