@@ -134,10 +134,15 @@ export COMMON_FLOW
 export TOP_FLOW
 export LANE_VIEWS
 
-# Routing. Diodes go beside the lanes' pins before global routing.
+# Routing. The lane protects each of its inputs with a diode of its own,
+# and its abstract gives every pin's antenna figures, so the top's antenna
+# repair sees the gates and diffusion behind the lanes' pins. The top no
+# longer puts diodes beside them: those 2,144 diodes crowded the channels,
+# and global routing took the clock spine of channel c1 round the lane
+# (0.88 pF, 2.8 ns late at the south stage, -2.5 ns of hold at its exit
+# registers).
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/lane_diodes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_grt.tcl
 # Give global routing 80 rounds. Its overflow falls slowly in the channels'
 # through bus: top-r9 cleared after 24 rounds, and the first placement that
