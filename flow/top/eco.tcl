@@ -93,6 +93,41 @@ puts "eco: $split buffers added to split clock nets over a fanout of 8"
 # read 0.433, 0.337 and 0.279 ns at slow, typical and fast.
 set sram_slew_threshold 0.45
 set sram_buffered 0
+# The routed base's SRAM input slews, before any buffer: the worst and the
+# count over the threshold
+set sram_worst 0.0
+set sram_worst_pin ""
+set sram_over 0
+set sram_inputs 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} {
+      error "eco: no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set slew [get_property $pin slew_max]
+    incr sram_inputs
+    if {$slew > $sram_slew_threshold} {
+      incr sram_over
+    }
+    if {$slew > $sram_worst} {
+      set sram_worst $slew
+      set sram_worst_pin [get_full_name $pin]
+    }
+  }
+}
+if {$sram_inputs == 0} {
+  error "eco: found no driven SRAM inputs"
+}
+puts [format "eco: routed base, %d driven SRAM inputs, %d over %.2f ns, worst %.3f ns at %s" \
+  $sram_inputs $sram_over $sram_slew_threshold $sram_worst $sram_worst_pin]
 set halo [expr {int(($::env(TOP_SRAM_HALO) + 2) * [$block getDbUnitsPerMicron])}]
 foreach inst [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {

@@ -85,6 +85,84 @@ source $::env(TOP_FLOW)/clock_report.tcl
 set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
 
+# Station clock trees
+# The tree builder reads the lanes and the channels' mouth blockages as one
+# obstruction, the box round the whole lane row, and moves every buffer that
+# falls inside it to that box's edge: it built each station's gated tree on
+# the lane row's north edge, 500 to 700 um from the station. Build each
+# station's tree again at its registers: a root beside the gate, which
+# stations.tcl put beside the middle register, and a leaf for every eight
+# registers in the free part of their rows.
+set station_trees 0
+foreach gate [$block getInsts] {
+  if {![string match *lgcp* [[$gate getMaster] getName]] || ![regexp {^(u_swb\d_station)\.u_gate} [$gate getName] -> stage]} {
+    continue
+  }
+  set gclk [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  set buffers {}
+  set frontier [list $gclk]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+          if {![string match "$stage.data_out*" [$inst getName]]} {
+            error "post_cts: [$inst getName] hangs on the tree of [$gate getName]"
+          }
+          lappend sinks $iterm
+        } elseif {[$inst findITerm X] ne "NULL"} {
+          lappend buffers $inst
+          lappend next [[$inst findITerm X] getNet]
+        } else {
+          error "post_cts: [$inst getName] on the tree of [$gate getName] is neither a buffer nor a register"
+        }
+      }
+    }
+    set frontier $next
+  }
+  if {[llength $sinks] != 64} {
+    error "post_cts: [llength $sinks] registers behind [$gate getName], expected 64"
+  }
+  foreach sink $sinks {
+    $sink disconnect
+  }
+  foreach buffer $buffers {
+    set output [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  lassign [pin_centre [$gate findITerm GCLK]] gate_x gate_y
+  set root [odb::dbNet_create $block ${stage}_gclk_root]
+  $root setSigType CLOCK
+  add_buffer ${stage}_gclk_root_buffer sg13g2_buf_8 [expr {$gate_x + 8.0}] $gate_y $gclk $root
+  set sinks [lsort -command {apply {{a b} {expr {[lindex [pin_centre $a] 1] < [lindex [pin_centre $b] 1] ? -1 : 1}}}} $sinks]
+  for {set first 0} {$first < 64} {incr first 8} {
+    set group [lrange $sinks $first [expr {$first + 7}]]
+    set leaf [odb::dbNet_create $block ${stage}_gclk_leaf_[expr {$first / 8}]]
+    $leaf setSigType CLOCK
+    set xs [lmap iterm $group {lindex [pin_centre $iterm] 0}]
+    set ys [lmap iterm $group {lindex [pin_centre $iterm] 1}]
+    foreach iterm $group {
+      $iterm connect $leaf
+    }
+    add_buffer ${stage}_gclk_leaf_buffer_[expr {$first / 8}] sg13g2_buf_4 [expr {[tcl::mathfunc::max {*}$xs] + 12.0}] \
+      [expr {[tcl::mathop::+ {*}$ys] / 8.0}] $root $leaf
+  }
+  puts [format "post_cts: %s tree of %d buffers replaced by a root and 8 leaves at its registers" $stage [llength $buffers]]
+  incr station_trees
+}
+if {$station_trees != 4} {
+  error "post_cts: rebuilt $station_trees station trees, expected 4"
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # Bus clock gates
 # Measure how far each gate's registers lie behind its clock pin, then take
 # the gates off the tree builder's branch, whose buffers are then removed.

@@ -162,6 +162,54 @@ proc fill_rows {names x0 x1 y0 y1 from} {
   }
 }
 
+# Place a station, one register a row from the top, with its clock gate
+# beside the middle register, so that the gate's own tree (post_cts.tcl)
+# starts at the middle of its registers. Each row keeps about 14 um free
+# beside its register for that tree's buffers.
+proc place_station {names x0 x1 y0 y1} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y0 && [$box yMax] <= $y1 && [$box xMin] < $x1 && [$box xMax] > $x0} {
+      lappend rows [list [$box yMin] [$row getOrient] [$box xMin] [[$row getSite] getWidth]]
+    }
+  }
+  set rows [lreverse [lsort -integer -index 0 $rows]]
+  set gates {}
+  set registers {}
+  foreach name $names {
+    if {[[$block findInst $name] findITerm GCLK] ne "NULL"} {
+      lappend gates $name
+    } else {
+      lappend registers $name
+    }
+  }
+  if {[llength $gates] != 1 || [llength $registers] > [llength $rows]} {
+    error "stations: [llength $gates] clock gates and [llength $registers] registers for [llength $rows] station rows"
+  }
+  set middle [expr {[llength $registers] / 2}]
+  for {set index 0} {$index < [llength $registers]} {incr index} {
+    lassign [lindex $rows $index] row_y orient row_x0 site
+    set x [expr {$row_x0 + (($x0 - $row_x0 + $site - 1) / $site) * $site}]
+    set beside [list [lindex $registers $index]]
+    if {$index == $middle} {
+      lappend beside {*}$gates
+    }
+    foreach name $beside {
+      set inst [$block findInst $name]
+      $inst setOrient $orient
+      $inst setLocation $x $row_y
+      $inst setPlacementStatus FIRM
+      set x [expr {$x + [[$inst getMaster] getWidth] + $site}]
+    }
+    if {$x - $site > $x1} {
+      error "stations: row at [expr {$row_y / 1000.0}] um overflows the station"
+    }
+  }
+  puts "stations: [llength $registers] registers, clock gate beside row $middle"
+}
+
 # Place each stage by hand, so the bus keeps to its channel
 # The entry and exit stages lie along the strips above and below the lanes,
 # under their pins, and the station sits in the channel at mid-height with one
@@ -189,7 +237,7 @@ dict for {key names} $stage_cells {
     station {
       set centre [expr {($lane_y0 + $lane_y1) / 2}]
       set half [expr {round($station_height * $dbu / 2)}]
-      fill_rows $cells [expr {$channel_x0 + $halo}] [expr {$channel_x1 - $halo}] [expr {$centre - $half}] [expr {$centre + $half}] top
+      place_station $cells [expr {$channel_x0 + $halo}] [expr {$channel_x1 - $halo}] [expr {$centre - $half}] [expr {$centre + $half}]
     }
     exit {
       fill_rows $cells [expr {$middle - $reach}] [expr {$middle + $reach}] $core_y0 [expr {$lane_y0 - $halo}] bottom
@@ -211,3 +259,5 @@ dict for {slice channel} $channels {
 }
 puts "stations: placement blocked over 160 um at both ends of [dict size $channels] channels"
 
+# Buffers of the vector SRAMs' inputs
+source $::env(TOP_FLOW)/sram_edges.tcl
