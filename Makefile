@@ -22,7 +22,7 @@ ORFS_TOP_ROUTE = $(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES)
         lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-views-placed \
         lane-check lane-scan lane-early lane-margin lane-antenna lane-diodes lane-signoff lane-picture lane-clocks lane-routed-picture \
         top-synth top-floorplan top-place top-cts top-route top-final top-eco top-antenna-eco \
-        top-check top-early top-scan top-margin top-edge-area top-antenna top-signoff flat-timing top-picture top-routed-picture handoff lane-release top-release release-signoff lane-closing own-checks antenna-checks signoff
+        top-check top-early top-scan top-margin top-edge-area top-stations top-antenna top-signoff flat-timing top-picture top-routed-picture handoff lane-release top-release release-signoff lane-closing own-checks antenna-checks signoff
 
 # Continuous integration
 ci: test lane-place lane-check lane-scan lane-early lane-views-placed top-early
@@ -208,6 +208,11 @@ top-edge-area:
 top-antenna:
 	bash scripts/strict_antenna.sh $(TOP_FINAL)/6_final.gds
 
+# Each bus station's gated clock tree at its registers: the gate and every
+# tree buffer within 50 um of the centre of their loads
+top-stations:
+	openroad -python -exit scripts/station_trees.py $(TOP_FINAL)/6_final.odb --max-distance 50
+
 top-picture:
 	openroad -python flow/common/layout_png.py $(TOP_RESULTS)/3_place.odb runs/mci_top_placed.png
 
@@ -228,7 +233,7 @@ release-signoff: lane-release top-release
 
 # The project's own checks on both signed-off levels, then the hand-off views
 own-checks:
-	$(MAKE) -j 1 --no-print-directory reset-sim lane-check lane-scan lane-margin top-check top-scan top-margin top-edge-area flat-timing handoff checks-bad
+	$(MAKE) -j 1 --no-print-directory reset-sim lane-check lane-scan lane-margin top-check top-scan top-margin top-edge-area top-stations flat-timing handoff checks-bad
 
 # Antenna checks of the GDS beyond sign-off's
 antenna-checks:

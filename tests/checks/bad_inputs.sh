@@ -291,13 +291,46 @@ else
   miss "$label: input missing"
 fi
 
+# Move one leaf of station 1's gated clock tree 300 um north, away from its registers
+label="station_trees on the top with one leaf of u_swb1_station's clock tree moved 300 um north"
+say "$label"
+rm -rf "$work/stations"
+mkdir -p "$work/stations"
+if take build/flow_top/results/ihp-sg13g2/mci_top/antenna/6_final.odb "$work/stations/6_final.odb"; then
+  cat >"$work/stations/move_leaf.tcl" <<'EOF'
+read_db $::env(MOVE_LEAF_DB)
+set block [ord::get_db_block]
+set inst [$block findInst u_swb1_station_gclk_leaf_buffer_0]
+if {$inst ne "NULL"} {
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x [expr {$y + 300 * [$block getDbUnitsPerMicron]}]
+  puts "moved [$inst getName] from $x $y to [$inst getLocation]"
+  write_db $::env(MOVE_LEAF_DB)
+}
+EOF
+  MOVE_LEAF_DB=$work/stations/6_final.odb timeout 600 openroad -no_init -no_splash -threads 1 -exit \
+    "$work/stations/move_leaf.tcl" >"$work/stations/move_leaf.log" 2>&1
+  if [ "$(grep -c '^moved ' "$work/stations/move_leaf.log")" = 1 ]; then
+    grep '^moved ' "$work/stations/move_leaf.log" | sed 's/^/bad_inputs: /'
+    log=$work/stations.log
+    timeout 600 openroad -python -exit scripts/station_trees.py "$work/stations/6_final.odb" --max-distance 50 >"$log" 2>&1
+    judge "$label" $? "$log" '^STATION_TREES FAIL$' \
+      "$log" '^station_trees: u_swb1_station: .* farthest from its loads (2[5-9][0-9]|3[0-9][0-9])\.[0-9] um \(u_swb1_station_gclk_leaf_buffer_0\)$'
+  else
+    miss "$label: no leaf u_swb1_station_gclk_leaf_buffer_0 to move, see $work/stations/move_leaf.log"
+  fi
+else
+  miss "$label: input missing"
+fi
+
 # Name the checks left out
 say "handoff.sh not run, because it writes into build/handoff and build/handoff_work"
 say "edge_min_area.py left to tests/checks/test_edge_min_area.py"
 
 # Give the verdict
 say "$shown of $((shown + missed)) checks failed on their bad inputs, $(( $(date +%s) - start )) s"
-if [ $missed -eq 0 ] && [ $shown -eq 9 ]; then
+if [ $missed -eq 0 ] && [ $shown -eq 10 ]; then
   echo "BAD_INPUTS PASS"
 else
   echo "BAD_INPUTS FAIL"
