@@ -71,3 +71,35 @@ proc report_top_clocks {path} {
   puts [read $file]
   close $file
 }
+
+# Delay cells for a gap in ns, from the slow corner's delays of the cells
+# with a light load: 0.58, 0.30 and 0.20 ns
+proc delay_cells {gap} {
+  set cells {}
+  foreach {master delay} {sg13g2_dlygate4sd3_1 0.58 sg13g2_dlygate4sd2_1 0.30 sg13g2_dlygate4sd1_1 0.20} {
+    while {$gap > $delay - 0.1} {
+      lappend cells $master
+      set gap [expr {$gap - $delay}]
+    }
+  }
+  return $cells
+}
+
+# Mean clock arrival of the column's registers
+proc column_mean {scene} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master findMTerm CLK] eq "NULL" || [string match *lgcp* [$master getName]] ||
+        [string match u_swb* [$inst getName]]} {
+      continue
+    }
+    if {![catch {clock_arrival [get_pins [$inst getName]/CLK] $scene} arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] < 1000} {
+    error "clock_report: found the clock arrival of only [llength $arrivals] column registers"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}

@@ -78,6 +78,44 @@ foreach net [$block getNets] {
 }
 puts "eco: $split buffers added to split clock nets over a fanout of 8"
 
+# Bring each bus stage's registers to the column's clock arrival
+# The links ahead of the bus clock gates were set on the placement's wire
+# estimate, which reads the trunk along the north strip slower than the
+# extracted wires. The far stages then came up to 0.6 ns ahead of the
+# column, and sign-off holds every port register within 0.5 ns of their
+# mean. Delay cells go just ahead of each early gate.
+source $::env(COMMON_FLOW)/clock_lead.tcl
+source $::env(TOP_FLOW)/clock_report.tcl
+set column [column_mean slow]
+set dbu [$block getDbUnitsPerMicron]
+set stages 0
+set delays 0
+foreach gate [$block getInsts] {
+  if {![string match *lgcp* [[$gate getMaster] getName]] || ![regexp {^(u_swb\d_[a-z]+)\.u_gate} [$gate getName] -> stage]} {
+    continue
+  }
+  incr stages
+  set arrivals [lmap pin [get_pins $stage.data_out*/CLK] {clock_arrival $pin slow}]
+  if {[llength $arrivals] != 64} {
+    error "eco: [llength $arrivals] registers behind [$gate getName], expected 64"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / 64.0}]
+  lassign [[$gate findITerm CLK] getAvgXY] found x y
+  set position 0
+  foreach master [delay_cells [expr {$column - $mean}]] {
+    insert_buffer -buffer_cell $master -load_pins [get_pins [$gate getName]/CLK] \
+      -location [list [expr {$x / double($dbu) - 6.0 - 5.0 * $position}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${stage}_clk_eco -net_name ${stage}_clk_eco_net
+    incr position
+  }
+  puts [format "eco: %s registers at %.3f ns, column at %.3f ns, %d delay cells ahead of its gate" $stage $mean $column $position]
+  incr delays $position
+}
+if {$stages != 12} {
+  error "eco: found $stages bus clock gates, expected 12"
+}
+puts "eco: $delays delay cells ahead of the bus clock gates"
+
 # Buffer SRAM inputs with a slow transition beside the pin
 # Where an SRAM's driver sits on the far side of the macro, the routed wire
 # goes round it, and the placer's straight-line estimate missed that. Such a
@@ -158,12 +196,88 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $sram_buffered SRAM inputs buffered beside the pin"
+
+# Buffer SRAM outputs with a heavy load beside the pin
+# The output registers stand in the middle band, so a wire from a pin on
+# the far edge of its SRAM goes round the macro. A load over 75% of the
+# SRAM's limit (64 fF) gets a buffer just outside the halo on the pin edge.
+set sram_load_threshold 0.048
+set sram_outputs 0
+set scene [sta::cmd_scene]
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set load [expr {[[get_nets [$net getName]] capacitance $scene max] * 1e12}]
+    if {$load <= $sram_load_threshold} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set y [expr {[$box yMin] - $halo}]
+    } else {
+      set y [expr {[$box yMax] + $halo}]
+    }
+    puts "eco: [$inst getName]/[[$iterm getMTerm] getName] load [format %.1f [expr {$load * 1000}]] fF, buffer at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name sram_out_buf -net_name sram_out_net
+    incr sram_outputs
+  }
+}
+puts "eco: $sram_outputs SRAM outputs buffered beside the pin"
+
+# Buffer weak drivers of long wires beside the driver
+# The SRAM edge buffers stand in the SRAM channels, and a few of their
+# drivers in the middle band are single-strength gates whose wire goes
+# round a macro. A net whose slowest load reads over 2.0 ns, 80% of the
+# library's limit, gets a sg13g2_buf_8 at its driver.
+set slow_drivers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+  }
+  if {$driver eq "" || $worst <= 2.0 || [[[$driver getInst] getMaster] isBlock]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  puts "eco: [$net getName] slew [format %.3f $worst] ns, buffer beside [[$driver getInst] getName]"
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name slow_net_buf -net_name slow_net
+  incr slow_drivers
+}
+puts "eco: $slow_drivers weak drivers buffered"
 global_connect
 
 # Repair slew, load and hold against the extracted wires
 # Margins of 25% on slew and load keep the typical corner's SRAM output
 # limit too, which the flow's corners do not load.
 repair_design -slew_margin 25 -cap_margin 25 -verbose
+
+# Size up cells on setup misses
+# Without estimated wires the resizer cannot place buffers here, so only
+# sizing and pin swaps run. The top's setup misses after routing lie on
+# long single-strength chains in the vector buffer.
+repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # Legalise only the new and resized cells: hold the rest where they are
