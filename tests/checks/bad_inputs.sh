@@ -19,18 +19,27 @@ miss() {
 }
 
 # Copy a build input that no run is writing now. A file changed in the last
-# 5 minutes may still be in the middle of a sign-off or flow run, so it is refused.
+# 5 minutes may still be in the middle of a sign-off or flow run, so the copy
+# waits until it has stood unchanged for 5 minutes, and gives up after 15.
 take() {
-  local source=$1 target=$2 stamp
+  local source=$1 target=$2 stamp age waited=0
   if [ ! -s "$source" ]; then
     say "$source is missing"
     return 1
   fi
   stamp=$(stat -c '%Y %s' "$source")
-  if [ $(( $(date +%s) - ${stamp% *} )) -lt 300 ]; then
-    say "$source changed in the last 5 minutes, so it may still be written"
-    return 1
-  fi
+  age=$(( $(date +%s) - ${stamp% *} ))
+  while [ $age -lt 300 ]; do
+    if [ $waited -ge 900 ]; then
+      say "$source is still being written after 15 minutes"
+      return 1
+    fi
+    say "$source changed $age s ago, waiting for it to settle"
+    sleep $(( 301 - age ))
+    waited=$(( waited + 301 - age ))
+    stamp=$(stat -c '%Y %s' "$source")
+    age=$(( $(date +%s) - ${stamp% *} ))
+  done
   cp "$source" "$target" || return 1
   if [ "$(stat -c '%Y %s' "$source")" != "$stamp" ]; then
     say "$source changed while it was copied"
