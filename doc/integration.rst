@@ -147,13 +147,13 @@ your tree balances to the block as to any hard macro.
    * - lane, mean arrival at its registers from its own ``clk`` pin
      - 1.781
      - 1.130
-     - 0.775
-     - lane-r10 sign-off
+     - 0.774
+     - lane-r13 sign-off
    * - lane view, clock tree path, min / max
-     - 0.356 / 1.543
-     - 0.245 / 1.012
-     - 0.181 / 0.725
-     - ``mci_lane_CORNER.lib`` of lane-r10
+     - 0.343 / 1.546
+     - 0.237 / 1.017
+     - 0.176 / 0.730
+     - ``mci_lane_CORNER.lib`` of lane-r13
    * - each lane, from the block's ``clk`` to the lane's registers
      - to be measured
      - to be measured
@@ -199,9 +199,9 @@ without cell delays, so glitch power is left out.
    * - ``mci_lane``, one instance
      - 46.12
      - 36.63
-     - 9.48
+     - 9.47
      - 0.010
-     - lane-r10 sign-off
+     - lane-r13 sign-off
    * - ``mci_top``, own cells and vector SRAMs
      - 32.33
      - 22.92
@@ -216,7 +216,7 @@ without cell delays, so glitch power is left out.
      - top-r9 sign-off
 
 In the top's sign-off each lane counts with the 46.12 mW of its own run.
-By group, the lane spends 17.09 mW in the clock tree, 16.74 mW in
+By group, the lane spends 17.08 mW in the clock tree, 16.74 mW in
 registers, 4.86 mW in other logic and 7.44 mW in its four SRAMs. The
 top's own part is 15.49 mW of clock tree, 11.67 mW of registers, 4.29 mW
 of other logic and 0.88 mW in the vector SRAMs. The static drop at these
@@ -237,7 +237,7 @@ views.
    * - Item
      - Value
    * - outline
-     - 1,598.88 x 1,213.38 um (lane-r10)
+     - 1,598.88 x 1,213.38 um (lane-r13)
    * - signal layers
      - Metal1 to Metal5, obstructed over the whole outline. Wires use
        Metal2 to Metal5.
@@ -257,7 +257,7 @@ views.
 
 All pins are placed at band height on Metal3, at y = 417.06 to 796.74 um
 on the west edge and 441.42 to 796.74 um on the east edge, at least
-0.84 um apart (``mci_lane.lef`` of lane-r10). Each east pin is level with
+0.84 um apart (``mci_lane.lef`` of lane-r13). Each east pin is level with
 its partner on the west edge, so the pins of one lane face those of its
 neighbour across the 40 um channel. The top routes no signal across a
 lane, and TopMetal2 over the lanes carries only the top's supply straps.
@@ -283,7 +283,8 @@ case analysis and the 40 ns shift clock.
 Each budget counts from the mean clock arrival at the lane's registers,
 with the SRAMs left out. The budget file names the register clock pin
 that is nearest that mean at all three corners as the reference pin of
-every port delay. That pin is ``u_link.fwd_out[102]$_DFF_PN0_/CLK``.
+every port delay. In lane-r13 that pin is
+``u_link.fwd_out[295]$_DFF_PN0_/CLK``.
 
 .. list-table::
    :header-rows: 1
@@ -293,14 +294,14 @@ every port delay. That pin is ``u_link.fwd_out[102]$_DFF_PN0_/CLK``.
      - Mean arrival
      - Reference pin against the mean
    * - slow
-     - 1.7805 ns
-     - +0.01 ps
+     - 1.7807 ns
+     - +0.06 ps
    * - typical
-     - 1.1304 ns
-     - -0.04 ps
+     - 1.1300 ns
+     - -0.08 ps
    * - fast
-     - 0.7745 ns
-     - -0.09 ps
+     - 0.7742 ns
+     - +0.03 ps
 
 Every minimum delay is 0, because data from a neighbouring register can
 change at the mean clock arrival. The maximum delays are derived as
