@@ -325,7 +325,7 @@ streams.
      - synthesized and final netlist of ``mci_lane`` in the RTL top
      - pass from three random starts and from all ones, 10,298 cycles
        in ``bist``, 0x10400 with the fault (sign-off ``gatesim``,
-       lane-r10)
+       lane-r13)
 
 The netlist runs use cells without delay. Note the following gaps:
 
@@ -406,15 +406,15 @@ counted from the mean clock arrival at the top's registers.
      - +0.069
      - top-r9 sign-off
    * - ``mci_lane`` setup
-     - +28.281
-     - +28.834
-     - +29.138
-     - lane-r10 sign-off
+     - +28.243
+     - +28.813
+     - +29.126
+     - lane-r13 sign-off
    * - ``mci_lane`` hold
-     - +0.322
-     - +0.157
-     - +0.068
-     - lane-r10 sign-off
+     - +0.344
+     - +0.171
+     - +0.078
+     - lane-r13 sign-off
 
 Capture is not timed as a mode of its own. Its paths are the functional
 ones, which ``func`` times at 9.876 ns, so apply the capture pulse at the
