@@ -487,8 +487,8 @@ scan ports run down channel ``ci`` to the south pins below it.
 The die width is rounded up to the 0.48 um site grid. The 40.32 um above
 and below the lane row are the strip and the core inset, placed on the
 0.42 um Metal3 track grid. ``flow/top/die_area.py`` computes all three
-figures from the lane's LEF, and the die of run top-r9 is 7,335.84 x
-1,294.02 um. The lane row of top-r9 is placed one track lower, at
+figures from the lane's LEF, and the die of run top-r11 is 7,335.84 x
+1,294.02 um. The lane row of top-r11 is placed one track lower, at
 y = 39.90 um, which leaves 40.74 um above it. The plan started from a 640 um column, a 20 um east strip
 and the planned lane (1,156.68 um tall), which gave 7,236.00 x 1,237.32
 um.
@@ -504,7 +504,16 @@ take 4 x (118.78 + 20) = 555 um of the column's height. The column is
 720 x 1,270.08 um, and less the four SRAMs with their halos it leaves
 0.57 mm2 for logic.
 
-.. list-table:: Top cells by region, final DEF of top-r9
+Each vector SRAM input is driven by a buffer in the channel of its pair,
+one buffer for every eight pins of a net (``flow/top/sram_edges.tcl``),
+because a driver in the logic band reaches the pins only round a macro.
+The buffers are fixed on the middle rows of the channel so that the
+placer's buffer removal keeps them. There are 188 in top-r11. The SRAM
+outputs are left to the placer, and the ECO puts a buffer beside each
+output pin whose routed load exceeds 48 fF, 75% of the SRAM's 64 fF limit
+(20 pins in top-r11).
+
+.. list-table:: Top cells by region, final DEF of top-r11
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -513,20 +522,22 @@ take 4 x (118.78 + 20) = 555 um of the column's height. The column is
      - Area (um2)
      - Utilization
    * - west column
-     - 9,562
-     - 185,909
-     - 32.5% of 0.57 mm2
+     - 9,577
+     - 187,778
+     - 32.8% of 0.57 mm2
    * - channels and strips
-     - 6,589
-     - 112,146
+     - 4,288
+     - 96,005
      -
    * - all
-     - 16,151
-     - 298,055
+     - 13,865
+     - 283,783
      -
 
 The cells east of the column include the 777 bus flops, the clock trunk
-and its delay cells, the hold buffers of the ECO and the antenna diodes.
+and its delay cells, the station clock trees, hold buffers and 95
+antenna diodes on the top's own nets. The top places no diodes beside the
+lanes' pins, because each lane protects its own inputs.
 The bus has 12 stages of 65 flops, and synthesis removes the exit valid
 flops of three slices because only one ``swb_out_valid`` leaves the
 block.
@@ -583,7 +594,7 @@ die does not balance them. The top is clocked in three parts:
      - Sinks and balance
    * - column tree
      - The tree builder balances the column's registers alone (1,516 in
-       top-r9). Delay cells at its root bring them to the arrival that the
+       top-r11). Delay cells at its root bring them to the arrival that the
        far channel sinks need.
    * - channel trunk
      - Buffers from the clock port through the column, up channel c0 and
@@ -591,9 +602,20 @@ die does not balance them. The top is clocked in three parts:
        lane clock pins, the bus clock gates and valid flops, and the
        lockup latches hang on the spine through delay cells. A lane's pin
        is clocked earlier than the top's registers by its view's internal
-       clock path (1.55 ns slow, 0.73 ns fast in lane-r13), the bus stages at the
-       column's arrival, since they sit on the bus ports, and the lockup
-       latches 0.2 ns ahead.
+       clock path (1.55 ns slow, 0.73 ns fast in lane-r13), the bus
+       stages at the column's arrival, since they sit on the bus ports,
+       and the lockup latches 0.2 ns ahead.
+   * - bus stage trees
+     - Each bus clock gate drives the tree of its 64 data registers. The
+       tree builder builds those of the entry and exit stages in the
+       strips. A station's tree is built again at its registers, a root
+       buffer beside the gate and one leaf buffer for every eight
+       registers, because the tree builder reads the lanes and the
+       channels' blocked ends as one obstruction and puts those buffers on
+       the lane row's north edge, 500 to 700 um from the station. The ECO
+       on the routed layout then measures each stage against the column
+       with sign-off's parasitics and adds delay cells ahead of every gate
+       whose registers run early (16 cells in top-r11).
    * - SRAM branch
      - The vector SRAMs' clock pins, with delay cells until they lead their
        registers as described next.
