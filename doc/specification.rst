@@ -834,26 +834,26 @@ the tracks in each strip. Supply straps are not counted.
      - 5.6 to 5.9
      - 5.0 to 12.6
    * - vector SRAMs, halo (0 to 10 um)
-     - 18.6 to 20.6
-     - 9.1 to 43.4
-     - 0.2 to 1.5
-     - 2.3 to 33.2
+     - 19.0 to 20.0
+     - 4.5 to 40.5
+     - 0.1 to 1.0
+     - 0.0 to 21.8
    * - vector SRAMs, 10 to 30 um
-     - 9.8 to 16.6
-     - 27.8 to 50.6
-     - 0.1 to 3.1
-     - 0.0 to 35.9
+     - 12.5 to 21.8
+     - 3.6 to 52.1
+     - 0.0 to 2.0
+     - 0.0 to 28.8
 
 The lane figures come from the final DEF of lane-r13 and the vector
-SRAMs' from the final DEF of top-r9, where ``u_vrow1`` is the busiest.
-The top's global routing also ended with no overflow (27.9% of Metal2 and
-29.0% of Metal3). No pin edge of either level runs short of tracks.
+SRAMs' from the final DEF of top-r11, where ``u_vrow1`` is the busiest.
+The top's global routing also ended with no overflow (27.4% of Metal2 and
+28.1% of Metal3). No pin edge of either level runs short of tracks.
 
 Search-window bus
 ~~~~~~~~~~~~~~~~~
 
 The bus crosses the lane row in the four channels and not over the
-lanes. In top-r9 every channel is 40.00 um wide (lanes of 1,598.88 um on
+lanes. In top-r11 every channel is 40.00 um wide (lanes of 1,598.88 um on
 a pitch of 1,638.88 um). The final DEF places the stages as follows, with
 cell origins in um:
 
@@ -873,6 +873,11 @@ cell origins in um:
    * - exit
      - south strip, over 380 um around the channel in x
      - 11.3 to 18.9
+
+Each station's clock tree stays at its registers. In top-r11 every
+station's gate is 13.6 um from the centre of its 64 registers' clock
+pins, and no tree buffer stands more than 16.2 um from the centre of its
+own loads (``make top-stations``, which allows 50 um).
 
 The latency is four cycles from the estimator's launch to the receiver's
 capture. Every bench run checks that ``swb_out`` equals ``swb_in`` of three
