@@ -432,7 +432,7 @@ latch ``u_lockup<n>`` and chain ``n mod 4`` of lane ``n div 4`` to
 ``scan_out[n]``. Each top segment starts in the west column and ends among
 the bus stages of the channel west of its lane. Its last flop is
 ``scan_tail[n]``, which drives the lockup latch. The lengths come from the
-chain-order file and the scan shift simulation of top-r9.
+chain-order file and the scan shift simulation of top-r11.
 
 .. list-table::
    :header-rows: 1
@@ -450,8 +450,8 @@ chain-order file and the scan shift simulation of top-r9.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 1,100
-     - 143 (35)
+     - 1,099
+     - 142 (35)
      - ``u_lockup0``
      - ``u_lane0``
      - 0
@@ -459,8 +459,8 @@ chain-order file and the scan shift simulation of top-r9.
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 1,101
-     - 143 (31)
+     - 1,102
+     - 144 (42)
      - ``u_lockup1``
      - ``u_lane0``
      - 1
@@ -469,7 +469,7 @@ chain-order file and the scan shift simulation of top-r9.
      - ``scan_in[2]``
      - ``scan_out[2]``
      - 1,100
-     - 143 (34)
+     - 143 (23)
      - ``u_lockup2``
      - ``u_lane0``
      - 2
@@ -655,10 +655,10 @@ Black boxes, non-scan cells and X sources
 
 The SRAMs' ``A_DOUT`` pins are the only X sources in capture. In the
 final netlists every ``A_DOUT`` bit drives the D pin of its own capture
-register and nothing else (in the top, 92 of the 192 bits pass one
-buffer on the way). The search-window bus stages, the capture registers,
-``lane_id_q`` and the tail flops have no reset, which does not matter for
-scan because each of them is loaded by the shift.
+register and nothing else (in the top, 111 of the 192 bits pass one to
+three buffers on the way). The search-window bus stages, the capture
+registers, ``lane_id_q`` and the tail flops have no reset, which does not
+matter for scan because each of them is loaded by the shift.
 
 Shift simulation
 ~~~~~~~~~~~~~~~~
