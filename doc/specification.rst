@@ -723,7 +723,7 @@ segments. With ``L`` scan flops in a lane and ``T`` in the top:
 All four lanes are identical and the lane balances its four chains.
 The chain lengths therefore differ only by the rounding of ``T / 16`` and of
 ``L / 4``, far inside the 10% limit. With ``L`` = 3,830 (run lane-r13)
-and ``T`` = 2,293 (run top-r9), the chains are 1,099 to 1,102 flops long
+and ``T`` = 2,293 (run top-r11), the chains are 1,099 to 1,102 flops long
 (0.3% apart), and one load takes 1,102 x 40 ns = 44.1 us. The chains are
 listed in :doc:`test`.
 
@@ -763,15 +763,15 @@ buffers and ties.
      - 12,000
      - 12,000
      - 6,636
-     - 16,151
-     - 298,055
-     - top-r9
+     - 13,865
+     - 283,783
+     - top-r11
    * - total
      - 80,000
      - 96,704
      - 91,340
-     - 136,595
-     - 2,339,103
+     - 135,741
+     - 2,332,538
      -
 
 Placed cells also count the clock trees, the buffers of timing repair and
@@ -786,14 +786,14 @@ and 18,814 cells at depths 2, 3 and 4. Depth 2 is the module default and
 the smallest depth that the requirements accept, so no setting brings the
 lane nearer the 17,000 of the plan. The planned lane size is therefore
 corrected to the lane at depth 2, 21,176 cells (run lane-r13). The top's
-own logic is 6,636 cells (run top-r9), about half the planned 12,000. Its
+own logic is 6,636 cells (run top-r11), about half the planned 12,000. Its
 plan stays as it was, and no logic is added to reach it.
 
 Known risks
 -----------
 
 The requirements name three risks. Each is listed here with how it came
-out in runs lane-r10 and top-r9.
+out in runs lane-r13 and top-r11.
 
 SRAM pin edges
 ~~~~~~~~~~~~~~
@@ -884,12 +884,16 @@ capture. Every bench run checks that ``swb_out`` equals ``swb_in`` of three
 edges earlier and that ``swb_out_data`` holds while ``swb_out_valid`` is 0.
 The ``workload`` run checks 43,440 words, and all 11 runs pass on the RTL
 and on the synthesized and final netlists of both levels (sign-off
-``bench`` and ``gatesim``). The bus carries the block's worst setup path,
-``swb_in_valid`` into the clock gate of ``u_swb3_entry`` at +0.641 ns
-(slow), and its worst hold path, ``swb_out_data[149]`` at +0.069 ns
-(fast). The skew of the port registers is 0.426 ns at slow against 0.5 ns,
-and the worst clock slew is 138.2 ps at typ against 150 ps, at a station
-(top-r9 sign-off).
+``bench`` and ``gatesim``). The bus's worst setup path is
+``swb_in_valid`` into ``u_swb3_entry.valid_out`` at +0.962 ns (slow). Its
+worst hold path is the scan input of ``u_swb3_station.data_out[0]`` at
++0.045 ns (fast), and its worst output hold is ``swb_out_data[56]`` at
++0.064 ns (fast). The block's worst paths lie elsewhere, a setup path
+into ``u_vec_buffer.carry_word[7]`` at +0.060 ns (slow) and a hold path
+from ``ref_next_data[14]`` at +0.001 ns (fast). The skew of the port
+registers is 0.459 ns at slow against 0.5 ns, the largest at
+``u_swb3_entry``. The worst clock slew is 98.1 ps at typ against 150 ps,
+at a capture register of ``u_vrow3`` (top-r11 sign-off).
 
 Matte recursion
 ~~~~~~~~~~~~~~~
