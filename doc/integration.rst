@@ -72,14 +72,14 @@ The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 Placing the block
 -----------------
 
-The block is a rectangle of 7,335.84 x 1,294.02 um (run top-r9). Its
+The block is a rectangle of 7,335.84 x 1,294.02 um (run top-r11). Its
 signals are routed on Metal2 to Metal5, and TopMetal1 and TopMetal2 carry
 only supply. The supply pins (``VDD``, ``VSS``) are TopMetal2 straps.
 The static drop limit of 3% per rail is measured from those
 pins, 1.5% in the top and 1.5% in each lane. The drop in your chip grid up
 to those pins comes on top of the 3%.
 
-The pins below are counted in the top's LEF (``mci_top.lef`` of top-r9,
+The pins below are counted in the top's LEF (``mci_top.lef`` of top-r11,
 888 signal pins). Pins on one edge are at least 0.84 um (west) or 0.96 um
 (north and south) apart.
 
@@ -90,7 +90,7 @@ The pins below are counted in the top's LEF (``mci_top.lef`` of top-r9,
    * - Edge
      - Pins
      - Layer
-     - Count (top-r9)
+     - Count (top-r11)
    * - north
      - ``ref_prev_*`` and ``ref_next_*`` above the west column,
        ``swb_in_data[64i + 63:64i]`` above channel ``ci``, and
@@ -135,15 +135,15 @@ your tree balances to the block as to any hard macro.
      - fast
      - Source
    * - block, mean arrival at the top's registers
-     - 5.077
-     - 3.237
-     - 2.244
-     - top-r9 sign-off
+     - 5.251
+     - 3.344
+     - 2.318
+     - top-r11 sign-off
    * - block view, clock tree path, min / max
-     - 3.087 / 5.221
-     - 2.044 / 3.419
-     - 1.450 / 2.463
-     - ``mci_top_CORNER.lib`` of top-r9
+     - 2.930 / 5.145
+     - 1.933 / 3.317
+     - 1.382 / 2.357
+     - ``mci_top_CORNER.lib`` of top-r11
    * - lane, mean arrival at its registers from its own ``clk`` pin
      - 1.781
      - 1.130
@@ -154,22 +154,22 @@ your tree balances to the block as to any hard macro.
      - 0.237 / 1.017
      - 0.176 / 0.730
      - ``mci_lane_CORNER.lib`` of lane-r13
-   * - each lane, from the block's ``clk`` to the lane's registers
-     - to be measured
-     - to be measured
-     - to be measured
-     - flat timing run
+   * - each lane, from the block's ``clk`` to the lane's registers,
+       ``u_lane0`` / ``u_lane1`` / ``u_lane2`` / ``u_lane3``
+     - 5.454 / 5.225 / 5.097 / 4.825
+     - not timed
+     - 2.340 / 2.264 / 2.215 / 2.119
+     - flat timing run of top-r11 with lane-r13
 
 The view figures are the rising-edge ``min_clock_tree_path`` and
-``max_clock_tree_path`` of each Liberty view. The arrival at each lane's
-clock pin inside the block is not reported as a figure. The sign-off path
-reports of top-r9 show it only where a path passes, with the early
-derate: ``u_lane0/clk`` at 3.386, 2.143 and 1.458 ns (slow, typ, fast),
-``u_lane2/clk`` at 3.207, 2.043 and 1.398 ns, and ``u_lane3/clk`` at
-3.191 ns (slow). The insertion into each lane will come from the flat run
-of both final netlists with their SPEF files (``scripts/flat_timing.sh``),
-which has to report the mean clock arrival at each lane's registers for
-this.
+``max_clock_tree_path`` of each Liberty view. The insertion into each lane
+comes from the flat run of both final netlists with their SPEF files
+(``make flat-timing``), which times the slow and fast corners only. It is
+the mean clock arrival at the lane's registers, taken midway between the
+early and the late arrival. Against the mean of the top's own registers
+in the same run (5.250 ns slow, 2.318 ns fast), the lanes run from
++0.204 ns (``u_lane0``) to -0.425 ns (``u_lane3``) at the slow corner and
+from +0.023 ns to -0.199 ns at the fast corner.
 
 ``rst_n`` is asserted asynchronously and released through the top's
 two-stage synchronizer, so the block leaves reset two rising edges after
@@ -203,24 +203,24 @@ without cell delays, so glitch power is left out.
      - 0.010
      - lane-r13 sign-off
    * - ``mci_top``, own cells and vector SRAMs
-     - 32.33
-     - 22.92
-     - 9.40
+     - 30.75
+     - 22.42
+     - 8.33
      - 0.005
-     - top-r9 sign-off
+     - top-r11 sign-off
    * - ``mci_top`` with its four lanes
-     - 216.81
+     - 215.21
      -
      -
      -
-     - top-r9 sign-off
+     - top-r11 sign-off
 
 In the top's sign-off each lane counts with the 46.12 mW of its own run.
 By group, the lane spends 17.08 mW in the clock tree, 16.74 mW in
 registers, 4.86 mW in other logic and 7.44 mW in its four SRAMs. The
-top's own part is 15.49 mW of clock tree, 11.67 mW of registers, 4.29 mW
+top's own part is 14.06 mW of clock tree, 11.70 mW of registers, 4.12 mW
 of other logic and 0.88 mW in the vector SRAMs. The static drop at these
-currents is 0.04% (0.5 mV) in the lane and 0.148% (1.78 mV, ``VSS``) in
+currents is 0.04% (0.5 mV) in the lane and 0.113% (1.36 mV, ``VDD``) in
 the top.
 
 Lane abstract
@@ -391,7 +391,7 @@ run it:
    because the start halts traffic by itself.
 2. Poll ``BIST_STATUS`` (0x009) until bit 1 (done) is 1. A run takes
    10,298 cycles (101.7 us at 101.25 MHz, bench run ``bist`` on the RTL
-   and the final netlists of top-r9 and lane-r10) and must finish within
+   and the final netlists of top-r11 and lane-r13) and must finish within
    20,000.
 3. Read ``BIST_FAIL`` (0x00A). Zero means that all SRAMs passed. The bit
    of each SRAM, with its instance and place, is given in :doc:`test`.
@@ -431,7 +431,7 @@ lane's chain ``k``. The latch adds no shift cycle.
 
 Only shift is timed as a separate mode. Apply the capture pulse at the
 shift period too. Each chain holds 1,099 to 1,102 flops (142 to 144 in
-the top, 957 or 958 in the lane) in run top-r9, so one load takes
+the top, 957 or 958 in the lane) in run top-r11, so one load takes
 44.1 us. The chain order is handed off as
 ``build/handoff/mci_top/mci_top_chains.txt``. The SRAMs are tested by
 BIST only and their outputs are unknown in capture, so treat them as
