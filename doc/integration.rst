@@ -167,9 +167,10 @@ comes from the flat run of both final netlists with their SPEF files
 (``make flat-timing``), which times the slow and fast corners only. It is
 the mean clock arrival at the lane's registers, taken midway between the
 early and the late arrival. Against the mean of the top's own registers
-in the same run (5.250 ns slow, 2.318 ns fast), the lanes run from
-+0.204 ns (``u_lane0``) to -0.425 ns (``u_lane3``) at the slow corner and
-from +0.023 ns to -0.199 ns at the fast corner.
+in the same run (5.250 ns slow, 2.318 ns fast), the lanes run from a
+lead of 0.425 ns (``u_lane3``) to a lag of 0.204 ns (``u_lane0``) at the
+slow corner, and from a lead of 0.199 ns to a lag of 0.023 ns at the fast
+corner.
 
 ``rst_n`` is asserted asynchronously and released through the top's
 two-stage synchronizer, so the block leaves reset two rising edges after

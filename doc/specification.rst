@@ -885,15 +885,16 @@ edges earlier and that ``swb_out_data`` holds while ``swb_out_valid`` is 0.
 The ``workload`` run checks 43,440 words, and all 11 runs pass on the RTL
 and on the synthesized and final netlists of both levels (sign-off
 ``bench`` and ``gatesim``). The bus's worst setup path is
-``swb_in_valid`` into ``u_swb3_entry.valid_out`` at +0.962 ns (slow). Its
-worst hold path is the scan input of ``u_swb3_station.data_out[0]`` at
-+0.045 ns (fast), and its worst output hold is ``swb_out_data[56]`` at
-+0.064 ns (fast). The block's worst paths lie elsewhere, a setup path
-into ``u_vec_buffer.carry_word[7]`` at +0.060 ns (slow) and a hold path
-from ``ref_next_data[14]`` at +0.001 ns (fast). The skew of the port
-registers is 0.459 ns at slow against 0.5 ns, the largest at
-``u_swb3_entry``. The worst clock slew is 98.1 ps at typ against 150 ps,
-at a capture register of ``u_vrow3`` (top-r11 sign-off).
+``swb_in_valid`` into ``u_swb3_entry.valid_out`` at +0.962 ns (slow).
+Its worst hold path is the scan input of ``u_swb3_station.data_out[0]``
+at +0.045 ns (fast), and its worst output hold is
+``swb_out_data[56]`` at +0.064 ns (fast). The block's worst paths lie
+elsewhere, a setup path into ``u_vec_buffer.carry_word[7]`` at +0.060 ns
+(slow) and a hold path from ``ref_next_data[14]`` at +0.001 ns (fast).
+The skew of the port registers is 0.459 ns at slow against
+0.5 ns, the largest at ``u_swb3_entry``. The worst clock slew is 98.1 ps
+at typ against 150 ps, at a capture register of ``u_vrow3`` (top-r11
+sign-off).
 
 Matte recursion
 ~~~~~~~~~~~~~~~
