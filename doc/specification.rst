@@ -775,7 +775,7 @@ buffers and ties.
      -
 
 Placed cells also count the clock trees, the buffers of timing repair and
-of the hold ECO, tie cells and antenna diodes. The lane has 3,830 registers
+of the top's ECO, tie cells and antenna diodes. The lane has 3,830 registers
 and the top 2,309, all of them on the scan chains but the top's 16 lockup
 latches.
 
