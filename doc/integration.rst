@@ -373,8 +373,8 @@ setup and 0.05 ns for hold.
 
 The mode files are resolved for each corner alone, as sign-off reads
 them. At the top the register clock pin nearest the mean at every corner
-is still 21 ps from it at the fast corner, and one file for all corners
-changed the top's worst slack by up to 28 ps. ``make handoff`` times each
+is still 13 ps from it at the fast corner, and one file for all corners
+changed the top's worst slack in mode ``func`` by up to 14 ps (top-r11). ``make handoff`` times each
 level in each mode at the slow, typical and fast corners twice. The first
 run reads ``constraints/`` on the final database, and the second reads the
 hand-off netlist, SPEF and resolved SDC in plain ``sta``. The hand-off
