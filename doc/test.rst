@@ -429,8 +429,10 @@ Chains
 
 Chain ``n`` runs from ``scan_in[n]`` through a top segment, the lockup
 latch ``u_lockup<n>`` and chain ``n mod 4`` of lane ``n div 4`` to
-``scan_out[n]``. Each top segment starts in the west column and ends among
-the bus stages of the channel west of its lane. Its last flop is
+``scan_out[n]``. Each top segment starts in the west column, and all but
+those of chains 1 and 2 end among the bus stages of the channel west of
+their lane. The segments of chains 1 and 2 end among the reference
+registers of ``u_ref_dist``. The last flop of a segment is
 ``scan_tail[n]``, which drives the lockup latch. The lengths come from the
 chain-order file and the scan shift simulation of top-r11.
 
