@@ -613,7 +613,7 @@ order, indented by two spaces:
 .. code-block:: text
 
    chain 0 scan_in[0]
-     u_vec_buffer.data_q\[3\]$_DFF_PN0_
+     u_vec_buffer.data_q\[2\]$_DFF_PN0_
      ...
      scan_tail\[0\]$_DFF_P_
      u_lockup0
