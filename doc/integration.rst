@@ -371,15 +371,15 @@ SRAM views state their limit as 6.4e-14 in picofarads. Cell and net delays
 are derated by 5% early and late, and the clock uncertainty is 0.3 ns for
 setup and 0.05 ns for hold.
 
-The mode files are resolved for each corner alone, as sign-off reads
-them. At the top the register clock pin nearest the mean at every corner
-is still 13 ps from it at the fast corner, and one file for all corners
-changed the top's worst slack in mode ``func`` by up to 14 ps (top-r11). ``make handoff`` times each
-level in each mode at the slow, typical and fast corners twice. The first
-run reads ``constraints/`` on the final database, and the second reads the
-hand-off netlist, SPEF and resolved SDC in plain ``sta``. The hand-off
-fails if the worst setup or hold slack of the two differs by more than
-1 ps.
+The mode files are resolved for each corner alone, as sign-off reads them.
+At the top the register clock pin nearest the mean at every corner is
+still 13 ps from it at the fast corner, and one file for all corners
+changed the top's worst slack in mode ``func`` by up to 14 ps (top-r11).
+``make handoff`` times each level in each mode at the slow, typical and
+fast corners twice. The first run reads ``constraints/`` on the final
+database, and the second reads the hand-off netlist, SPEF and resolved SDC
+in plain ``sta``. The hand-off fails if the worst setup or hold slack of
+the two differs by more than 1 ps.
 
 Memory BIST
 -----------
