@@ -439,7 +439,7 @@ standard-cell area, scan flops included:
      - 486.4 um
      - 312
      - 1,186.92 um
-   * - 0.423 mm2 (first synthesis, built in lane-r10)
+   * - 0.423 mm2 (first synthesis, built in lane-r13)
      - 532.0 um
      - 319
      - 1,213.38 um
@@ -450,7 +450,7 @@ from the area of each synthesis. The first synthesis at a gather depth of
 2 gave ``A`` = 423,175 um2 (341,665 um2 of logic, 55,564 um2 for scan
 replacement of 3,828 flops and 25,946 um2 of tie cells), so the band is
 423,175 / (0.52 x 1,589.28) + 20 = 532.0 um, 319 rows (532.90 um), and
-the lane outline is 1,598.88 x 1,213.38 um, as built in run lane-r10.
+the lane outline is 1,598.88 x 1,213.38 um, as built in run lane-r13.
 The floorplan check measures 51.9% utilization in that band. Each extra
 word of
 gather depth adds 512 scan flops (64 bits x 4 banks x 2 layers) of
@@ -464,7 +464,7 @@ its partner on the west edge so that neighbours connect straight across
 the channel. All pins are on Metal3 at band height. At one track
 (0.42 um) per pin the 453 west pins need 190 um. The lane places them two
 tracks (0.84 um) apart, at y = 417.06 to 796.74 um inside the 532.90 um
-band (``mci_lane.lef`` of lane-r10).
+band (``mci_lane.lef`` of lane-r13).
 
 Top
 ~~~
@@ -487,8 +487,8 @@ scan ports run down channel ``ci`` to the south pins below it.
 The die width is rounded up to the 0.48 um site grid. The 40.32 um above
 and below the lane row are the strip and the core inset, placed on the
 0.42 um Metal3 track grid. ``flow/top/die_area.py`` computes all three
-figures from the lane's LEF, and the die of run top-r9 is 7,335.84 x
-1,294.02 um. The lane row of top-r9 is placed one track lower, at
+figures from the lane's LEF, and the die of run top-r11 is 7,335.84 x
+1,294.02 um. The lane row of top-r11 is placed one track lower, at
 y = 39.90 um, which leaves 40.74 um above it. The plan started from a 640 um column, a 20 um east strip
 and the planned lane (1,156.68 um tall), which gave 7,236.00 x 1,237.32
 um.
@@ -504,7 +504,16 @@ take 4 x (118.78 + 20) = 555 um of the column's height. The column is
 720 x 1,270.08 um, and less the four SRAMs with their halos it leaves
 0.57 mm2 for logic.
 
-.. list-table:: Top cells by region, final DEF of top-r9
+Each vector SRAM input is driven by a buffer in the channel of its pair,
+one buffer for every eight pins of a net (``flow/top/sram_edges.tcl``),
+because a driver in the logic band reaches the pins only round a macro.
+The buffers are fixed on the middle rows of the channel so that the
+placer's buffer removal keeps them. There are 188 in top-r11. The SRAM
+outputs are left to the placer, and the ECO puts a buffer beside each
+output pin whose routed load exceeds 48 fF, 75% of the SRAM's 64 fF limit
+(20 pins in top-r11).
+
+.. list-table:: Top cells by region, final DEF of top-r11
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -513,20 +522,22 @@ take 4 x (118.78 + 20) = 555 um of the column's height. The column is
      - Area (um2)
      - Utilization
    * - west column
-     - 9,562
-     - 185,909
-     - 32.5% of 0.57 mm2
+     - 9,577
+     - 187,778
+     - 32.8% of 0.57 mm2
    * - channels and strips
-     - 6,589
-     - 112,146
+     - 4,288
+     - 96,005
      -
    * - all
-     - 16,151
-     - 298,055
+     - 13,865
+     - 283,783
      -
 
 The cells east of the column include the 777 bus flops, the clock trunk
-and its delay cells, the hold buffers of the ECO and the antenna diodes.
+and its delay cells, the station clock trees, hold buffers and 95
+antenna diodes on the top's own nets. The top places no diodes beside the
+lanes' pins, because each lane protects its own inputs.
 The bus has 12 stages of 65 flops, and synthesis removes the exit valid
 flops of three slices because only one ``swb_out_valid`` leaves the
 block.
@@ -583,7 +594,7 @@ die does not balance them. The top is clocked in three parts:
      - Sinks and balance
    * - column tree
      - The tree builder balances the column's registers alone (1,516 in
-       top-r9). Delay cells at its root bring them to the arrival that the
+       top-r11). Delay cells at its root bring them to the arrival that the
        far channel sinks need.
    * - channel trunk
      - Buffers from the clock port through the column, up channel c0 and
@@ -591,9 +602,20 @@ die does not balance them. The top is clocked in three parts:
        lane clock pins, the bus clock gates and valid flops, and the
        lockup latches hang on the spine through delay cells. A lane's pin
        is clocked earlier than the top's registers by its view's internal
-       clock path (1.54 ns slow, 0.73 ns fast), the bus stages at the
-       column's arrival, since they sit on the bus ports, and the lockup
-       latches 0.2 ns ahead.
+       clock path (1.55 ns slow, 0.73 ns fast in lane-r13), the bus
+       stages at the column's arrival, since they sit on the bus ports,
+       and the lockup latches 0.2 ns ahead.
+   * - bus stage trees
+     - Each bus clock gate drives the tree of its 64 data registers. The
+       tree builder builds those of the entry and exit stages in the
+       strips. A station's tree is built again at its registers, a root
+       buffer beside the gate and one leaf buffer for every eight
+       registers, because the tree builder reads the lanes and the
+       channels' blocked ends as one obstruction and puts those buffers on
+       the lane row's north edge, 500 to 700 um from the station. The ECO
+       on the routed layout then measures each stage against the column
+       with sign-off's parasitics and adds delay cells ahead of every gate
+       whose registers run early (16 cells in top-r11).
    * - SRAM branch
      - The vector SRAMs' clock pins, with delay cells until they lead their
        registers as described next.
@@ -700,8 +722,8 @@ segments. With ``L`` scan flops in a lane and ``T`` in the top:
 
 All four lanes are identical and the lane balances its four chains.
 The chain lengths therefore differ only by the rounding of ``T / 16`` and of
-``L / 4``, far inside the 10% limit. With ``L`` = 3,830 (run lane-r10)
-and ``T`` = 2,293 (run top-r9), the chains are 1,099 to 1,102 flops long
+``L / 4``, far inside the 10% limit. With ``L`` = 3,830 (run lane-r13)
+and ``T`` = 2,293 (run top-r11), the chains are 1,099 to 1,102 flops long
 (0.3% apart), and one load takes 1,102 x 40 ns = 44.1 us. The chains are
 listed in :doc:`test`.
 
@@ -727,33 +749,33 @@ buffers and ties.
      - 17,000
      - 21,176
      - 21,176
-     - 30,111
-     - 510,262
-     - lane-r10
+     - 30,469
+     - 512,189
+     - lane-r13
    * - four lanes
      - 68,000
      - 84,704
      - 84,704
-     - 120,444
-     - 2,041,048
-     - lane-r10
+     - 121,876
+     - 2,048,755
+     - lane-r13
    * - ``mci_top`` own logic
      - 12,000
      - 12,000
      - 6,636
-     - 16,151
-     - 298,055
-     - top-r9
+     - 13,865
+     - 283,783
+     - top-r11
    * - total
      - 80,000
      - 96,704
      - 91,340
-     - 136,595
-     - 2,339,103
+     - 135,741
+     - 2,332,538
      -
 
 Placed cells also count the clock trees, the buffers of timing repair and
-of the hold ECO, tie cells and antenna diodes. The lane has 3,830 registers
+of the top's ECO, tie cells and antenna diodes. The lane has 3,830 registers
 and the top 2,309, all of them on the scan chains but the top's 16 lockup
 latches.
 
@@ -763,15 +785,15 @@ per lane at depth 2, and a typical-Liberty synthesis gave 16,585, 18,293
 and 18,814 cells at depths 2, 3 and 4. Depth 2 is the module default and
 the smallest depth that the requirements accept, so no setting brings the
 lane nearer the 17,000 of the plan. The planned lane size is therefore
-corrected to the lane at depth 2, 21,176 cells (run lane-r10). The top's
-own logic is 6,636 cells (run top-r9), about half the planned 12,000. Its
+corrected to the lane at depth 2, 21,176 cells (run lane-r13). The top's
+own logic is 6,636 cells (run top-r11), about half the planned 12,000. Its
 plan stays as it was, and no logic is added to reach it.
 
 Known risks
 -----------
 
 The requirements name three risks. Each is listed here with how it came
-out in runs lane-r10 and top-r9.
+out in runs lane-r13 and top-r11.
 
 SRAM pin edges
 ~~~~~~~~~~~~~~
@@ -785,9 +807,9 @@ are tied. Both ports therefore reach the same edge, and the orientation
 (even banks R0 above the band, odd banks MX below it) turns every edge
 toward the band.
 
-The lane's global routing ended with no overflow, at 55.5% of the Metal2,
-53.7% of the Metal3, 13.6% of the Metal4 and 40.0% of the Metal5
-capacity left after blockages (``5_1_grt.log`` of lane-r10). Detailed
+The lane's global routing ended with no overflow, at 55.7% of the Metal2,
+53.8% of the Metal3, 13.9% of the Metal4 and 40.1% of the Metal5
+capacity left after blockages (``5_1_grt.log`` of lane-r13). Detailed
 routing left 0 violations, and DRC is clean. The table gives the signal
 wire in strips along the pin edges of the routed layouts, as a share of
 the tracks in each strip. Supply straps are not counted.
@@ -802,36 +824,36 @@ the tracks in each strip. Supply straps are not counted.
      - Metal4
      - Metal5
    * - lane banks, halo (0 to 10 um)
-     - 14.7 to 15.6
-     - 7.7 to 13.1
-     - 3.9 to 4.6
-     - 0.0 to 0.3
+     - 14.5 to 15.6
+     - 7.8 to 13.0
+     - 3.9 to 4.7
+     - 0.0 to 1.0
    * - lane banks, 10 to 30 um
-     - 11.1 to 13.8
-     - 15.8 to 25.1
+     - 10.9 to 13.6
+     - 15.6 to 24.9
      - 5.6 to 5.9
-     - 5.3 to 12.2
+     - 5.0 to 12.6
    * - vector SRAMs, halo (0 to 10 um)
-     - 18.6 to 20.6
-     - 9.1 to 43.4
-     - 0.2 to 1.5
-     - 2.3 to 33.2
+     - 19.0 to 20.0
+     - 4.5 to 40.5
+     - 0.1 to 1.0
+     - 0.0 to 21.8
    * - vector SRAMs, 10 to 30 um
-     - 9.8 to 16.6
-     - 27.8 to 50.6
-     - 0.1 to 3.1
-     - 0.0 to 35.9
+     - 12.5 to 21.8
+     - 3.6 to 52.1
+     - 0.0 to 2.0
+     - 0.0 to 28.8
 
-The lane figures come from the final DEF of lane-r10 and the vector
-SRAMs' from the final DEF of top-r9, where ``u_vrow1`` is the busiest.
-The top's global routing also ended with no overflow (27.9% of Metal2 and
-29.0% of Metal3). No pin edge of either level runs short of tracks.
+The lane figures come from the final DEF of lane-r13 and the vector
+SRAMs' from the final DEF of top-r11, where ``u_vrow1`` is the busiest.
+The top's global routing also ended with no overflow (27.4% of Metal2 and
+28.1% of Metal3). No pin edge of either level runs short of tracks.
 
 Search-window bus
 ~~~~~~~~~~~~~~~~~
 
 The bus crosses the lane row in the four channels and not over the
-lanes. In top-r9 every channel is 40.00 um wide (lanes of 1,598.88 um on
+lanes. In top-r11 every channel is 40.00 um wide (lanes of 1,598.88 um on
 a pitch of 1,638.88 um). The final DEF places the stages as follows, with
 cell origins in um:
 
@@ -852,17 +874,27 @@ cell origins in um:
      - south strip, over 380 um around the channel in x
      - 11.3 to 18.9
 
+Each station's clock tree stays at its registers. In top-r11 every
+station's gate is 13.6 um from the centre of its 64 registers' clock
+pins, and no tree buffer stands more than 16.2 um from the centre of its
+own loads (``make top-stations``, which allows 50 um).
+
 The latency is four cycles from the estimator's launch to the receiver's
 capture. Every bench run checks that ``swb_out`` equals ``swb_in`` of three
 edges earlier and that ``swb_out_data`` holds while ``swb_out_valid`` is 0.
 The ``workload`` run checks 43,440 words, and all 11 runs pass on the RTL
 and on the synthesized and final netlists of both levels (sign-off
-``bench`` and ``gatesim``). The bus carries the block's worst setup path,
-``swb_in_valid`` into the clock gate of ``u_swb3_entry`` at +0.641 ns
-(slow), and its worst hold path, ``swb_out_data[149]`` at +0.069 ns
-(fast). The skew of the port registers is 0.426 ns at slow against 0.5 ns,
-and the worst clock slew is 138.2 ps at typ against 150 ps, at a station
-(top-r9 sign-off).
+``bench`` and ``gatesim``). The bus's worst setup path is
+``swb_in_valid`` into ``u_swb3_entry.valid_out`` at +0.962 ns (slow).
+Its worst hold path is the scan input of ``u_swb3_station.data_out[0]``
+at +0.045 ns (fast), and its worst output hold is
+``swb_out_data[56]`` at +0.064 ns (fast). The block's worst paths lie
+elsewhere, a setup path into ``u_vec_buffer.carry_word[7]`` at +0.060 ns
+(slow) and a hold path from ``ref_next_data[14]`` at +0.001 ns (fast).
+The skew of the port registers is 0.459 ns at slow against
+0.5 ns, the largest at ``u_swb3_entry``. The worst clock slew is 98.1 ps
+at typ against 150 ps, at a capture register of ``u_vrow3`` (top-r11
+sign-off).
 
 Matte recursion
 ~~~~~~~~~~~~~~~
@@ -870,8 +902,8 @@ Matte recursion
 The recursion register ``u_matte.state`` (16 bits) closes its loop in one
 cycle through a subtract, the programmable shift and an add. The
 per-endpoint slacks of the lane's sign-off timing run give its worst
-setup path into ``u_matte.state[14]``, from ``u_matte.state[2]`` at slow
-and fast and from ``u_matte.state[0]`` at typ:
+setup path into ``u_matte.state[14]``, from ``u_matte.state[1]`` at slow
+and typ and from ``u_matte.state[2]`` at fast:
 
 .. list-table::
    :header-rows: 1
@@ -881,14 +913,14 @@ and fast and from ``u_matte.state[0]`` at typ:
      - slow
      - typ
      - fast
-   * - matte recursion, lane-r10
-     - +3.120
-     - +5.584
-     - +6.986
-   * - worst path of the lane, lane-r10
-     - +0.552
-     - +2.70
-     - +3.41
+   * - matte recursion, lane-r13
+     - +3.110
+     - +5.581
+     - +6.985
+   * - worst path of the lane, lane-r13
+     - +0.530
+     - +2.835
+     - +3.487
 
 The figures are in ``build/signoff/mci_lane/timing/func/CORNER/sta.tsv``.
 The loop keeps about a third of the period at slow, so the one-cycle

@@ -7,7 +7,7 @@ read it through the register port. The logic is tested by full scan
 through 16 chains, each of which passes through a segment of top flops,
 a lockup latch and one chain of a lane. The SRAMs are black boxes for
 scan. Ports and registers are defined in :doc:`interface`, and the
-figures below come from run lane-r10 (the lane) and run top-r9 (the top)
+figures below come from run lane-r13 (the lane) and run top-r11 (the top)
 unless a table names another source.
 
 Memory BIST
@@ -124,14 +124,14 @@ at each end make up the rest of the measured time.
      - Source
    * - BIST time, write of ``BIST_CTRL`` to done read
      - 10,298 cycles (101.7 us at 101.25 MHz)
-     - bench run ``bist``, sign-off ``bench_bist_cycles`` of top-r9 and
-       lane-r10
+     - bench run ``bist``, sign-off ``bench_bist_cycles`` of top-r11 and
+       lane-r13
    * - Limit
      - 20,000 cycles
      - the specification's
    * - Clock
      - 9.876 ns, timed in mode ``bist``
-     - setup +0.641 ns slow, hold +0.069 ns fast (top-r9)
+     - setup +0.060 ns slow, hold +0.001 ns fast (top-r11)
 
 Fail bits
 ~~~~~~~~~
@@ -320,12 +320,12 @@ streams.
    * - all three
      - synthesized and final netlist of ``mci_top`` (lanes in RTL)
      - pass from three random starts and from all ones, 10,298 cycles
-       in ``bist``, 0x10400 with the fault (sign-off ``gatesim``, top-r9)
+       in ``bist``, 0x10400 with the fault (sign-off ``gatesim``, top-r11)
    * - all three
      - synthesized and final netlist of ``mci_lane`` in the RTL top
      - pass from three random starts and from all ones, 10,298 cycles
        in ``bist``, 0x10400 with the fault (sign-off ``gatesim``,
-       lane-r10)
+       lane-r13)
 
 The netlist runs use cells without delay. Note the following gaps:
 
@@ -396,25 +396,25 @@ counted from the mean clock arrival at the top's registers.
      - fast
      - Source
    * - ``mci_top`` setup
-     - +17.693
-     - +18.515
-     - +18.974
-     - top-r9 sign-off
+     - +17.859
+     - +18.606
+     - +19.033
+     - top-r11 sign-off
    * - ``mci_top`` hold
-     - +0.226
-     - +0.167
-     - +0.069
-     - top-r9 sign-off
+     - +0.195
+     - +0.102
+     - +0.001
+     - top-r11 sign-off
    * - ``mci_lane`` setup
-     - +28.281
-     - +28.834
-     - +29.138
-     - lane-r10 sign-off
+     - +28.243
+     - +28.813
+     - +29.126
+     - lane-r13 sign-off
    * - ``mci_lane`` hold
-     - +0.322
-     - +0.157
-     - +0.068
-     - lane-r10 sign-off
+     - +0.344
+     - +0.171
+     - +0.078
+     - lane-r13 sign-off
 
 Capture is not timed as a mode of its own. Its paths are the functional
 ones, which ``func`` times at 9.876 ns, so apply the capture pulse at the
@@ -429,10 +429,12 @@ Chains
 
 Chain ``n`` runs from ``scan_in[n]`` through a top segment, the lockup
 latch ``u_lockup<n>`` and chain ``n mod 4`` of lane ``n div 4`` to
-``scan_out[n]``. Each top segment starts in the west column and ends among
-the bus stages of the channel west of its lane. Its last flop is
+``scan_out[n]``. Each top segment starts in the west column, and all but
+those of chains 1 and 2 end among the bus stages of the channel west of
+their lane. The segments of chains 1 and 2 end among the reference
+registers of ``u_ref_dist``. The last flop of a segment is
 ``scan_tail[n]``, which drives the lockup latch. The lengths come from the
-chain-order file and the scan shift simulation of top-r9.
+chain-order file and the scan shift simulation of top-r11.
 
 .. list-table::
    :header-rows: 1
@@ -450,8 +452,8 @@ chain-order file and the scan shift simulation of top-r9.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - 1,100
-     - 143 (35)
+     - 1,099
+     - 142 (35)
      - ``u_lockup0``
      - ``u_lane0``
      - 0
@@ -459,8 +461,8 @@ chain-order file and the scan shift simulation of top-r9.
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - 1,101
-     - 143 (31)
+     - 1,102
+     - 144 (42)
      - ``u_lockup1``
      - ``u_lane0``
      - 1
@@ -469,7 +471,7 @@ chain-order file and the scan shift simulation of top-r9.
      - ``scan_in[2]``
      - ``scan_out[2]``
      - 1,100
-     - 143 (34)
+     - 143 (23)
      - ``u_lockup2``
      - ``u_lane0``
      - 2
@@ -611,7 +613,7 @@ order, indented by two spaces:
 .. code-block:: text
 
    chain 0 scan_in[0]
-     u_vec_buffer.data_q\[3\]$_DFF_PN0_
+     u_vec_buffer.data_q\[2\]$_DFF_PN0_
      ...
      scan_tail\[0\]$_DFF_P_
      u_lockup0
@@ -655,10 +657,10 @@ Black boxes, non-scan cells and X sources
 
 The SRAMs' ``A_DOUT`` pins are the only X sources in capture. In the
 final netlists every ``A_DOUT`` bit drives the D pin of its own capture
-register and nothing else (in the top, 92 of the 192 bits pass one
-buffer on the way). The search-window bus stages, the capture registers,
-``lane_id_q`` and the tail flops have no reset, which does not matter for
-scan because each of them is loaded by the shift.
+register and nothing else (in the top, 111 of the 192 bits pass one to
+three buffers on the way). The search-window bus stages, the capture
+registers, ``lane_id_q`` and the tail flops have no reset, which does not
+matter for scan because each of them is loaded by the shift.
 
 Shift simulation
 ~~~~~~~~~~~~~~~~
@@ -678,6 +680,6 @@ simulation (Icarus Verilog, 40 ns clock, 1 ns on each register output).
    scan_shift_sim: 16 chains of 1099 to 1102 flops shifted the pattern intact
    SCAN_SHIFT_SIM PASS
 
-This passed on the final databases of top-r9 (``make top-scan``, the
-antenna ECO's ``6_final.odb``) with the lane of lane-r10. The simulation
+This passed on the final databases of top-r11 (``make top-scan``, the
+antenna ECO's ``6_final.odb``) with the lane of lane-r13. The simulation
 shifts only. It does not simulate a capture.
