@@ -116,39 +116,6 @@ if {$stages != 12} {
 }
 puts "eco: $delays delay cells ahead of the bus clock gates"
 
-# Bring each lane's registers to the column's clock arrival
-# A lane's registers are clocked at its pin's arrival plus its view's
-# internal clock path. The trunk error above left the far lanes early too:
-# u_lane3 ran 0.425 ns ahead of the top's mean in flat timing, against 0.3.
-set internal [lane_view_latency slow]
-set lanes 0
-foreach lane [$block getInsts] {
-  if {[[$lane getMaster] getName] ne "mci_lane"} {
-    continue
-  }
-  incr lanes
-  set name [$lane getName]
-  set arrival [expr {[clock_arrival [get_pins $name/clk] slow] + $internal}]
-  lassign [[$lane findITerm clk] getAvgXY] found x y
-  set position 0
-  foreach master [delay_cells [expr {$column - $arrival}]] {
-    insert_buffer -buffer_cell $master -load_pins [get_pins $name/clk] \
-      -location [list [expr {$x / double($dbu) - 10.0 - 5.0 * $position}] [expr {$y / double($dbu)}]] \
-      -buffer_name ${name}_clk_eco -net_name ${name}_clk_eco_net
-    incr position
-  }
-  puts [format "eco: %s registers at %.3f ns, column at %.3f ns, %d delay cells ahead of its clock pin" $name $arrival $column $position]
-}
-if {$lanes != 4} {
-  error "eco: found $lanes lanes, expected 4"
-}
-
-# Read the constraints again, so that the port budgets count from the
-# balanced mean arrival. With the budgets of the unbalanced tree, hold
-# repair left an input port path at +0.001 ns at sign-off.
-source $::env(TOP_FLOW_SDC)
-set_propagated_clock [all_clocks]
-
 # Buffer SRAM inputs with a slow transition beside the pin
 # Where an SRAM's driver sits on the far side of the macro, the routed wire
 # goes round it, and the placer's straight-line estimate missed that. Such a
