@@ -116,9 +116,9 @@ is not yet in place.
      - major
      - The SRAM clock runs ahead of the capture registers by at least
        0.85 ns at the slow corner (about 0.42 ns at the fast corner).
-     - lane sign-off hold at both corners (run lane-r10, +0.068 ns at
-       fast) and ``scripts/macro_margin.sh`` (lane-r10 1.015 ns once
-       ``lane_id`` is registered in the lane, top-r9 3.471 ns)
+     - lane sign-off hold at both corners (run lane-r13, +0.078 ns at
+       fast) and ``scripts/macro_margin.sh`` on sign-off's parasitics
+       (lane-r13 0.530 ns, top-r11 1.449 ns)
    * - DR-11
      - A lane of 1,600 x 1,130 um less four SRAMs and their 10 um halos
        leaves 0.707 mm2, so 52% allows 0.368 mm2 of cells against an

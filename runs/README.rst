@@ -245,10 +245,64 @@ tool on extracted parasitics.
      - 0
      - clean (density not checked)
      - 512,189
+   * - top-p2
+     - top
+     - flow of ``079eb23`` on lane-r12's views, with the top's lane-pin diodes; stopped after global routing
+     - +0.256 (after tree)
+     - 0 (after tree)
+     - -2.282 after global routing, 744 hold buffers
+     - 0 after 45 rounds
+     - not run
+     - not recorded
+   * - top-p3
+     - top
+     - no lane-pin diodes, station trees, SRAM edge buffers (``0bed6c2``); routed, sign-off without ECO fixes
+     - -0.146
+     - -0.206
+     - -0.004 (fast)
+     - 0 after 21 rounds
+     - 0 (router); deck stopped
+     - 285,590
+   * - lane-r13
+     - lane
+     - first closing run (``044ff14``), same layout as lane-r12, SIGNOFF PASS, also with ``--release``
+     - +0.530
+     - 0
+     - +0.078 (fast)
+     - 0
+     - clean (density not checked)
+     - 512,189
+   * - top-r11
+     - top
+     - first closing run, SIGNOFF PASS, also with ``--release``; flat timing failed
+     - +0.060
+     - 0
+     - +0.001 (fast); flat -0.068
+     - 0 after 21 rounds
+     - clean (590 rules)
+     - 283,783
+   * - lane-r14
+     - lane
+     - second closing run (``be46c40``), same layout as lane-r13, SIGNOFF PASS, also with ``--release``
+     - +0.530
+     - 0
+     - +0.078 (fast)
+     - 0
+     - clean (density not checked)
+     - 512,189
+   * - top-r12
+     - top
+     - second closing run with the lanes' clock balanced in the ECO, SIGNOFF PASS, also with ``--release``; flat timing failed; not kept
+     - +0.060
+     - 0
+     - +0.0003 (fast); flat -0.169
+     - 0 after 21 rounds
+     - clean (590 rules)
+     - 283,828
 
 Layout pictures: ``mci_lane_placed.png`` (lane-r4), ``mci_lane_routed.png``
 (lane-r10), ``mci_top_placed.png`` (top-p1), ``mci_top_cts.png`` (top-r1,
-after the clock tree) and ``mci_top_routed.png`` (top-r9).
+after the clock tree) and ``mci_top_routed.png`` (top-r11).
 
 Records:
 
@@ -274,30 +328,38 @@ Records:
 * :doc:`top-r10` the closing run: lane-r11 signed off, the top stopped
 * :doc:`lane-antenna2` the lane's last antenna misses (3-thread experiment)
 * :doc:`lane-r12` the lane of the current flow, signed off with every own check
+* :doc:`top-r11` the top's lane-pin diodes as the cause of top-r10's hold
+  failure, station trees, SRAM edge buffers, the ECO's fixes, and the
+  release run (lane-r13, top-r11)
+* :doc:`top-r12` the lanes' clock balanced in the ECO (not kept)
 * :doc:`checks` the project's own checks on planted faults
 
 Open items
 ----------
 
-The last signed-off top is top-r9, which holds lane-r10. The lane of the
-current flow, lane-r12, signs off alone with ``--release`` and passes
-every own check of the lane, but no top has been built with it.
+Release 1.0 is the closing run top-r11 with lane-r13 (commit ``044ff14``).
+Both levels give SIGNOFF PASS, plain and with ``--release``, and the
+strict antenna count finds 0 markers on both GDS.
 
-* The top does not yet build with the new lane (:doc:`top-r10`, built
-  with lane-r11). After global routing, hold repair inserted 890 buffers
-  round bus station 1 and detailed placement failed (DPL-0036). The
-  station's gated clock tree, which the tree builder puts 500 to 700 um
-  from its registers, is the first suspect (:doc:`top-floorplan`).
-* Strict antenna count: top-r9 marks 7 nets at 206.6 to 417.5, with
-  lane-r10 inside. lane-r12 alone marks none.
-* Vector SRAM input slew is repaired by the hold ECO's buffers at the
-  pins, not in the floorplan. The attempt in :doc:`top-floorplan` did not
-  route.
+* Flat timing fails: -0.068 ns of hold at fast on ``ref_next_data[14]``
+  to ``u_ref_dist.u_next.data_q[14]`` (sign-off, with the lanes' views,
+  +0.001 ns), and ``u_lane3`` runs 0.425 ns ahead of the top's mean at
+  slow, over 0.3 ns. The trunk is balanced by delay cells set on the
+  placement's estimate, not by equal cells and wire (:doc:`top-r11`,
+  :doc:`top-r12`).
+* The bad-input checks show 9 of 10 planted faults: the flat-timing case
+  cannot show its fault while the good design misses hold there.
+* The top's margins are thin: setup +0.060 ns at slow in ``u_vec_buffer``,
+  hold +0.001 ns at fast on an input port.
+* SRAM outputs with a heavy load are buffered by the ECO (20 in top-r11),
+  not in the floorplan.
+* The antenna ECO's mapping of markers to lane inputs is kept, though it
+  found nothing in top-r11.
 * Each bus register gets a tie cell of its own for its unused reset pin.
 * Mutant survivors that the top cannot reach are listed with their
   reasons in the design review: the halt's clear of ``rec_valid`` in the
   lane, a ``lane_id_q`` bit stuck at its strap, and ``dist_tick`` and
   ``carry_step`` changed during a halt in ``mci_vec_buffer``.
-* The top's sign-off runs DRC with the main rule set only. The extra sets
-  passed on top-r6 (all 862 rules, 8,801 s) and were not run on top-r9.
-* No release run has been made on a top.
+* The top's sign-off runs DRC with the main rule set only (590 rules); a
+  release of over 10,000 cells leaves the extra sets out. They passed on
+  top-r6 (all 862 rules).

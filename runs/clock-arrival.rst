@@ -307,3 +307,32 @@ The latency figures are rise arrivals only. The report runs in mode
 table between the levels. A missing report fails ``flat_timing.sh``, but
 the spread itself is reported and not judged, because the specification
 sets no limit on flat arrival.
+
+Closing run top-r11
+-------------------
+
+``make flat-timing`` in the closing run (top-r11 with lane-r13, commit
+``044ff14``) measured the lanes' registers against the mean of the top's
+own. The station trees, the SRAM edge buffers and the ECO's stage
+balancing changed the top, and the far lanes now run early at slow, over
+the 0.3 ns of the clock plan, so the check fails:
+
+.. code-block:: text
+
+   flat_timing: each lane's registers against the mean of the top's own, in ns
+       slow   u_lane0  mean +0.204 max +0.230
+       slow   u_lane1  mean -0.026 max +0.000
+       slow   u_lane2  mean -0.153 max -0.128
+       slow   u_lane3  mean -0.425 max -0.399
+       fast   u_lane0  mean +0.023 max +0.041
+       fast   u_lane1  mean -0.054 max -0.035
+       fast   u_lane2  mean -0.103 max -0.084
+       fast   u_lane3  mean -0.199 max -0.181
+   flat_timing: u_lane3 runs -0.425 ns (latest -0.399) from the top's mean at the slow corner, over 0.3 ns
+
+The insertion delay to the lanes' registers was 5.454, 5.225, 5.097 and
+4.825 ns at slow and 2.340, 2.264, 2.215 and 2.119 ns at fast (``u_lane0``
+to ``u_lane3``), against 5.250 and 2.318 ns for the top's own registers.
+Every path between the levels kept positive slack, the least 0.128 ns of
+hold from ``u_lane0`` into the top at fast. Delay cells at the lanes'
+clock pins overshot (:doc:`top-r12`), so the trunk is not yet balanced.

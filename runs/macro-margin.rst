@@ -235,3 +235,23 @@ Not checked
 The script times the slow corner only, as the rule asks. The sign-off
 runs were not repeated. The before figures are those of the top-r9
 record, not a new run of the old script.
+
+Closing run top-r11
+-------------------
+
+``make lane-margin`` and ``make top-margin`` in the closing run (lane-r13
+and top-r11, commit ``044ff14``), on sign-off's layout, slow SPEF, views
+and SDC:
+
+.. code-block:: text
+
+   MACRO_MARGIN_MODE func PASS worst 0.530 parasitics sign-off slow (lane.spef)
+   MACRO_MARGIN_MODE bist PASS worst 2.351 parasitics sign-off slow (lane.spef)
+   macro_margin: worst func slack 1.449 ns, from u_vec_buffer.write_valid$_DFF_PN0_/Q to u_vec_buffer.u_vrow0.g_size.u_sram.u_macro/A_ADDR[0]
+   MACRO_MARGIN_MODE func PASS worst 1.449 parasitics sign-off slow (top.spef)
+   MACRO_MARGIN_MODE bist PASS worst 3.468 parasitics sign-off slow (top.spef)
+
+The lane is unchanged from lane-r12. The top's worst SRAM path fell from
+3.248 ns (top-r9) to 1.449 ns: ``write_valid`` now drives the address of
+``u_vrow0`` through the SRAM edge buffers in the north SRAM channel. Its
+nine next paths run to the same SRAM's address pins.
