@@ -168,6 +168,87 @@ is not yet in place.
        accepted and travel with each line start of that frame.
      - bench run ``regs``
 
+Review of ECO 1
+---------------
+
+ECO 1 lets ``ACTIVE_LINES`` and ``FRAME_LINES`` be written while the
+streams run (see "Where requests meet" in the interface specification).
+Its plan was reviewed in the same way. The fix departs from the plan in
+one place, found while the RTL was written (ECO1-5), so the patched RTL is
+reviewed once more before the database ECO. The patch is ``eco/rtl.patch``,
+and ``make eco1-bench`` runs the bench on the patched copy. The runs that
+cover ECO1-1 to ECO1-3 on both releases are not yet part of the bench, so
+those rows are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - ECO1-1
+     - ``ACTIVE_LINES`` is written from 1,080 to 720 in line 800. Line 801
+       is decided inactive, so block row 100 is never freed. The streams
+       end at their current row and prime the next frame, which starts
+       with block row 100 of the old frame at line 0 and keeps a 32-line
+       lag in every later frame. No counter shows it. ``FRAME_LINES``
+       written to 750 while ``ACTIVE_LINES`` is 1,080 cuts the frame at
+       the tick in the same way.
+     - critical
+     - ``mci_ref_dist`` keeps a frame copy of both registers, loaded at
+       every frame-timer tick and in every cycle in which the timer waits
+       for a first frame. The line decision, the tick, the link's ``LAST``
+       and the three streams' frame ends and row limits read the copy. The
+       frame-end compares use ``>=`` as a guard.
+     - open: a bench run that lowers the value mid-frame and compares
+       every pixel of the next two frames with the model, failing on
+       release 1.1
+   * - ECO1-2
+     - ``ACTIVE_LINES`` is written from 720 to 1,080 in line 800 of a
+       1,125-line frame. ``rendering`` is still 1, so lines 801 to 1,079
+       start, render into blanking from rows never written, and free 35
+       block rows of the next frame. ``LATE_COUNT`` stays 0.
+     - critical
+     - The frame copy of ECO1-1.
+     - open: a bench run that raises the value in blanking, checks that no
+       line starts in blanking and compares the next frame with the model
+   * - ECO1-3
+     - A lower value is visible in cycle 1,496 of line 790. Line 791 was
+       decided active with the old value, but ``LAST`` takes the new one,
+       so line 791 is clamped to row 719, whose window slot holds row 799.
+     - moderate
+     - ``LAST`` comes from the frame copy.
+     - open: the run of ECO1-1 with the write placed in the cycles around
+       the line decision (cycle 1,494)
+   * - ECO1-4
+     - The ``[frozen]`` table keeps placement and clock tree, but the ECO
+       adds registers (new clock sinks), maybe a clock buffer, and removes
+       the replaced compare cells, and each fails those checks.
+     - moderate
+     - The new registers, any new clock buffer and the removed cells are
+       listed under ``except`` in the ECO's sign-off configuration,
+       generated from the patch, with a reason.
+     - open: the ECO's sign-off run
+   * - ECO1-5
+     - ``ACTIVE_LINES`` is 24 and is written to 16 in frame 4. The vector
+       source runs up to four block rows ahead, so it delivers both block
+       rows of frame 5 during the blanking of frame 4. With only the frame
+       copy, the vector stream compares them against 24, goes on to take
+       frame 6's first words as row 2 of frame 5, and is shifted against
+       the timer from then on. Any change to or from 16 to 32 lines fails
+       in this way. The case was found by reading the RTL and has not yet
+       been shown by a run.
+     - major
+     - ``mci_vec_buffer`` counts the frames that the vector stream has
+       begun and the timer has not started (``ahead``, 2 bits). A frame
+       ahead of the timer ends with the written value, which the timer's
+       copy takes at that frame's tick. Once the timer has started the
+       stream's frame, the copy holds.
+     - open: a bench run with frames of 24 and 16 lines
+
 Equivalent mutants
 ------------------
 

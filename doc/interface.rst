@@ -557,8 +557,33 @@ Where requests meet
        applies to that whole frame, carry-in included. Write it before the
        source sends the frame's first block word.
    * - ``ACTIVE_LINES`` or ``FRAME_LINES`` written while streams run
-     - The new value applies from the next cycle, so the frame in progress
-       mixes the old and new values. Write them before the sources start.
+     - The register reads back the written value at once. The line timer
+       keeps a copy of both values for each frame, which it loads at every
+       frame tick and in every cycle in which it waits for a first frame.
+       The new values therefore apply whole from the first frame that the
+       timer starts after the write, and the frame in progress ends with
+       the values that it started with. This holds for a lower or higher
+       value written in an active line, in blanking, in the cycle of a row
+       end, a frame tick or a line decision (line cycle 1,494), while the
+       timer waits for its first frame, and during BIST. The sources must
+       send that frame and the later ones with the new row count. This is
+       release 1.2 (ECO 1). In release 1.1 the new value applies from the
+       next cycle: a lower ``ACTIVE_LINES`` below a stream's row stops
+       that stream until a reset or a BIST run, a lower value cuts the
+       frame, a higher value in blanking reopens it, and the vector rows
+       are then shifted against the timer in every later frame. With
+       release 1.1, write both registers only before the sources start.
+   * - A vector frame taken ahead of the timer
+     - The vector source can run up to four block rows ahead, so a frame
+       of 32 lines or fewer can be complete before its tick. Such a frame
+       ends with the value as written when its last block row is
+       accepted. A write after that point is not seen by that frame, so
+       change the value before the vector source sends the frame's last
+       block row.
+   * - A source still in its frame at the tick that starts the next one
+     - The stream ends that frame with the new frame's values, at the
+       first row end at or past the last row. The late lines are counted
+       in ``LATE_COUNT``.
    * - A counter is cleared in the cycle in which it increments
      - The clear wins and the increment is lost.
    * - ``STANDIN_COUNTN`` read

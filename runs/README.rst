@@ -382,6 +382,8 @@ Records:
 * :doc:`top-r13` the closing run of the balanced trunk (lane-r15,
   top-r13) and its repeat (lane-r16, top-r14)
 * :doc:`checks` the project's own checks on planted faults
+* :doc:`eco1` ECO 1's patched RTL, and release 1.1 rebuilt on a new
+  machine at ``14a22ec`` with the same figures
 
 Open items
 ----------
@@ -410,3 +412,7 @@ and the strict antenna count finds 0 markers on both GDS.
   (top-r13), against 150 ps.
 * ``tests/checks/bad_inputs.sh`` repeats six lines of its first
   flat-timing case in the second (a shape that ``duplicates`` lists).
+* ECO 1 (release 1.2) has its patched RTL only: the failing bench runs,
+  a second review, the database ECO, its sign-off and the release are
+  open, and survivor 99 of the patched top needs a bench run (see
+  :doc:`eco1`).

@@ -28,6 +28,18 @@ misjudged. Later commits change records and documents only. Release 1.0
 (commit `044ff14`, runs lane-r13 and top-r11) failed flat timing across
 the hierarchy.
 
+## ECO 1 (release 1.2, in progress)
+
+ECO 1 lets `ACTIVE_LINES` and `FRAME_LINES` be written while the streams
+run: the new values apply whole from the first frame that the timer
+starts after the write. The RTL change is `eco/rtl.patch`, which
+`make eco1-src` applies to a copy in `build/eco1/src`, so `make signoff`
+still rebuilds release 1.1. The bench passes on the patched copy, and CI
+runs sign-off's lock, design, bench, coverage and mutants on it
+(`make eco1-signoff-rtl`). The failing runs on release 1.1, the database
+ECO, its sign-off and release 1.2 are open (`runs/eco1.rst`). Release 1.1
+was rebuilt at commit `14a22ec` on a new machine with the same figures.
+
 ## Targets
 
 | Target | Limit | Measured | Source |
@@ -107,6 +119,9 @@ Open (also in `runs/README.rst`):
 * The top's clock slew at typ rose from 98.1 to 117.8 ps (limit 150 ps).
 * `tests/checks/bad_inputs.sh` repeats six lines of its first flat-timing
   case in the second (a shape that `duplicates` lists).
+* ECO 1: the failing bench runs, a second review of the patch, the
+  database ECO, its sign-off and release 1.2. The patched top has a new
+  mutant survivor (99) that needs a bench run.
 
 **RTL freeze** is declared at commit `992237d`. Later RTL changes need a
 reason from a report, a review or a failing test. None was made since.
@@ -135,7 +150,9 @@ simulation, `signoff run --only lock,design,bench,coverage,mutants` on
 `mci_top` and `--only lock,design,bench` on `mci_lane`, the lane flow
 through placement, the floorplan and scan target check, the scan shift
 simulation of the placed lane, and `signoff run --early` on the placed
-lane and on the synthesized top. It takes 11 to 15 minutes.
+lane and on the synthesized top. It also runs `--only
+lock,design,bench,coverage,mutants` on the patched top of ECO 1
+(`signoff/mci_top_eco1.toml`).
 
 `make signoff` rebuilds both levels from a clean checkout. It builds the
 lane to GDS and views, then runs the lane's sign-off and release runs
