@@ -174,8 +174,10 @@ Review of ECO 1
 ECO 1 lets ``ACTIVE_LINES`` and ``FRAME_LINES`` be written while the
 streams run (see "Where requests meet" in the interface specification).
 Its plan was reviewed in the same way. The fix departs from the plan in
-one place, found while the RTL was written (ECO1-5), so the patched RTL is
-reviewed once more before the database ECO. The patch is ``eco/rtl.patch``,
+one place, found while the RTL was written (ECO1-5), so the patched RTL was
+reviewed once more before the database ECO. That review found ECO1-6 to
+ECO1-9 by reading the RTL, without simulation. The patch does not yet meet
+the requirement, and the database ECO waits for its fix. The patch is ``eco/rtl.patch``,
 and ``make eco1-bench`` runs the bench on the patched copy. The runs that
 cover ECO1-1 to ECO1-3 on both releases are not yet part of the bench, so
 those rows are open.
@@ -248,6 +250,47 @@ those rows are open.
        copy takes at that frame's tick. Once the timer has started the
        stream's frame, the copy holds.
      - open: a bench run with frames of 24 and 16 lines
+   * - ECO1-6
+     - Second review of the patch. ``ACTIVE_LINES`` is 16 and the vector
+       stream has ended frame N+1 with 2 block rows before its tick. A
+       write of 24 in frame N then gives the timer 3 block rows for N+1,
+       the third of which is N+2's row 0, and every later frame is one
+       block row off. The same holds for the first frame after a reset or
+       BIST.
+     - critical
+     - Open. Proposed: the vector stream takes no more than block row 0
+       of a frame that the timer has not started, as the reference
+       streams take only rows 0 to 8, so every frame end is decided after
+       the copy is loaded. ``ahead`` and the live-value select then go.
+       This changes the line schedule of the interface and needs review.
+     - open
+   * - ECO1-7
+     - Second review of the patch. ``ACTIVE_LINES`` is 1,080 and the
+       vector stream has taken block rows 0 to 2 of frame N+1 in the
+       blanking of frame N. A write of 16 at line 1,100 ends N+1 after 4
+       block rows at the guard, while the timer reads 2, so N+2 starts on
+       N+1's rows 2 and 3. The plan's version fails in the same way.
+     - critical
+     - Open. The fix of ECO1-6 covers it.
+     - open
+   * - ECO1-8
+     - Second review of the patch. The copy loads at every tick, also at
+       a tick that starts no frame because a source is late. A stream
+       still in its frame then ends it with the new value. A higher value
+       takes rows of the next frame, a lower one leaves rows unwritten,
+       and the streams stay shifted until BIST.
+     - major
+     - Open. Proposed: load the copy only at a tick that starts a frame
+       (``frame_start``) and while the timer waits.
+     - open
+   * - ECO1-9
+     - Second review of the patch. The buffer holds at most three block
+       rows and 239 words ahead, so only frames of 16 and 24 lines can
+       end before their tick, not 32 as the patch's comment and the
+       interface say.
+     - minor
+     - Open. The text goes with the fix of ECO1-6.
+     - open
 
 Equivalent mutants
 ------------------

@@ -108,7 +108,12 @@ Not done
 
 * The runs that show ECO1-1, ECO1-2, ECO1-3 and ECO1-5 failing on
   release 1.1 and passing on the patch are not yet in the bench.
-* A second review of the patch, which departs from the plan in ECO1-5.
+* A second review of the patch found two critical cases (ECO1-6 and
+  ECO1-7 in the design review), in which a write while the vector stream
+  runs ahead of the timer still shifts the vector rows, a major one
+  (ECO1-8, a late source at a tick), and a minor one. They were found by
+  reading the RTL, not by a run. The patch does not yet meet the
+  requirement.
 * The database ECO, ``[frozen]`` table and goals of
   ``signoff/mci_top_eco1.toml`` (it now names only the patched sources),
   its sign-off and own checks, the extra DRC sets on the ECO's GDS, the

@@ -36,8 +36,11 @@ starts after the write. The RTL change is `eco/rtl.patch`, which
 `make eco1-src` applies to a copy in `build/eco1/src`, so `make signoff`
 still rebuilds release 1.1. The bench passes on the patched copy, and CI
 runs sign-off's lock, design, bench, coverage and mutants on it
-(`make eco1-signoff-rtl`). The failing runs on release 1.1, the database
-ECO, its sign-off and release 1.2 are open (`runs/eco1.rst`). Release 1.1
+(`make eco1-signoff-rtl`). A second review of the patch found cases
+in which a write while the vector stream runs ahead still shifts the
+vector rows (ECO1-6 to ECO1-8 in the design review), so the patch does not
+yet meet the requirement. Those fixes, the failing runs on release 1.1,
+the database ECO, its sign-off and release 1.2 are open (`runs/eco1.rst`). Release 1.1
 was rebuilt at commit `14a22ec` on a new machine with the same figures.
 
 ## Targets
