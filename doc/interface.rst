@@ -403,28 +403,33 @@ a line, so the readies are 1 only in a write window:
      - 0 to 1,489
      - up to row ``ACTIVE_LINES - 1``, then the next frame's rows 0 to 8
 
+Within a window, ready can be 0 for up to two cycles at a row limit and
+after a frame's last word.
+
 Once row ``ACTIVE_LINES - 1`` of a frame is accepted, that stream's ready
-stays 0 until the last active line has been read. The next frame's rows
-0 to 8 are then taken in the blanking lines, starting with the ``_first``
-word. A frame starts on a frame-timer tick only if rows 0 to 8 of both
-streams and block row 0 are in place. Otherwise the frame timer runs on,
-no pixel is output, and the check is made again at the next tick.
+stays 0 until the first blanking line. The next frame's rows 0 to 8 are
+then taken in the blanking lines, starting with the ``_first`` word. A
+frame starts on a frame-timer tick only if rows 0 to 8 of both streams and
+block row 0 are in place. Otherwise the frame timer runs on, no pixel is
+output, and the check is made again at the next tick.
 
 If a source is slow, a line still starts on its tick. Each line that
-starts before row ``y + 8`` of both streams and its block row are
-complete increments ``LATE_COUNT``, and the line is rendered from the
-window and vector buffer as they stand. The late words are accepted in
-the next write windows.
+starts before row ``min(y + 8, ACTIVE_LINES - 1)`` of both streams and its
+block row are complete increments ``LATE_COUNT``, and the line is rendered
+from the window and vector buffer as they stand. The late words are
+accepted in the next write windows.
 
-Vectors are accepted whenever one of the four vector buffers is free, so
-the source can run up to three block rows ahead, across a frame boundary.
-A buffer is freed when the last line of its block row has been read.
+``vec_ready`` is 1 while fewer than four block rows are complete and not
+yet freed, so the source can run up to three block rows ahead, across a
+frame boundary. A buffer is freed when the last line of its block row has
+been read.
 
 First-of-frame flags
 ~~~~~~~~~~~~~~~~~~~~
 
 Each stream keeps a two-bit count of the frames that it has begun. A
-stream that waits for a frame discards every word that is not a first
+stream waits for a frame after reset, after BIST and after the last row of
+each frame. While it waits, it discards every word that is not a first
 word. A first word increments the count, and the frame is taken if the
 count equals the stream's restart target (one more than the count of the
 stream furthest ahead when the wait began). Otherwise that frame is
@@ -442,8 +447,13 @@ Writing 1 to bit 0 of ``BIST_CTRL`` starts a March C- run over all 20
 SRAMs (10 operations per word, at the core clock, with solid
 backgrounds). The start is a halt:
 
-1. Every ready drops to 0 and no further line starts. The line in
-   progress is abandoned, so a lane's stream may end without ``eol``.
+1. The halt takes effect in the cycle after the acknowledge of the
+   ``BIST_CTRL`` write, and a line that starts in that cycle is abandoned.
+   The readies are 0 from the second cycle after the acknowledge, and
+   words accepted before then count toward the restart target. While the
+   halt is in force, a source may withdraw a word that has not been
+   accepted. No further line starts, and the line in progress is
+   abandoned, so a lane's stream may end without ``eol``.
 2. The SRAM enables are forced to 0 in every lane, and ``A_BIST_EN``
    rises at least two cycles after that reaches each lane.
 3. The march runs over addresses 0 to 1,023. The 256-word vector SRAMs
@@ -455,7 +465,8 @@ backgrounds). The start is a halt:
 
 ``BIST_STATUS.done`` is set at the end of the run and ``BIST_FAIL`` then
 holds one sticky bit for each SRAM. A run takes about 10,300 cycles, well
-inside 20,000. A BIST start while a run is busy is ignored.
+inside 20,000. A start whose acknowledge comes while ``BIST_STATUS`` busy
+is 1 is ignored.
 
 Register port
 -------------
@@ -464,9 +475,10 @@ A transfer starts when ``reg_req`` is 1 and completes in the cycle in
 which ``reg_ack`` is 1. The master holds ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` stable and ``reg_req`` at 1 until then, and may start the
 next transfer in the following cycle. ``reg_ack`` is 1 for one cycle per
-transfer, never while ``reg_req`` is 0, and comes two cycles after the
-request is seen. ``reg_rdata`` is valid with ``reg_ack`` and 0 otherwise.
-An address that is not listed reads as 0 and ignores writes.
+transfer and never while ``reg_req`` is 0. It is 1 in cycle ``t + 2`` for a
+request that is first 1 in cycle ``t``. ``reg_rdata`` is valid with
+``reg_ack`` and 0 otherwise. An address that is not listed reads as 0 and
+ignores writes.
 
 .. list-table::
    :header-rows: 1
@@ -522,7 +534,8 @@ An address that is not listed reads as 0 and ignores writes.
      - ``STATUS``
      - RO
      - 0
-     - [0] a frame is being rendered, [1] BIST halt in force
+     - [0] a frame is being rendered, its blanking lines included, [1] BIST
+       halt in force
    * - 0x011
      - ``LATE_COUNT``
      - RC
@@ -540,8 +553,8 @@ An address that is not listed reads as 0 and ignores writes.
      - 0
      - [15:0] stand-in events of lane N, saturating
 
-RC registers are read normally and cleared by any write. Bits outside the listed
-fields read as 0 and are ignored on writes.
+RC registers are read normally and cleared by any write. WO registers read
+as 0. Bits outside the listed fields read as 0 and are ignored on writes.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -604,7 +617,9 @@ Search-window bus
 
 ``swb_out_valid`` in cycle ``t + 3`` equals ``swb_in_valid`` in cycle
 ``t``. When it is 1, ``swb_out_data`` equals ``swb_in_data`` of cycle
-``t``. When it is 0, ``swb_out_data`` keeps its last value. The bus has no
+``t``. When it is 0 and ``test_mode`` is 0, ``swb_out_data`` keeps its last
+value. With ``test_mode`` at 1, ``swb_out_data`` follows ``swb_in_data``
+three edges later whatever ``swb_in_valid`` is. The bus has no
 ready and does not stop for reset, BIST or scan capture.
 
 Test ports
@@ -623,8 +638,11 @@ Lane partition and link
 ``mci_lane`` has no parameters that the top sets, and its index comes from
 the tied input ``lane_id``. The top drives the forward link of lane 0,
 and each lane registers the link and passes it on to the next lane at its
-east edge. Status returns east to west. The field layout is defined in
-``rtl/common/mci_pkg.sv``.
+east edge. Status returns east to west. The link groups and their fields
+are listed in the Link section of :doc:`specification`. Fields are packed
+from the group's lowest bit in the order listed. Each lane's 20-bit return
+field holds the fail bits in bits 3:0 (pe, po, ne, no) and the stand-in
+count in bits 19:4.
 
 .. list-table::
    :header-rows: 1

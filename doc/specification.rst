@@ -157,7 +157,8 @@ The top drives the forward link into ``u_lane0``. Each lane registers the
 link once and passes the registered copy to the next lane at its east
 edge. Status returns east to west on the return link. No top net crosses
 a lane, and each link connection joins two neighbours across a 40 um
-channel. The field layout is defined in ``rtl/common/mci_pkg.sv``.
+channel. Fields are packed from the group's lowest bit in the order
+listed.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +187,7 @@ channel. The field layout is defined in ``rtl/common/mci_pkg.sv``.
        background, compare, clear, stand-in clear (4, one per lane)
    * - return link, per lane
      - 20 each
-     - fail bits (4: pe, po, ne, no), stand-in count (16)
+     - fail bits in bits 3:0 (pe, po, ne, no), stand-in count in bits 19:4
 
 A lane drives ``ret_out`` with ``{ret_in[59:0], status}`` from a register,
 so lane ``i``'s status reaches the top in bits ``20i + 19`` to ``20i``.
@@ -361,7 +362,7 @@ mean clock arrival at the port registers.
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
    * - reset
      - west
-     - 5.0 ns to every reset pin, no hold check
+     - a quarter of the period (10 ns in ``shift``), 0 ns minimum
      - ``rst_n`` (asynchronous)
 
 Inputs are driven by ``sg13g2_buf_4`` and outputs see 20 fF. The lane's

@@ -62,10 +62,11 @@ To run the test:
 3. Read ``BIST_FAIL``. A value of 0 (``BIST_STATUS`` = 0x2) means that
    every SRAM passed. With a failing SRAM, ``BIST_STATUS`` reads 0x6.
 4. Restart the reference and vector sources from a first-of-frame word,
-   because the SRAM contents are lost.
+   because the SRAM contents are lost. While the halt is in force, a
+   source may withdraw a word that has not been accepted.
 
-Each register access completes two cycles after the request is seen, as
-the interface specification describes for the register port.
+``reg_ack`` is 1 in cycle ``t + 2`` for a request that is first 1 in cycle
+``t``, as the interface specification describes for the register port.
 
 Algorithm
 ~~~~~~~~~
