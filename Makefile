@@ -23,14 +23,13 @@ ORFS_TOP_ROUTE = $(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES)
         lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-views-placed \
         lane-check lane-scan lane-early lane-margin lane-antenna lane-diodes lane-signoff lane-picture lane-clocks lane-routed-picture \
         top-synth top-floorplan top-place top-cts top-route top-final top-eco top-antenna-eco \
-        eco1-src eco1-bench eco1-signoff-rtl eco1-synth \
         top-check top-early top-scan top-margin top-edge-area top-stations top-antenna top-signoff flat-timing top-picture top-routed-picture handoff lane-release top-release release-signoff lane-closing own-checks antenna-checks signoff
 
 # Continuous integration
 ci: test lane-place lane-check lane-scan lane-early lane-views-placed top-early
 
 # Tests of the RTL and the model
-test: model-test checks-test reset-sim bench-signoff lane-signoff-rtl eco1-signoff-rtl
+test: model-test checks-test reset-sim bench-signoff lane-signoff-rtl
 
 model-test:
 	@echo "make: model tests"
@@ -60,28 +59,6 @@ bench-signoff:
 lane-signoff-rtl:
 	@echo "make: sign-off lock, design and bench of mci_lane"
 	signoff run signoff/mci_lane.toml --only lock,design,bench --out build/signoff/ci_lane_rtl -j $(CORES)
-
-# ECO 1: the released sources with eco/*.patch applied, in build/eco1
-ECO1_SRC = build/eco1/src
-eco1-src:
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb tests model designs $(ECO1_SRC)/
-	for patch in eco/*.patch; do echo "make: applying $$patch"; patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
-	python3 flow/eco1/design_json.py designs/mci_top.json $(ECO1_SRC) build/eco1/mci_top.json
-
-eco1-bench: eco1-src
-	BENCH_BUILD=$(CURDIR)/build/eco1/tb bash $(ECO1_SRC)/tests/run_bench.sh
-
-# Synthesis of the patched top (flow variant eco1), which the ECO follows and
-# its sign-off proves equal
-ECO1_RTL = $(CURDIR)/$(ECO1_SRC)/rtl
-eco1-synth: eco1-src
-	$(ORFS_TOP) FLOW_VARIANT=eco1 TOP_RTL="$$(echo $$(ls $(ECO1_RTL)/common/mci_pkg.sv; ls $(ECO1_RTL)/common/*.sv | grep -v /mci_pkg.sv; ls $(ECO1_RTL)/top/*.sv $(ECO1_RTL)/lane/mci_bank.sv))" synth
-
-eco1-signoff-rtl: eco1-src
-	@echo "make: sign-off lock, design, bench, coverage and mutants of the patched mci_top"
-	signoff run signoff/mci_top_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top_eco1_rtl -j $(CORES)
 
 # Lane flow
 lane-synth:

@@ -168,19 +168,14 @@ is not yet in place.
        accepted and travel with each line start of that frame.
      - bench run ``regs``
 
-Review of ECO 1
----------------
+Review of the input streams
+---------------------------
 
-ECO 1 lets ``ACTIVE_LINES`` and ``FRAME_LINES`` be written while the
-streams run (see "Where requests meet" in the interface specification).
-Its plan was reviewed in the same way. The fix departs from the plan in
-one place, found while the RTL was written (ECO1-5), so the patched RTL was
-reviewed once more before the database ECO. That review found ECO1-6 to
-ECO1-9 by reading the RTL, without simulation. The patch does not yet meet
-the requirement, and the database ECO waits for its fix. The patch is ``eco/rtl.patch``,
-and ``make eco1-bench`` runs the bench on the patched copy. The runs that
-cover ECO1-1 to ECO1-3 on both releases are not yet part of the bench, so
-those rows are open.
+These findings came from reviews of the streams, the vector buffer and the
+format change after release 1.1, each by reading the RTL against the
+interface specification and then by a bench run that shows the failure on
+release 1.1. Each run compares every pixel of the frames that it covers
+with the model, apart from the late lines that the interface names.
 
 .. list-table::
    :header-rows: 1
@@ -200,14 +195,11 @@ those rows are open.
        written to 750 while ``ACTIVE_LINES`` is 1,080 cuts the frame at
        the tick in the same way.
      - critical
-     - ``mci_ref_dist`` keeps a frame copy of both registers, loaded at
-       every frame-timer tick and in every cycle in which the timer waits
-       for a first frame. The line decision, the tick, the link's ``LAST``
-       and the three streams' frame ends and row limits read the copy. The
-       frame-end compares use ``>=`` as a guard.
-     - open: a bench run that lowers the value mid-frame and compares
-       every pixel of the next two frames with the model, failing on
-       release 1.1
+     - ``mci_ref_dist`` keeps a frame copy of both registers, loaded when
+       a frame starts and in every cycle in which the timer waits for a
+       first frame. The line decision, the tick, the link's ``LAST`` and
+       the three streams' frame ends and row limits read the copy.
+     - bench run ``fmt_lower``
    * - ECO1-2
      - ``ACTIVE_LINES`` is written from 720 to 1,080 in line 800 of a
        1,125-line frame. ``rendering`` is still 1, so lines 801 to 1,079
@@ -215,82 +207,88 @@ those rows are open.
        block rows of the next frame. ``LATE_COUNT`` stays 0.
      - critical
      - The frame copy of ECO1-1.
-     - open: a bench run that raises the value in blanking, checks that no
-       line starts in blanking and compares the next frame with the model
+     - bench run ``fmt_lower`` (higher value in blanking)
    * - ECO1-3
      - A lower value is visible in cycle 1,496 of line 790. Line 791 was
        decided active with the old value, but ``LAST`` takes the new one,
        so line 791 is clamped to row 719, whose window slot holds row 799.
      - moderate
      - ``LAST`` comes from the frame copy.
-     - open: the run of ECO1-1 with the write placed in the cycles around
-       the line decision (cycle 1,494)
-   * - ECO1-4
-     - The ``[frozen]`` table keeps placement and clock tree, but the ECO
-       adds registers (new clock sinks), maybe a clock buffer, and removes
-       the replaced compare cells, and each fails those checks.
-     - moderate
-     - The new registers, any new clock buffer and the removed cells are
-       listed under ``except`` in the ECO's sign-off configuration,
-       generated from the patch, with a reason.
-     - open: the ECO's sign-off run
+     - bench run ``fmt_lower`` (writes around line cycle 1,494)
    * - ECO1-5
      - ``ACTIVE_LINES`` is 24 and is written to 16 in frame 4. The vector
-       source runs up to four block rows ahead, so it delivers both block
-       rows of frame 5 during the blanking of frame 4. With only the frame
-       copy, the vector stream compares them against 24, goes on to take
-       frame 6's first words as row 2 of frame 5, and is shifted against
-       the timer from then on. Any change to or from 16 to 32 lines fails
-       in this way. The case was found by reading the RTL and has not yet
-       been shown by a run.
+       source delivers block rows of frame 5 during the blanking of frame
+       4. With only the frame copy, the vector stream compares them
+       against 24, takes frame 6's first words as row 2 of frame 5, and is
+       shifted against the timer from then on.
      - major
-     - ``mci_vec_buffer`` counts the frames that the vector stream has
-       begun and the timer has not started (``ahead``, 2 bits). A frame
-       ahead of the timer ends with the written value, which the timer's
-       copy takes at that frame's tick. Once the timer has started the
-       stream's frame, the copy holds.
-     - open: a bench run with frames of 24 and 16 lines
+     - Of a frame that the timer has not started, the vector stream takes
+       only block row 0, which is never a frame's last. Every frame end is
+       therefore decided on the copy of its own frame.
+     - bench run ``fmt_lower``
    * - ECO1-6
-     - Second review of the patch. ``ACTIVE_LINES`` is 16 and the vector
-       stream has ended frame N+1 with 2 block rows before its tick. A
-       write of 24 in frame N then gives the timer 3 block rows for N+1,
-       the third of which is N+2's row 0, and every later frame is one
-       block row off. The same holds for the first frame after a reset or
-       BIST.
+     - ``ACTIVE_LINES`` is 16 and the vector stream has ended frame N+1
+       before its tick. A write of 24 then gives the timer 3 block rows for
+       N+1, the third of which is N+2's row 0. The same holds for the first
+       frame after a reset or BIST.
      - critical
-     - Open. Proposed: the vector stream takes no more than block row 0
-       of a frame that the timer has not started, as the reference
-       streams take only rows 0 to 8, so every frame end is decided after
-       the copy is loaded. ``ahead`` and the live-value select then go.
-       This changes the line schedule of the interface and needs review.
-     - open
+     - The block row 0 limit of ECO1-5.
+     - bench runs ``fmt_lower`` and ``fmt_wait``
    * - ECO1-7
-     - Second review of the patch. ``ACTIVE_LINES`` is 1,080 and the
-       vector stream has taken block rows 0 to 2 of frame N+1 in the
-       blanking of frame N. A write of 16 at line 1,100 ends N+1 after 4
-       block rows at the guard, while the timer reads 2, so N+2 starts on
-       N+1's rows 2 and 3. The plan's version fails in the same way.
+     - ``ACTIVE_LINES`` is 1,080 and the vector stream has taken block
+       rows 0 to 2 of frame N+1 in the blanking of frame N. A write of 16
+       at line 1,100 ends N+1 after 4 block rows, while the timer reads 2.
      - critical
-     - Open. The fix of ECO1-6 covers it.
-     - open
+     - The block row 0 limit of ECO1-5.
+     - bench run ``fmt_lower``
    * - ECO1-8
-     - Second review of the patch. The copy loads at every tick, also at
-       a tick that starts no frame because a source is late. A stream
-       still in its frame then ends it with the new value. A higher value
-       takes rows of the next frame, a lower one leaves rows unwritten,
+     - The copy loads at a tick that starts no frame because a source is
+       late. A stream still in its frame then ends it with the new value,
        and the streams stay shifted until BIST.
      - major
-     - Open. Proposed: load the copy only at a tick that starts a frame
-       (``frame_start``) and while the timer waits.
-     - open
-   * - ECO1-9
-     - Second review of the patch. The buffer holds at most three block
-       rows and 239 words ahead, so only frames of 16 and 24 lines can
-       end before their tick, not 32 as the patch's comment and the
-       interface say.
-     - minor
-     - Open. The text goes with the fix of ECO1-6.
-     - open
+     - The copy loads only when a frame starts and while the timer waits.
+     - bench run ``fmt_late``
+   * - ST-1
+     - ``ACTIVE_LINES`` 24. The previous-frame source completes row 23 in
+       line 15. In an active line the row limit is the line's need row,
+       beyond the frame's last row, so the look-ahead for words in flight
+       lets two words of the next frame in, over row 16's window slot.
+     - major
+     - The active-line row limit is at most ``ACTIVE_LINES - 1``.
+     - bench run ``ref_tail``
+   * - ST-2
+     - The carry-in pass starts when a block row is complete and takes
+       about 3,600 cycles. A line whose block row completes shortly before
+       it starts is counted late and gets stale carry-ins, and a frame
+       whose block row 0 completes less than about 3,600 cycles before its
+       tick starts a frame period later.
+     - major
+     - The carry-in pass runs on each block word as it is accepted, one
+       matte step a cycle, and the vector port takes at most one word in
+       eight cycles, so the carry-ins are ready when the block row is
+       complete. A block row is in place as soon as it is complete.
+     - bench runs ``carry_late`` and ``carry_start``
+   * - ST-3
+     - A late block row's word is written into the bank that the
+       distributor reads in the same cycle. The write takes the bank, the
+       read is lost, and blocks already in place render with a wrong
+       vector.
+     - major
+     - ``vec_ready`` is 0 while the distributor reads a late block row's
+       bank, so no read and no write is lost.
+     - bench run ``vec_late_row``
+   * - ST-4
+     - The vector stream runs three frames ahead of the reference streams
+       through its buffers, and a BIST run starts. The two-bit frame
+       counts read a gap of three as one behind, the streams restart at
+       different frames, and every later frame renders the vectors of
+       another frame.
+     - major
+     - Frame counts are four bits, and the vector stream is at most one
+       frame ahead of the timer (ECO1-5), so streams drift apart only in
+       BIST runs while a source sends nothing, by one frame per run. A gap
+       of up to seven frames is read correctly.
+     - bench run ``bist_apart``
 
 Equivalent mutants
 ------------------
@@ -332,10 +330,3 @@ for the reason given here.
      - The same branch clears ``dist_active``, and ``dist_tick`` is read
        only while ``dist_active`` is set. Only ``dist_arm`` sets
        ``dist_active`` again, and it clears ``dist_tick`` in the same cycle.
-   * - ``carry_step`` in ``mci_vec_buffer`` changed while ``halt`` is high
-     - Only a BIST run raises ``halt``, and its end drops ``halt`` and
-       raises ``restart`` in the same cycle, which returns the carry-in
-       pass to idle. ``carry_step`` is cleared in ``CARRY_LOAD`` before each
-       block's eight steps, so a value changed during the halt is never
-       used.
-

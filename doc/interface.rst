@@ -379,8 +379,10 @@ Line schedule
 The line timer counts 1,500 cycles per line, and the frame timer counts
 ``FRAME_LINES`` lines per frame. Lines 0 to ``ACTIVE_LINES - 1`` are active
 and the rest are blanking. The timers start at line 0 once the first frame
-after a reset or a BIST run is primed. From then on they run freely, so
-``pixN_sol`` comes exactly every 1,500 cycles during the active lines.
+after a reset or a BIST run is primed: line cycle 0 of line 0 comes 10
+cycles after the cycle in which the last word of rows 0 to 8 of both
+streams and block row 0 is accepted. From then on the timers run freely,
+so ``pixN_sol`` comes exactly every 1,500 cycles during the active lines.
 
 Each lane holds a window of 16 rows per frame, rows ``y - 7`` to ``y + 8``
 for line ``y``, and of 512 pixels, its own 480 and 16 on each side. A
@@ -410,30 +412,47 @@ Once row ``ACTIVE_LINES - 1`` of a frame is accepted, that stream's ready
 stays 0 until the first blanking line. The next frame's rows 0 to 8 are
 then taken in the blanking lines, starting with the ``_first`` word. A
 frame starts on a frame-timer tick only if rows 0 to 8 of both streams and
-block row 0 are in place. Otherwise the frame timer runs on, no pixel is
-output, and the check is made again at the next tick.
+block row 0 are complete at line cycle 1,494 of the frame's last line,
+when the timer decides the next line. Otherwise the frame timer runs on,
+no pixel is output, and the check is made again at the next tick.
 
 If a source is slow, a line still starts on its tick. Each line that
 starts before row ``min(y + 8, ACTIVE_LINES - 1)`` of both streams and its
 block row are complete increments ``LATE_COUNT``, and the line is rendered
 from the window and vector buffer as they stand. The late words are
-accepted in the next write windows.
+accepted in the next write windows. In a late line, each block whose word
+is in place renders with its own vector. Lane 0 starts its matte from the
+seed of block 0 if that word is in place, and lane ``n`` (1 to 3) takes its
+carry-in from the block row if blocks 0 to ``60n - 1`` are in place.
+Otherwise a lane starts from the values of the block row that its vector
+buffer held before.
 
-``vec_ready`` is 1 while fewer than four block rows are complete and not
-yet freed, so the source can run up to three block rows ahead, across a
-frame boundary. A buffer is freed when the last line of its block row has
-been read.
+The vector port takes at most one word in eight cycles, so ``vec_ready``
+is 1 only in every eighth cycle. In those cycles it is 1 while fewer than
+four block rows are complete and not yet freed, with two exceptions:
+
+* Of a frame that the line timer has not started, only block row 0 is
+  taken. ``vec_ready`` then stays 0 until the frame starts.
+* While a late block row is read out to the lanes, from line cycle 1,496
+  of the line before to about line cycle 960, ``vec_ready`` is 0.
+
+The source can therefore run up to three block rows ahead within a frame,
+and block row 0 of the next frame ahead of its tick. A buffer is freed
+when the last line of its block row has been read. The matte carry-ins of
+a block row are ready when its last word is accepted.
 
 First-of-frame flags
 ~~~~~~~~~~~~~~~~~~~~
 
-Each stream keeps a two-bit count of the frames that it has begun. A
+Each stream keeps a four-bit count of the frames that it has begun. A
 stream waits for a frame after reset, after BIST and after the last row of
 each frame. While it waits, it discards every word that is not a first
 word. A first word increments the count, and the frame is taken if the
 count equals the stream's restart target (one more than the count of the
 stream furthest ahead when the wait began). Otherwise that frame is
-discarded too.
+discarded too. The streams drift apart only in BIST runs while a source
+sends no first word, by at most one frame per run. The restart target is
+right while no stream is more than seven frames behind another.
 
 A first word that arrives while rows or block rows of the current frame
 are still due is an early first. It is accepted as an ordinary word of
@@ -571,32 +590,20 @@ Where requests meet
        source sends the frame's first block word.
    * - ``ACTIVE_LINES`` or ``FRAME_LINES`` written while streams run
      - The register reads back the written value at once. The line timer
-       keeps a copy of both values for each frame, which it loads at every
-       frame tick and in every cycle in which it waits for a first frame.
-       The new values therefore apply whole from the first frame that the
-       timer starts after the write, and the frame in progress ends with
-       the values that it started with. This holds for a lower or higher
-       value written in an active line, in blanking, in the cycle of a row
-       end, a frame tick or a line decision (line cycle 1,494), while the
-       timer waits for its first frame, and during BIST. The sources must
-       send that frame and the later ones with the new row count. This is
-       release 1.2 (ECO 1). In release 1.1 the new value applies from the
-       next cycle: a lower ``ACTIVE_LINES`` below a stream's row stops
-       that stream until a reset or a BIST run, a lower value cuts the
-       frame, a higher value in blanking reopens it, and the vector rows
-       are then shifted against the timer in every later frame. With
-       release 1.1, write both registers only before the sources start.
-   * - A vector frame taken ahead of the timer
-     - The vector source can run up to four block rows ahead, so a frame
-       of 32 lines or fewer can be complete before its tick. Such a frame
-       ends with the value as written when its last block row is
-       accepted. A write after that point is not seen by that frame, so
-       change the value before the vector source sends the frame's last
-       block row.
-   * - A source still in its frame at the tick that starts the next one
-     - The stream ends that frame with the new frame's values, at the
-       first row end at or past the last row. The late lines are counted
-       in ``LATE_COUNT``.
+       keeps a copy of both values for each frame, which it loads when a
+       frame starts and in every cycle in which it waits for a first frame.
+       The new values apply whole from the first frame that the timer
+       starts after the write. The frame in progress, and any stream still
+       in it, ends with the values that it started with. This holds for a
+       lower or higher value written in an active line, in blanking, in the
+       cycle of a row end, a frame tick or a line decision, while the timer
+       waits for its first frame, and during BIST. The sources must send
+       that frame and the later ones with the new row count.
+   * - A source still in its frame at a tick
+     - No frame starts at that tick, and the timer runs one more frame
+       period with the old ``FRAME_LINES``. The stream ends its frame with
+       its own row count and takes the next frame's rows 0 to 8, which
+       starts at a later tick.
    * - A counter is cleared in the cycle in which it increments
      - The clear wins and the increment is lost.
    * - ``STANDIN_COUNTN`` read

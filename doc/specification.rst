@@ -113,20 +113,25 @@ Vectors and matte
 ~~~~~~~~~~~~~~~~~
 
 Block words are written into the next free vector SRAM, one block row of
-240 words in each. The source can thus run up to three block rows ahead.
+240 words in each. The source can thus run up to three block rows ahead
+within a frame. Of a frame that the line timer has not started, only
+block row 0 is taken, because the frame's row count is fixed only when it
+starts. A late block row's words are held back while the distributor reads
+its SRAM, since the SRAM has one port.
 During each line the top reads the current block row once and sends each
 lane its 60 blocks in pixel order. The lane's expander gives each pixel
 its block's vectors, seed and occlusion codes.
 
-The matte recursion is a loop of one cycle (a subtract, a programmable
-shift and an add). Its state has 8 fraction bits, one more
+The matte recursion is a loop of one cycle in the lanes (a subtract, a
+programmable shift and an add). Its state has 8 fraction bits, one more
 than the largest shift of 7. To join the stripes without a seam, the top
-runs the same recursion over each block row before the row is used and
-sends lanes 1 to 3 their carry-in with the line start. The pass starts as
-soon as the block row is complete in its vector SRAM and makes one
-recursion step per pixel up to pixel 1,439, with a few more cycles per
-block to read the seeds. A source that keeps one block row ahead gives it
-the eight lines (12,000 cycles) of the previous block row, which is ample.
+runs the same recursion over each block row as its words are accepted and
+sends lanes 1 to 3 their carry-in with the line start. The top's pass makes
+one step a cycle, so a block's eight pixels take eight cycles, and the
+vector port takes at most one word in eight cycles to match. Blocks 0 to
+179 feed the carry-ins, so they are ready when the block row is complete,
+whatever the source's timing. A block row then takes at least 1,920
+cycles, against the 12,000 cycles of its eight lines.
 
 ``PHASE`` and ``MATTE_SHIFT`` are latched once per frame, when that frame's
 ``vec_first`` word is accepted. The latched values travel with each line
@@ -276,12 +281,20 @@ A frame starts on a frame-timer tick only when rows 0 to 8 of both streams
 and block row 0 are in place. The timers start at line 0 once the first
 frame after a reset or a BIST run is primed and then run freely.
 
-Each stream keeps a two-bit count of the frames that it has begun. After a
+Each stream keeps a four-bit count of the frames that it has begun. After a
 BIST halt each stream waits for a first word, and all three restart at the
 first frame that none of them has begun. This keeps the vectors and both
 reference streams on the same frame even when the vector source was a
-frame ahead when the halt came. After a reset the counts are cleared, so
-the sources must restart together at the same frame.
+frame ahead when the halt came. No stream begins a frame beyond the one
+after the timer's, so the streams drift apart only in BIST runs while a
+source sends nothing, one frame per run, and a gap of up to seven frames
+is read correctly. After a reset the counts are cleared, so the sources
+must restart together at the same frame.
+
+``ACTIVE_LINES`` and ``FRAME_LINES`` are copied for each frame when it
+starts, and while the timer waits for a first frame. When the copy loads,
+each stream is in the frame that starts next and has not reached its last
+row, so every frame ends on the values it started with.
 
 Clocks and modes
 ----------------

@@ -16,24 +16,27 @@ module mci_ref_dist
   input  logic        ref_next_valid,
   output logic        ref_next_ready,
 
-  // Configuration
+  // Configuration as written, and the copy that the frame in progress uses
   input  logic [10:0] active_lines,
   input  logic [10:0] frame_lines,
+  output logic [10:0] frame_active_lines,
 
   // BIST halt and restart
   input  logic        halt,
   input  logic        restart,
 
   // Vector buffer
-  input  logic [1:0]  vec_frame_count,
+  input  logic [3:0]  vec_frame_count,
   input  logic        vec_primed,
   input  logic        vec_late,
   input  logic [74:0] line_settings,
-  output logic [1:0]  restart_target,
+  output logic [3:0]  restart_target,
+  output logic        dist_soon,
   output logic        dist_arm,
   output logic        block_row_free,
 
   // Status and events
+  output logic        frame_start,
   output logic        rendering,
   output logic        late_line,
   output logic [1:0]  early_first,
@@ -62,7 +65,7 @@ module mci_ref_dist
   logic        next_active;
   logic [10:0] next_need_row;
   logic        primed;
-  logic        frame_start;
+  logic [10:0] frame_frame_lines;
   logic        start_pending;
   logic        window_next;
   logic        limit_active_next;
@@ -71,10 +74,10 @@ module mci_ref_dist
   logic        next_primed;
   logic        prev_late;
   logic        next_late;
-  logic [1:0]  prev_count;
-  logic [1:0]  next_count;
-  logic [1:0]  ahead;
-  logic [1:0]  gap;
+  logic [3:0]  prev_count;
+  logic [3:0]  next_count;
+  logic [3:0]  ahead;
+  logic [3:0]  gap;
 
   // Start the timer once the first frame is primed
   assign primed = prev_primed && next_primed && vec_primed && !halt;
@@ -107,6 +110,19 @@ module mci_ref_dist
     end
   end
 
+  // Copy ACTIVE_LINES and FRAME_LINES for each frame
+  // The copy loads only when a frame starts or while the timer waits, when every stream is in the
+  // frame that starts next and none can reach its end, so each stream ends its frame on its own values.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_active_lines <= 11'd1080;
+      frame_frame_lines <= 11'd1125;
+    end else if (!running || frame_start) begin
+      frame_active_lines <= active_lines;
+      frame_frame_lines <= frame_lines;
+    end
+  end
+
   // Plan the next line a few cycles ahead of its start
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -116,7 +132,7 @@ module mci_ref_dist
       next_active <= 1'b0;
       next_need_row <= '0;
     end else if (running && (cycle == CYCLE_PLAN)) begin
-      if (line >= frame_lines - 11'd1) begin
+      if (line >= frame_frame_lines - 11'd1) begin
         next_line <= '0;
         next_tick <= 1'b1;
         next_rendering <= primed;
@@ -126,7 +142,7 @@ module mci_ref_dist
         next_line <= line + 11'd1;
         next_tick <= 1'b0;
         next_rendering <= rendering;
-        next_active <= rendering && (line + 11'd1 < active_lines);
+        next_active <= rendering && (line + 11'd1 < frame_active_lines);
         next_need_row <= line + 11'(PRIME_ROWS + 1);
       end
     end
@@ -137,11 +153,13 @@ module mci_ref_dist
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      dist_soon <= 1'b0;
       dist_arm <= 1'b0;
       block_row_free <= 1'b0;
       start_pending <= 1'b0;
       late_line <= 1'b0;
     end else begin
+      dist_soon <= running && !halt && (cycle > CYCLE_PLAN) && (cycle < CYCLE_ARM) && next_active;
       dist_arm <= running && !halt && (cycle == CYCLE_ARM) && next_active;
       block_row_free <= running && !halt && (cycle == CYCLE_FREE) && line_active && (line[2:0] == 3'd7);
       start_pending <= running && !halt && (cycle == 11'd0) && line_active;
@@ -174,7 +192,7 @@ module mci_ref_dist
     .in_first(ref_prev_first),
     .in_valid(ref_prev_valid),
     .in_ready(ref_prev_ready),
-    .active_lines(active_lines),
+    .active_lines(frame_active_lines),
     .halt(halt),
     .window_next(window_next),
     .limit_active_next(limit_active_next),
@@ -198,7 +216,7 @@ module mci_ref_dist
     .in_first(ref_next_first),
     .in_valid(ref_next_valid),
     .in_ready(ref_next_ready),
-    .active_lines(active_lines),
+    .active_lines(frame_active_lines),
     .halt(halt),
     .window_next(window_next),
     .limit_active_next(limit_active_next),
@@ -216,19 +234,21 @@ module mci_ref_dist
   );
 
   // Restart one frame past the stream furthest ahead
+  // Streams drift apart by at most one frame per BIST run while a source sends no first word,
+  // so a gap of up to seven frames is read as ahead.
   always_comb begin
     ahead = prev_count;
     gap = next_count - ahead;
-    if ((gap == 2'd1) || (gap == 2'd2)) begin
+    if ((gap != 4'd0) && !gap[3]) begin
       ahead = next_count;
     end
     gap = vec_frame_count - ahead;
-    if ((gap == 2'd1) || (gap == 2'd2)) begin
+    if ((gap != 4'd0) && !gap[3]) begin
       ahead = vec_frame_count;
     end
   end
 
-  assign restart_target = ahead + 2'd1;
+  assign restart_target = ahead + 4'd1;
 
   // Send the line start with the settings of its block row
   always_ff @(posedge clk or negedge rst_n) begin
@@ -238,7 +258,7 @@ module mci_ref_dist
       link_line[0] <= start_pending && !halt;
       if (start_pending) begin
         link_line[F_LINE_Y - F_LINE_VALID +: 11] <= line;
-        link_line[F_LINE_LAST - F_LINE_VALID +: 11] <= active_lines - 11'd1;
+        link_line[F_LINE_LAST - F_LINE_VALID +: 11] <= frame_active_lines - 11'd1;
         link_line[F_LINE_PHASE - F_LINE_VALID +: 75] <= line_settings;
       end
     end

@@ -22,10 +22,10 @@ module mci_ref_stream
   input  logic [10:0] line_need_row,
   input  logic        frame_start,
   input  logic        restart,
-  input  logic [1:0]  restart_target,
+  input  logic [3:0]  restart_target,
 
   // State seen by the distributor
-  output logic [1:0]  frame_count,
+  output logic [3:0]  frame_count,
   output logic        primed,
   output logic        late,
   output logic        early_first,
@@ -41,7 +41,7 @@ module mci_ref_stream
   logic        taking;
   logic        pending;
   logic        hold;
-  logic [1:0]  target;
+  logic [3:0]  target;
   logic [10:0] row;
   logic [8:0]  word;
   logic        accept;
@@ -71,7 +71,7 @@ module mci_ref_stream
 
   // Classify the accepted word
   assign accept = valid_q && ready_seen;
-  assign take_first = accept && !taking && first_q && (frame_count + 2'd1 == target);
+  assign take_first = accept && !taking && first_q && (frame_count + 4'd1 == target);
   assign frame_word = accept && taking;
   assign row_end = (word == 9'(WORDS_PER_ROW - 1));
   assign frame_end = row_end && (row == active_lines - 11'd1);
@@ -82,8 +82,8 @@ module mci_ref_stream
       taking <= 1'b0;
       pending <= 1'b0;
       hold <= 1'b0;
-      target <= 2'd1;
-      frame_count <= 2'd0;
+      target <= 4'd1;
+      frame_count <= 4'd0;
       row <= '0;
       word <= '0;
     end else if (restart) begin
@@ -93,7 +93,7 @@ module mci_ref_stream
       target <= restart_target;
     end else begin
       if (accept && !taking && first_q) begin
-        frame_count <= frame_count + 2'd1;
+        frame_count <= frame_count + 4'd1;
       end
 
       if (take_first) begin
@@ -104,7 +104,7 @@ module mci_ref_stream
       end else if (frame_word) begin
         if (frame_end) begin
           taking <= 1'b0;
-          target <= frame_count + 2'd1;
+          target <= frame_count + 4'd1;
         end
         if (row_end) begin
           row <= row + 11'd1;
@@ -134,7 +134,7 @@ module mci_ref_stream
   always_comb begin
     if (pending) begin
       limit_row = 11'(PRIME_ROWS - 1);
-    end else if (limit_active_next) begin
+    end else if (limit_active_next && (limit_row_next < active_lines - 11'd1)) begin
       limit_row = limit_row_next;
     end else begin
       limit_row = active_lines - 11'd1;

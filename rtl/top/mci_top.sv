@@ -68,6 +68,8 @@ module mci_top
   logic [7:0]        phase;
   logic [2:0]        matte_shift;
   logic [10:0]       active_lines;
+  logic [10:0]       frame_active_lines;
+  logic              frame_start;
   logic [10:0]       frame_lines;
   logic              bist_start;
   logic [3:0]        clear_standin;
@@ -79,11 +81,12 @@ module mci_top
   logic              rendering;
   logic              late_line;
   logic [2:0]        early_first;
-  logic [1:0]        restart_target;
-  logic [1:0]        vec_frame_count;
+  logic [3:0]        restart_target;
+  logic [3:0]        vec_frame_count;
   logic              vec_primed;
   logic              vec_late;
   logic [74:0]       line_settings;
+  logic              dist_soon;
   logic              dist_arm;
   logic              block_row_free;
   logic              bist_en;
@@ -156,6 +159,7 @@ module mci_top
     .ref_next_ready(ref_next_ready),
     .active_lines(active_lines),
     .frame_lines(frame_lines),
+    .frame_active_lines(frame_active_lines),
     .halt(halt),
     .restart(restart),
     .vec_frame_count(vec_frame_count),
@@ -163,8 +167,10 @@ module mci_top
     .vec_late(vec_late),
     .line_settings(line_settings),
     .restart_target(restart_target),
+    .dist_soon(dist_soon),
     .dist_arm(dist_arm),
     .block_row_free(block_row_free),
+    .frame_start(frame_start),
     .rendering(rendering),
     .late_line(late_line),
     .early_first(early_first[1:0]),
@@ -183,10 +189,12 @@ module mci_top
     .vec_ready(vec_ready),
     .phase(phase),
     .matte_shift(matte_shift),
-    .active_lines(active_lines),
+    .active_lines(frame_active_lines),
     .halt(halt),
     .restart(restart),
     .restart_target(restart_target),
+    .frame_start(frame_start),
+    .dist_soon(dist_soon),
     .dist_arm(dist_arm),
     .block_row_free(block_row_free),
     .frame_count(vec_frame_count),

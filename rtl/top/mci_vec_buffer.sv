@@ -20,10 +20,12 @@ module mci_vec_buffer
   // Schedule
   input  logic        halt,
   input  logic        restart,
-  input  logic [1:0]  restart_target,
+  input  logic [3:0]  restart_target,
+  input  logic        frame_start,
+  input  logic        dist_soon,
   input  logic        dist_arm,
   input  logic        block_row_free,
-  output logic [1:0]  frame_count,
+  output logic [3:0]  frame_count,
   output logic        primed,
   output logic        late,
   output logic        early_first,
@@ -45,31 +47,21 @@ module mci_vec_buffer
 
   localparam int SEED = 36;
 
-  typedef enum logic [2:0] {
-    CARRY_IDLE,
-    CARRY_READ,
-    CARRY_ISSUED,
-    CARRY_WAIT,
-    CARRY_LOAD,
-    CARRY_DIFF,
-    CARRY_STEP
-  } carry_state_t;
-
   logic [47:0]  data_q;
   logic         first_q;
   logic         valid_q;
   logic         ready_seen;
   logic         taking;
-  logic [1:0]   target;
+  logic         started;
+  logic [2:0]   pace;
+  logic [3:0]   target;
   logic [7:0]   block_row;
   logic [7:0]   block;
   logic [7:0]   frame_phase;
   logic [2:0]   frame_shift;
   logic [8:0]   write_seq;
   logic [8:0]   read_seq;
-  logic [8:0]   carry_seq;
   logic [8:0]   fill;
-  logic [8:0]   carried;
   logic         accept;
   logic         take_first;
   logic         frame_word;
@@ -79,6 +71,8 @@ module mci_vec_buffer
   logic [1:0]   in_flight;
   logic         row_room;
   logic         room;
+  logic         frame_room;
+  logic         reading;
 
   logic         write_valid;
   logic [1:0]   write_bank;
@@ -98,18 +92,14 @@ module mci_vec_buffer
   logic [1:0]   sent_lane [2];
   logic [1:0]   sent_bank [2];
 
-  carry_state_t carry_state;
-  logic         carry_read;
+  logic         carry_take;
+  logic [7:0]   carry_index;
+  logic [7:0]   carry_seed;
+  logic [7:0]   carry_block;
   logic [1:0]   carry_bank;
-  logic [7:0]   carry_word;
-  logic [2:0]   carry_step;
+  logic [3:0]   carry_count;
   logic [15:0]  matte;
-  logic [7:0]   seed;
-  logic [7:0]   seed_new;
-  logic [16:0]  difference;
-  logic [16:0]  matte_step;
-  logic [16:0]  matte_next;
-  logic [2:0]   carry_shift;
+  logic [15:0]  matte_next;
 
   logic [7:0]   tag_phase [4];
   logic [2:0]   tag_shift [4];
@@ -139,22 +129,22 @@ module mci_vec_buffer
 
   // Classify the accepted word
   assign accept = valid_q && ready_seen;
-  assign take_first = accept && !taking && first_q && (frame_count + 2'd1 == target);
+  assign take_first = accept && !taking && first_q && (frame_count + 4'd1 == target);
   assign frame_word = accept && taking;
   assign row_end = (block == 8'(BLOCKS_PER_ROW - 1));
   assign frame_end = row_end && (block_row == active_lines[10:3] - 8'd1);
 
   // Drop words of a block row that has already been read
   assign fill = write_seq - read_seq;
-  assign carried = carry_seq - read_seq;
   assign keep = !fill[8];
 
   // Track the frame position
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       taking <= 1'b0;
-      target <= 2'd1;
-      frame_count <= 2'd0;
+      started <= 1'b0;
+      target <= 4'd1;
+      frame_count <= 4'd0;
       block_row <= '0;
       block <= '0;
       write_seq <= '0;
@@ -162,11 +152,12 @@ module mci_vec_buffer
       frame_shift <= '0;
     end else if (restart) begin
       taking <= 1'b0;
+      started <= 1'b0;
       target <= restart_target;
       write_seq <= '0;
     end else begin
       if (accept && !taking && first_q) begin
-        frame_count <= frame_count + 2'd1;
+        frame_count <= frame_count + 4'd1;
       end
 
       if (take_first) begin
@@ -185,8 +176,15 @@ module mci_vec_buffer
         end
         if (frame_end) begin
           taking <= 1'b0;
-          target <= frame_count + 2'd1;
+          target <= frame_count + 4'd1;
         end
+      end
+
+      // Mark the stream's frame once the line timer has started it
+      if (take_first) begin
+        started <= 1'b0;
+      end else if (frame_start) begin
+        started <= 1'b1;
       end
     end
   end
@@ -209,11 +207,22 @@ module mci_vec_buffer
   assign row_room = (in_flight == 2'd2) ? (block < 8'(BLOCKS_PER_ROW - 2)) : ((in_flight == 2'd0) || !row_end);
   assign room = fill[8] || (fill < 9'd3) || ((fill == 9'd3) && (!taking || row_room));
 
+  // Take only block row 0 of a frame that the line timer has not started.
+  // The frame's row count is then still open, and block row 0 is never its last.
+  assign frame_room = !taking || started || ((block_row == 8'd0) && row_room);
+
+  // Hold a late block row's words back while the distributor reads its bank, so that no read is lost
+  assign reading = (fill == 9'd0) && (dist_soon || dist_arm || dist_active);
+
+  // Pace the port at one word in eight cycles, which the carry pass needs per block.
+  // The ready flop is set only when pace is 7, so no word is in flight then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pace <= '0;
       vec_ready <= 1'b0;
     end else begin
-      vec_ready <= !halt && !restart && room;
+      pace <= pace + 3'd1;
+      vec_ready <= !halt && !restart && (pace == 3'd7) && room && frame_room && !reading;
     end
   end
 
@@ -245,7 +254,7 @@ module mci_vec_buffer
     end
   end
 
-  assign primed = !carried[8] && (carried != 9'd0);
+  assign primed = !fill[8] && (fill != 9'd0);
   assign late = !primed;
 
   // Read the block words in lane rotation, one every four cycles
@@ -311,81 +320,47 @@ module mci_vec_buffer
     end
   end
 
-  // Run the matte recursion over each new block row for the lanes' carry-in
-  assign carry_bank = carry_seq[1:0];
-  assign carry_shift = tag_shift[carry_bank];
-  assign seed_new = bank_dout[carry_bank][SEED +: 8];
-  assign matte_step = $signed(difference) >>> carry_shift;
-  assign matte_next = {1'b0, matte} + matte_step;
+  // Run the matte recursion over each accepted block word for the lanes' carry-in.
+  // One step a cycle takes a block's eight pixels in eight cycles, so the pass keeps pace with the
+  // port and the carry-ins are ready when the block row is complete. Blocks past lane 2 are not needed.
+  function automatic logic [15:0] matte_step(input logic [15:0] state, input logic [7:0] seed_value,
+                                             input logic [2:0] shift);
+    logic [16:0] difference;
+    logic [16:0] step;
+    logic [16:0] sum;
+    difference = {1'b0, seed_value, 8'd0} - {1'b0, state};
+    step = $signed(difference) >>> shift;
+    sum = {1'b0, state} + step;
+    return sum[15:0];
+  endfunction
+
+  assign carry_index = take_first ? 8'd0 : block;
+  assign carry_take = (take_first || frame_word) && keep && !halt && (carry_index < 8'(3 * LANE_BLOCKS));
+  assign matte_next = matte_step(matte, carry_seed, frame_shift);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      carry_state <= CARRY_IDLE;
-      carry_seq <= '0;
-      carry_read <= 1'b0;
-      carry_word <= '0;
-      carry_step <= '0;
+      carry_seed <= '0;
+      carry_block <= '0;
+      carry_bank <= '0;
+      carry_count <= '0;
       matte <= '0;
-      seed <= '0;
-      difference <= '0;
     end else if (restart) begin
-      carry_state <= CARRY_IDLE;
-      carry_seq <= '0;
-      carry_read <= 1'b0;
-    end else if (!halt) begin
-      carry_read <= 1'b0;
-      case (carry_state)
-        CARRY_IDLE: begin
-          if (carry_seq != write_seq) begin
-            if (carried[8]) begin
-              carry_seq <= carry_seq + 9'd1;
-            end else begin
-              carry_word <= '0;
-              carry_state <= CARRY_READ;
-            end
-          end
+      carry_count <= '0;
+    end else begin
+      if (carry_count != 4'd0) begin
+        matte <= matte_next;
+        carry_count <= carry_count - 4'd1;
+      end
+      if (carry_take) begin
+        carry_seed <= data_q[SEED +: 8];
+        carry_block <= carry_index;
+        carry_bank <= write_seq[1:0];
+        carry_count <= 4'd8;
+        if (carry_index == 8'd0) begin
+          matte <= {data_q[SEED +: 8], 8'd0};
         end
-        CARRY_READ: begin
-          if (!dist_read_next) begin
-            carry_read <= 1'b1;
-            carry_state <= CARRY_ISSUED;
-          end
-        end
-        CARRY_ISSUED: begin
-          carry_state <= CARRY_WAIT;
-        end
-        CARRY_WAIT: begin
-          carry_state <= CARRY_LOAD;
-        end
-        CARRY_LOAD: begin
-          seed <= seed_new;
-          if (carry_word == 8'd0) begin
-            matte <= {seed_new, 8'd0};
-          end
-          carry_step <= '0;
-          carry_state <= CARRY_DIFF;
-        end
-        CARRY_DIFF: begin
-          difference <= {1'b0, seed, 8'd0} - {1'b0, matte};
-          carry_state <= CARRY_STEP;
-        end
-        CARRY_STEP: begin
-          matte <= matte_next[15:0];
-          carry_step <= carry_step + 3'd1;
-          carry_state <= CARRY_DIFF;
-          if (carry_step == 3'd7) begin
-            carry_word <= carry_word + 8'd1;
-            carry_state <= CARRY_READ;
-            if (carry_word == 8'(3 * LANE_BLOCKS - 1)) begin
-              carry_seq <= carry_seq + 9'd1;
-              carry_state <= CARRY_IDLE;
-            end
-          end
-        end
-        default: begin
-          carry_state <= CARRY_IDLE;
-        end
-      endcase
+      end
     end
   end
 
@@ -398,14 +373,14 @@ module mci_vec_buffer
           carry_in[b][n] <= '0;
         end
       end
-    end else if (!halt) begin
-      if ((carry_state == CARRY_LOAD) && (carry_word == 8'd0)) begin
-        first_seed[carry_bank] <= seed_new;
+    end else begin
+      if (carry_take && (carry_index == 8'd0)) begin
+        first_seed[write_seq[1:0]] <= data_q[SEED +: 8];
       end
-      if ((carry_state == CARRY_STEP) && (carry_step == 3'd7)) begin
+      if (carry_count == 4'd1) begin
         for (int n = 0; n < 3; n++) begin
-          if (carry_word == 8'((n + 1) * LANE_BLOCKS - 1)) begin
-            carry_in[carry_bank][n] <= matte_next[15:0];
+          if (carry_block == 8'((n + 1) * LANE_BLOCKS - 1)) begin
+            carry_in[carry_bank][n] <= matte_next;
           end
         end
       end
@@ -423,21 +398,14 @@ module mci_vec_buffer
     tag_phase[dist_bank]
   };
 
-  // Share each bank between writer, distributor and carry pass.
-  // A writer a whole block row late can meet the distributor in the bank being read. The write
-  // wins because the word is already accepted, and the lane then gets the word captured before.
+  // Share each bank between writer and distributor.
+  // The ready keeps a late block row's writes out of its bank while the distributor reads it.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       bank_wen[b] = write_valid && (write_bank == 2'(b));
-      bank_men[b] = !halt && (bank_wen[b] || (dist_read && (dist_bank == 2'(b))) || (carry_read && (carry_bank == 2'(b))));
+      bank_men[b] = !halt && (bank_wen[b] || (dist_read && (dist_bank == 2'(b))));
       bank_ren[b] = !bank_wen[b];
-      if (bank_wen[b]) begin
-        bank_addr[b] = write_addr;
-      end else if (dist_read && (dist_bank == 2'(b))) begin
-        bank_addr[b] = dist_addr;
-      end else begin
-        bank_addr[b] = carry_word;
-      end
+      bank_addr[b] = bank_wen[b] ? write_addr : dist_addr;
     end
   end
 
