@@ -66,6 +66,9 @@ module mci_ref_dist
   logic [10:0] next_need_row;
   logic        primed;
   logic [10:0] frame_frame_lines;
+  logic [10:0] frame_last_row;
+  logic [10:0] next_limit_row;
+  logic [10:0] line_limit_row;
   logic        start_pending;
   logic        window_next;
   logic        limit_active_next;
@@ -91,6 +94,7 @@ module mci_ref_dist
       rendering <= 1'b0;
       line_active <= 1'b0;
       line_need_row <= '0;
+      line_limit_row <= '0;
     end else if (halt || restart) begin
       running <= 1'b0;
       cycle <= CYCLE_PLAN - 11'd1;
@@ -105,6 +109,7 @@ module mci_ref_dist
       rendering <= next_rendering;
       line_active <= next_active;
       line_need_row <= next_need_row;
+      line_limit_row <= next_limit_row;
     end else begin
       cycle <= cycle + 11'd1;
     end
@@ -117,9 +122,11 @@ module mci_ref_dist
     if (!rst_n) begin
       frame_active_lines <= 11'd1080;
       frame_frame_lines <= 11'd1125;
+      frame_last_row <= 11'd1079;
     end else if (!running || frame_start) begin
       frame_active_lines <= active_lines;
       frame_frame_lines <= frame_lines;
+      frame_last_row <= active_lines - 11'd1;
     end
   end
 
@@ -131,6 +138,7 @@ module mci_ref_dist
       next_rendering <= 1'b0;
       next_active <= 1'b0;
       next_need_row <= '0;
+      next_limit_row <= '0;
     end else if (running && (cycle == CYCLE_PLAN)) begin
       if (line >= frame_frame_lines - 11'd1) begin
         next_line <= '0;
@@ -138,12 +146,14 @@ module mci_ref_dist
         next_rendering <= primed;
         next_active <= primed;
         next_need_row <= 11'(PRIME_ROWS);
+        next_limit_row <= 11'(PRIME_ROWS);
       end else begin
         next_line <= line + 11'd1;
         next_tick <= 1'b0;
         next_rendering <= rendering;
         next_active <= rendering && (line + 11'd1 < frame_active_lines);
         next_need_row <= line + 11'(PRIME_ROWS + 1);
+        next_limit_row <= (line + 11'(PRIME_ROWS + 1) < frame_last_row) ? line + 11'(PRIME_ROWS + 1) : frame_last_row;
       end
     end
   end
@@ -172,15 +182,15 @@ module mci_ref_dist
     if (!running) begin
       window_next = 1'b1;
       limit_active_next = 1'b0;
-      limit_row_next = line_need_row;
+      limit_row_next = line_limit_row;
     end else if (cycle == CYCLE_LAST) begin
       window_next = !next_active;
       limit_active_next = next_active;
-      limit_row_next = next_need_row;
+      limit_row_next = next_limit_row;
     end else begin
       window_next = (cycle < 11'(WRITE_CLOSE - 1)) && (!line_active || (cycle >= 11'(WRITE_OPEN - 1)));
       limit_active_next = line_active;
-      limit_row_next = line_need_row;
+      limit_row_next = line_limit_row;
     end
   end
 
@@ -192,7 +202,7 @@ module mci_ref_dist
     .in_first(ref_prev_first),
     .in_valid(ref_prev_valid),
     .in_ready(ref_prev_ready),
-    .active_lines(frame_active_lines),
+    .last_row(frame_last_row),
     .halt(halt),
     .window_next(window_next),
     .limit_active_next(limit_active_next),
@@ -216,7 +226,7 @@ module mci_ref_dist
     .in_first(ref_next_first),
     .in_valid(ref_next_valid),
     .in_ready(ref_next_ready),
-    .active_lines(frame_active_lines),
+    .last_row(frame_last_row),
     .halt(halt),
     .window_next(window_next),
     .limit_active_next(limit_active_next),
@@ -258,7 +268,7 @@ module mci_ref_dist
       link_line[0] <= start_pending && !halt;
       if (start_pending) begin
         link_line[F_LINE_Y - F_LINE_VALID +: 11] <= line;
-        link_line[F_LINE_LAST - F_LINE_VALID +: 11] <= frame_active_lines - 11'd1;
+        link_line[F_LINE_LAST - F_LINE_VALID +: 11] <= frame_last_row;
         link_line[F_LINE_PHASE - F_LINE_VALID +: 75] <= line_settings;
       end
     end

@@ -13,7 +13,7 @@ module mci_ref_stream
   output logic        in_ready,
 
   // Schedule from the line timer
-  input  logic [10:0] active_lines,
+  input  logic [10:0] last_row,
   input  logic        halt,
   input  logic        window_next,
   input  logic        limit_active_next,
@@ -74,7 +74,7 @@ module mci_ref_stream
   assign take_first = accept && !taking && first_q && (frame_count + 4'd1 == target);
   assign frame_word = accept && taking;
   assign row_end = (word == 9'(WORDS_PER_ROW - 1));
-  assign frame_end = row_end && (row == active_lines - 11'd1);
+  assign frame_end = row_end && (row == last_row);
 
   // Track the frame position
   always_ff @(posedge clk or negedge rst_n) begin
@@ -134,10 +134,10 @@ module mci_ref_stream
   always_comb begin
     if (pending) begin
       limit_row = 11'(PRIME_ROWS - 1);
-    end else if (limit_active_next && (limit_row_next < active_lines - 11'd1)) begin
+    end else if (limit_active_next) begin
       limit_row = limit_row_next;
     end else begin
-      limit_row = active_lines - 11'd1;
+      limit_row = last_row;
     end
   end
 
