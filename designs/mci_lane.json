@@ -60,7 +60,11 @@
       "+test=bist_midline",
       "+test=reset",
       "+test=stalls",
-      "+test=regs"
+      "+test=regs",
+      "+test=fmt_lower",
+      "+test=fmt_wait",
+      "+test=fmt_late",
+      "+test=bist_apart"
     ]
   },
   "spec": "doc/interface.rst",

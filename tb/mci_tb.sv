@@ -34,6 +34,7 @@ module mci_tb;
   localparam int VECTOR_BUFFERS = 4;
   localparam int WRITE_OPEN = 1010;
   localparam int WRITE_CLOSE = 1490;
+  localparam int LINE_DECISION = 1494;
 
   // Bench limits
   localparam longint DRAIN_CYCLES = 16;
@@ -42,6 +43,9 @@ module mci_tb;
   localparam longint BIST_LIMIT = 20000;
   localparam int STANDIN_DELAY = 32;
   localparam int ERROR_LIMIT = 20;
+
+  // Cycles from the start of a register access to its acknowledge
+  localparam longint REG_LEAD = 4;
 
   // Source gaps and the clear sweep
   localparam int GAP_SPACING = 61;
@@ -54,6 +58,8 @@ module mci_tb;
   localparam int VECTOR_MAX = 8192;
   localparam int HEADER_WORDS = 6;
   localparam logic [31:0] CASE_MAGIC = 32'h4D43_4943;
+  localparam logic [31:0] FORMAT_MAGIC = 32'h4D43_4946;
+  localparam int FRAME_MAX = 64;
 
   // DUT ports
   logic         clk;
@@ -190,6 +196,11 @@ module mci_tb;
   int          case_frames;
   int          case_depth;
   int          block_rows;
+  bit          case_formats;
+  int          case_active [FRAME_MAX];
+  int          case_period [FRAME_MAX];
+  int          case_base [FRAME_MAX + 1];
+  int          case_first_line [FRAME_MAX + 1];
 
   // Run options
   bit order_checks;
@@ -209,6 +220,12 @@ module mci_tb;
   int skip_first_line;
   int skip_last_line;
   bit clear_sweep;
+  int vec_pace_rows;
+  int ref_stop_frame [2];
+  int pause_stream;
+  int pause_line;
+  longint pause_cycles;
+  longint pause_start;
 
   // Wrap up the run and print the verdict last
   task automatic finish_run();
@@ -300,9 +317,52 @@ module mci_tb;
     return crc_byte(crc_byte(crc, pixel[7:0]), pixel[15:8]);
   endfunction
 
+  // Frame formats
+  // Lines are numbered across frames, and a frame past the case keeps the
+  // format of the last frame in the case
+  function automatic int lines_in(input int frame);
+    if (case_frames < 1 || frame < 0) return active_lines;
+    return case_active[frame < case_frames ? frame : case_frames - 1];
+  endfunction
+
+  function automatic int period_of(input int frame);
+    if (case_frames < 1 || frame < 0) return frame_lines;
+    return case_period[frame < case_frames ? frame : case_frames - 1];
+  endfunction
+
+  function automatic int first_line(input int frame);
+    if (case_frames < 1 || frame <= 0) return frame * active_lines;
+    if (frame <= case_frames) return case_first_line[frame];
+    return case_first_line[case_frames] + (frame - case_frames) * lines_in(case_frames - 1);
+  endfunction
+
+  function automatic int first_block_row(input int frame);
+    return first_line(frame) / 8;
+  endfunction
+
+  function automatic int frame_of_line(input int line);
+    int frame;
+    if (case_frames < 1 || line < 0) return line / active_lines;
+    if (line >= case_first_line[case_frames]) begin
+      return case_frames + (line - case_first_line[case_frames]) / lines_in(case_frames - 1);
+    end
+    frame = 0;
+    while (case_first_line[frame + 1] <= line) frame++;
+    return frame;
+  endfunction
+
+  function automatic int line_in_frame(input int line);
+    return line - first_line(frame_of_line(line));
+  endfunction
+
   // Case file layout
   function automatic int frame_base(input int frame);
-    return HEADER_WORDS + frame * (2 + 4 * active_lines + 4);
+    if (case_frames < 1 || frame < 0) return HEADER_WORDS + frame * (2 + 4 * active_lines + 4);
+    return case_base[frame < case_frames ? frame : case_frames];
+  endfunction
+
+  function automatic int crc_offset();
+    return case_formats ? 4 : 2;
   endfunction
 
   function automatic logic [7:0] frame_phase(input int frame);
@@ -314,21 +374,23 @@ module mci_tb;
   endfunction
 
   function automatic logic [31:0] expected_crc(input int frame, input int line, input int lane);
-    return expected_words[frame_base(frame) + 2 + 4 * line + lane];
+    return expected_words[frame_base(frame) + crc_offset() + 4 * line + lane];
   endfunction
 
   function automatic int expected_standin(input int frame, input int lane);
-    return int'(expected_words[frame_base(frame) + 2 + 4 * active_lines + lane]);
+    return int'(expected_words[frame_base(frame) + crc_offset() + 4 * lines_in(frame) + lane]);
   endfunction
 
   function automatic logic [47:0] block_word(input int frame, input int block_row, input int block);
-    return vector_words[(frame * block_rows + block_row) * ROW_BLOCKS + block][47:0];
+    return vector_words[(first_block_row(frame) + block_row) * ROW_BLOCKS + block][47:0];
   endfunction
 
   task automatic load_case(input int run_index);
     string path;
     int    fd;
     int    vector_count;
+    int    position;
+    bit    malformed;
 
     // Read the expected results and check the header
     path = {case_root, "/", test_name, "/expected.hex"};
@@ -343,13 +405,33 @@ module mci_tb;
     $readmemh(path, expected_words);
     active_lines = int'(expected_words[2]);
     frame_lines = int'(expected_words[3]);
-    case_frames = int'(expected_words[4]);
     case_depth = int'(expected_words[5]);
-    if (expected_words[0] != CASE_MAGIC || expected_words[1] != 32'(run_index)
-        || active_lines < 16 || active_lines > 1080 || active_lines % 8 != 0
-        || frame_lines < active_lines + 4 || frame_lines > 2047
-        || case_frames < 1 || frame_base(case_frames) >= EXPECTED_MAX
-        || expected_words[frame_base(case_frames)] != CASE_MAGIC) begin
+    case_formats = expected_words[0] == FORMAT_MAGIC;
+
+    // Walk the frames, each with its own format in a format case
+    malformed = expected_words[4] < 1 || expected_words[4] > FRAME_MAX;
+    position = HEADER_WORDS;
+    case_first_line[0] = 0;
+    for (int f = 0; !malformed && f < int'(expected_words[4]); f++) begin
+      case_base[f] = position;
+      case_active[f] = case_formats ? int'(expected_words[position + 2]) : active_lines;
+      case_period[f] = case_formats ? int'(expected_words[position + 3]) : frame_lines;
+      if (case_active[f] < 16 || case_active[f] > 1080 || case_active[f] % 8 != 0
+          || case_period[f] < case_active[f] + 4 || case_period[f] > 2047) begin
+        malformed = 1'b1;
+      end
+      position += crc_offset() + 4 * case_active[f] + 4;
+      if (position >= EXPECTED_MAX) malformed = 1'b1;
+      case_first_line[f + 1] = case_first_line[f] + case_active[f];
+    end
+    if (!malformed) begin
+      case_frames = int'(expected_words[4]);
+      case_base[case_frames] = position;
+    end
+    if ((expected_words[0] != CASE_MAGIC && !case_formats) || expected_words[1] != 32'(run_index)
+        || malformed || expected_words[position] != CASE_MAGIC
+        || active_lines != case_active[0] || frame_lines != case_period[0]) begin
+      case_frames = 0;
       fail({path, " is malformed or belongs to another run"});
       finish_run();
       return;
@@ -367,7 +449,7 @@ module mci_tb;
     $fclose(fd);
     for (int i = 0; i < VECTOR_MAX; i++) vector_words[i] = '0;
     $readmemh(path, vector_words);
-    vector_count = case_frames * block_rows * ROW_BLOCKS;
+    vector_count = first_block_row(case_frames) * ROW_BLOCKS;
     if (vector_count > VECTOR_MAX) begin
       fail({path, " holds more frames than the bench can store"});
       finish_run();
@@ -383,6 +465,11 @@ module mci_tb;
     case_loaded = 1'b1;
     note($sformatf("case loaded: ACTIVE_LINES %0d, FRAME_LINES %0d, %0d frames, expected for GATHER_DEPTH %0d",
                    active_lines, frame_lines, case_frames, case_depth));
+    for (int f = 1; case_formats && f < case_frames; f++) begin
+      if (case_active[f] != case_active[f - 1] || case_period[f] != case_period[f - 1]) begin
+        note($sformatf("frame %0d has ACTIVE_LINES %0d and FRAME_LINES %0d", f, case_active[f], case_period[f]));
+      end
+    end
   endtask
 
   // Fixed inputs and power-up
@@ -598,6 +685,7 @@ module mci_tb;
   int          line_period_max;
   int          line_period_count;
   bit          lateness_reported;
+  longint      frame_sol_cycle [FRAME_MAX];
 
   // Write window monitor state
   bit     wait_on [2];
@@ -612,6 +700,8 @@ module mci_tb;
   int     window_sol_at_open;
   int     windows_checked;
   int     wait_checks;
+  int     window_period;
+  longint window_zero_cycle;
   logic   window_ready [2][LINE_CYCLES];
   int     window_row [2][LINE_CYCLES];
   logic   ready_sampled [2];
@@ -646,7 +736,7 @@ module mci_tb;
 
   task automatic close_line(input int l);
     int global_line;
-    global_line = mon_frame[l] * active_lines + mon_line[l];
+    global_line = first_line(mon_frame[l]) + mon_line[l];
     if (line_pixels[l] != LANE_PIXELS) begin
       fail($sformatf("frame %0d line %0d lane %0d: eol after %0d pixels", mon_frame[l], mon_line[l], l, line_pixels[l]));
     end else if (mon_frame[l] < case_frames && global_line < compare_stop_line
@@ -667,7 +757,7 @@ module mci_tb;
     eol_global[l] = global_line;
     line_open[l] = 1'b0;
     mon_line[l]++;
-    if (mon_line[l] == active_lines) begin
+    if (mon_line[l] == lines_in(mon_frame[l])) begin
       mon_line[l] = 0;
       mon_frame[l]++;
       if (l == LANES - 1) note($sformatf("frame %0d done, %0d lines matched so far", mon_frame[l] - 1,
@@ -695,7 +785,7 @@ module mci_tb;
               note($sformatf("streams restart with frame %0d", mon_frame[l]));
             end
             if (line_open[l]) fail($sformatf("pix%0d_sol inside a line", l));
-            global_line = mon_frame[l] * active_lines + mon_line[l];
+            global_line = first_line(mon_frame[l]) + mon_line[l];
 
             // Check the line period on the free-running timer
             if (last_sol_global[l] >= 0) begin
@@ -716,6 +806,9 @@ module mci_tb;
             last_sol_cycle[l] = cycle;
             last_sol_global[l] = global_line;
             sol_global[l] = global_line;
+            if (l == 0 && mon_line[l] == 0 && mon_frame[l] >= 0 && mon_frame[l] < FRAME_MAX) begin
+              frame_sol_cycle[mon_frame[l]] = cycle;
+            end
 
             // Check the lane offset against lane 0
             if (l == 0) begin
@@ -835,7 +928,7 @@ module mci_tb;
   // A stream withholds one row until the line that first needs it has started
   function automatic bit withheld(input int stream);
     return stream == withhold_stream && ref_frame[stream] == withhold_frame && ref_row[stream] == withhold_row
-           && ref_word[stream] == 0 && seen_line() < withhold_frame * active_lines + withhold_row - PRIME_ROWS + 1;
+           && ref_word[stream] == 0 && seen_line() < first_line(withhold_frame) + withhold_row - PRIME_ROWS + 1;
   endfunction
 
   // Short gaps in the rows that only priming and blanking lines take, where
@@ -843,7 +936,7 @@ module mci_tb;
   function automatic bit gap_now(input int stream);
     int position;
     if (!valid_gaps || ref_row[stream] >= PRIME_ROWS || ref_word[stream] % GAP_SPACING != GAP_SPACING / 2) return 1'b0;
-    position = (ref_frame[stream] * active_lines + ref_row[stream]) * ROW_WORDS + ref_word[stream];
+    position = (first_line(ref_frame[stream]) + ref_row[stream]) * ROW_WORDS + ref_word[stream];
     if (ref_gap_word[stream] != position) begin
       ref_gap_word[stream] = position;
       ref_gap_left[stream] = GAP_CYCLES;
@@ -851,6 +944,13 @@ module mci_tb;
     if (ref_gap_left[stream] == 0) return 1'b0;
     ref_gap_left[stream]--;
     return 1'b1;
+  endfunction
+
+  // A stream pauses from a given line for a set number of cycles
+  function automatic bit paused(input int stream);
+    if (stream != pause_stream || seen_line() < pause_line) return 1'b0;
+    if (pause_start < 0) pause_start = cycle;
+    return cycle < pause_start + pause_cycles;
   endfunction
 
   function automatic bit stall_now(input int percent);
@@ -873,7 +973,7 @@ module mci_tb;
     vec_row = 0;
     vec_block = 0;
     vec_begun = frame - 1;
-    vec_rows_done = frame * block_rows;
+    vec_rows_done = first_block_row(frame);
     sources_on = 1'b1;
   endtask
 
@@ -892,8 +992,8 @@ module mci_tb;
           if (ref_row[s] == 0 && ref_word[s] == 0) ref_begun[s] = ref_frame[s];
           if (order_checks && ref_word[s] == 0) begin
             int needed;
-            needed = (ref_row[s] >= PRIME_ROWS) ? ref_frame[s] * active_lines + ref_row[s] - PRIME_ROWS
-                                                : ref_frame[s] * active_lines - 1;
+            needed = (ref_row[s] >= PRIME_ROWS) ? first_line(ref_frame[s]) + ref_row[s] - PRIME_ROWS
+                                                : first_line(ref_frame[s]) - 1;
             if (seen_line() < needed) begin
               fail($sformatf("%s row %0d of frame %0d taken before line %0d was started",
                              s == 0 ? "ref_prev" : "ref_next", ref_row[s], ref_frame[s], needed));
@@ -907,7 +1007,7 @@ module mci_tb;
           if (ref_word[s] == ROW_WORDS) begin
             ref_word[s] = 0;
             ref_row[s]++;
-            if (ref_row[s] == active_lines) begin
+            if (ref_row[s] == lines_in(ref_frame[s])) begin
               ref_row[s] = 0;
               ref_frame[s]++;
             end
@@ -919,6 +1019,7 @@ module mci_tb;
           offer = 1'b0;
         end else begin
           offer = ref_frame[s] <= last_frame && !ref_hold[s] && !withheld(s);
+          if (offer && (ref_frame[s] >= ref_stop_frame[s] || paused(s))) offer = 1'b0;
           if (offer && prime_stall_percent > 0 && ref_frame[s] == 0 && ref_row[s] < PRIME_ROWS) begin
             offer = !stall_now(prime_stall_percent);
           end
@@ -946,7 +1047,7 @@ module mci_tb;
           vec_junk_left--;
         end else if (vec_valid_q === 1'b1 && vec_ready === 1'b1) begin
           int global_row;
-          global_row = vec_frame * block_rows + vec_row;
+          global_row = first_block_row(vec_frame) + vec_row;
           if (vec_row == 0 && vec_block == 0) vec_begun = vec_frame;
           if (vec_pause_on && vec_frame == 0 && vec_row == 1 && vec_block == vec_pause_block) begin
             sweep_transfer_cycle = cycle;
@@ -966,7 +1067,7 @@ module mci_tb;
               in_use = (seen_line() > start_line ? seen_line() : start_line) / 8;
               if (vec_rows_done - 1 - in_use > vec_lead_max) vec_lead_max = vec_rows_done - 1 - in_use;
             end
-            if (vec_row == block_rows) begin
+            if (vec_row == lines_in(vec_frame) / 8) begin
               vec_row = 0;
               vec_frame++;
             end
@@ -977,6 +1078,12 @@ module mci_tb;
         end else begin
           offer = vec_frame <= vec_last_frame;
 
+          // Keep the source a set number of block rows ahead of the lines read
+          if (offer && vec_pace_rows >= 0
+              && eol_global[LANES - 1] < 8 * (first_block_row(vec_frame) + vec_row - vec_pace_rows) - 1) begin
+            offer = 1'b0;
+          end
+
           // Hold a frame's first block word until its settings are written
           if (offer && vec_row == 0 && vec_block == 0 && vec_frame > settings_frame && vec_junk_left == 0) offer = 1'b0;
           if (offer && vec_pause_on && vec_frame == 0 && vec_row == 1
@@ -984,7 +1091,7 @@ module mci_tb;
             offer = 1'b0;
           end
           if (offer && vec_frame == late_vec_frame && vec_row == late_vec_row && vec_block > 0
-              && eol_global[LANES - 1] < vec_frame * active_lines + 8 * vec_row) begin
+              && eol_global[LANES - 1] < first_line(vec_frame) + 8 * vec_row) begin
             offer = 1'b0;
           end
           if (offer && vec_stall_percent > 0) offer = !stall_now(vec_stall_percent);
@@ -1012,7 +1119,7 @@ module mci_tb;
     forever begin
       @(posedge clk);
       if (sources_on && case_loaded && !finished && settings_frame < vec_last_frame && vec_begun == settings_frame
-          && (settings_wait_line < 0 || seen_line() >= settings_frame * active_lines + settings_wait_line)) begin
+          && (settings_wait_line < 0 || seen_line() >= first_line(settings_frame) + settings_wait_line)) begin
         int next_frame;
         next_frame = settings_frame + 1;
         if (frame_phase(next_frame) != frame_phase(settings_frame)) begin
@@ -1054,7 +1161,7 @@ module mci_tb;
   // and then held, because the timers run freely until the next halt or reset.
 
   function automatic int stream_row(input int stream);
-    return ref_frame[stream] * active_lines + ref_row[stream];
+    return first_line(ref_frame[stream]) + ref_row[stream];
   endfunction
 
   function automatic string stream_name(input int stream);
@@ -1077,17 +1184,17 @@ module mci_tb;
     int  open;
     last_line = sol_global[0];
     active = last_line != window_sol_at_open;
-    frame = last_line / active_lines;
+    frame = frame_of_line(last_line);
     if (active) begin
-      if (last_line % active_lines != window_timer_line) begin
-        fail($sformatf("frame %0d line %0d started on timer line %0d", frame, last_line % active_lines,
+      if (line_in_frame(last_line) != window_timer_line) begin
+        fail($sformatf("frame %0d line %0d started on timer line %0d", frame, line_in_frame(last_line),
                        window_timer_line));
       end
-      limit = frame * active_lines + ((last_line % active_lines) + PRIME_ROWS + 1 < active_lines
-                                      ? (last_line % active_lines) + PRIME_ROWS + 1 : active_lines);
+      limit = first_line(frame) + (line_in_frame(last_line) + PRIME_ROWS + 1 < lines_in(frame)
+                                   ? line_in_frame(last_line) + PRIME_ROWS + 1 : lines_in(frame));
       open = WRITE_OPEN;
     end else begin
-      limit = (frame + 1) * active_lines + PRIME_ROWS;
+      limit = first_line(frame + 1) + PRIME_ROWS;
       open = 0;
     end
     for (int s = 0; s < 2; s++) begin
@@ -1111,8 +1218,8 @@ module mci_tb;
         fail($sformatf("%s_ready wrong in %0d cycles of %s timer line %0d, cycles %0d to %0d (%b first, %s)",
                        stream_name(s), wrong, active ? "active" : "blanking", window_timer_line, first_wrong,
                        last_wrong, window_ready[s][first_wrong],
-                       $sformatf("next row: frame %0d row %0d", window_row[s][first_wrong] / active_lines,
-                                 window_row[s][first_wrong] % active_lines)));
+                       $sformatf("next row: frame %0d row %0d", frame_of_line(window_row[s][first_wrong]),
+                                 line_in_frame(window_row[s][first_wrong]))));
       end
     end
     windows_checked++;
@@ -1125,7 +1232,7 @@ module mci_tb;
       // Check that a waiting stream takes words in every cycle
       for (int s = 0; s < 2; s++) begin
         if (wait_on[s]) wait_checks++;
-        if (wait_on[s] && stream_row(s) >= wait_frame * active_lines + PRIME_ROWS) begin
+        if (wait_on[s] && stream_row(s) >= first_line(wait_frame) + PRIME_ROWS) begin
           wait_on[s] = 1'b0;
         end else if (wait_on[s] && ref_ready_w[s] !== 1'b1) begin
           fail($sformatf("%s_ready %b while rows 0 to 8 of frame %0d are due", stream_name(s), ref_ready_w[s],
@@ -1150,14 +1257,15 @@ module mci_tb;
                          window_armed_sample - window_line_start));
           window_locked = 1'b1;
           window_line_start += LINE_CYCLES;
-          window_timer_line = (sol_global[0] % active_lines + 1) % frame_lines;
+          window_period = period_of(frame_of_line(sol_global[0]));
+          window_timer_line = (line_in_frame(sol_global[0]) + 1) % window_period;
           window_sol_at_open = sol_global[0];
         end
       end else begin
         if (window_sample - window_line_start == LINE_CYCLES) begin
           judge_line();
           window_line_start += LINE_CYCLES;
-          window_timer_line = (window_timer_line + 1) % frame_lines;
+          window_timer_line = (window_timer_line + 1) % window_period;
           window_sol_at_open = sol_global[0];
         end
         if (window_sample >= window_line_start) begin
@@ -1165,6 +1273,12 @@ module mci_tb;
             window_ready[s][window_sample - window_line_start] = ref_ready_w[s];
             window_row[s][window_sample - window_line_start] = stream_row(s);
           end
+        end
+        window_zero_cycle = cycle - (window_sample - window_line_start);
+
+        // A frame that starts runs the timer with its own FRAME_LINES
+        if (sol_global[0] != window_sol_seen && sol_global[0] >= 0 && line_in_frame(sol_global[0]) == 0) begin
+          window_period = period_of(frame_of_line(sol_global[0]));
         end
       end
 
@@ -1193,11 +1307,11 @@ module mci_tb;
   endtask
 
   task automatic wait_line_start(input int frame, input int line);
-    while (!finished && sol_global[0] < frame * active_lines + line) @(posedge clk);
+    while (!finished && sol_global[0] < first_line(frame) + line) @(posedge clk);
   endtask
 
   task automatic wait_frame_done(input int frame);
-    while (!finished && eol_global[LANES - 1] < frame * active_lines + active_lines - 1) @(posedge clk);
+    while (!finished && eol_global[LANES - 1] < first_line(frame) + lines_in(frame) - 1) @(posedge clk);
     wait_cycles(16);
   endtask
 
@@ -1214,7 +1328,7 @@ module mci_tb;
   task automatic start_traffic(input int first, input int last);
     last_frame = last;
     vec_last_frame = last;
-    start_line = first * active_lines;
+    start_line = first_line(first);
     expect_restart(first);
     restart_sources(first);
     note($sformatf("sources start at frame %0d, last frame %0d", first, last));
@@ -1778,6 +1892,295 @@ module mci_tb;
     else note($sformatf("the clear met the first increment at offset %0d and won", one_offset));
   endtask
 
+  // Format changes and BIST restarts with the streams apart
+
+  // Write a register so that its acknowledge falls in a given cycle of a
+  // given timer line, then read it back at once
+  task automatic write_at(input logic [9:0] address, input int value, input int line, input int line_cycle,
+                          input string name);
+    longint target;
+    int     previous_line;
+
+    // Aim from the line before if the request has to start there
+    previous_line = line == 0 ? window_period - 1 : line - 1;
+    target = -1;
+    while (!finished && target < 0) begin
+      if (window_locked && window_timer_line == line && cycle <= window_zero_cycle + longint'(line_cycle) - REG_LEAD) begin
+        target = window_zero_cycle + longint'(line_cycle);
+      end else if (window_locked && window_timer_line == previous_line) begin
+        target = window_zero_cycle + longint'(LINE_CYCLES) + longint'(line_cycle);
+      end else begin
+        @(posedge clk);
+      end
+    end
+    while (!finished && cycle < target - REG_LEAD) @(posedge clk);
+    reg_write(address, 32'(value));
+    note($sformatf("%s %0d written, acknowledged in timer line %0d cycle %0d", name, value, line,
+                   ack_cycle - target + longint'(line_cycle)));
+    if (ack_cycle != target) fail($sformatf("the %s write missed timer line %0d cycle %0d", name, line, line_cycle));
+    reg_expect(address, 32'(value), {name, " read back after the write"});
+  endtask
+
+  task automatic write_now(input logic [9:0] address, input int value, input string name);
+    reg_write(address, 32'(value));
+    note($sformatf("%s %0d written", name, value));
+    reg_expect(address, 32'(value), {name, " read back after the write"});
+  endtask
+
+  // Check that a frame starts the given number of frame periods after the
+  // frame before it, which runs the timer with its own FRAME_LINES
+  task automatic check_frame_gap(input int frame, input int periods);
+    longint expected;
+    expected = longint'(periods) * longint'(period_of(frame - 1)) * longint'(LINE_CYCLES);
+    if (frame_sol_cycle[frame - 1] < 0 || frame_sol_cycle[frame] < 0) begin
+      fail($sformatf("frame %0d or the frame before it never started", frame));
+    end else if (frame_sol_cycle[frame] - frame_sol_cycle[frame - 1] != expected) begin
+      fail($sformatf("frame %0d started %0d cycles after frame %0d, expected %0d (%0d periods of %0d lines)", frame,
+                     frame_sol_cycle[frame] - frame_sol_cycle[frame - 1], frame - 1, expected, periods,
+                     period_of(frame - 1)));
+    end else begin
+      note($sformatf("frame %0d started %0d periods of %0d lines after frame %0d", frame, periods, period_of(frame - 1),
+                     frame - 1));
+    end
+  endtask
+
+  // Read the counters once a frame is done
+  task automatic frame_counters(input int frame, input int late);
+    logic [31:0] first_errors;
+    logic [31:0] late_count;
+    wait_frame_done(frame);
+    reg_read(ADDR_FIRST_ERRORS, first_errors);
+    reg_read(ADDR_LATE_COUNT, late_count);
+    note($sformatf("after frame %0d: FIRST_ERRORS 0x%06h, LATE_COUNT %0d", frame, first_errors, late_count));
+    if (first_errors !== 32'd0) fail($sformatf("FIRST_ERRORS 0x%08h after frame %0d, expected 0", first_errors, frame));
+    if (late_count !== 32'(late)) fail($sformatf("LATE_COUNT %0d after frame %0d, expected %0d", late_count, frame, late));
+  endtask
+
+  task automatic report_begun(input string when);
+    note($sformatf("%s, the streams had begun frames: prev %0d, next %0d, vec %0d", when, halt_ref_begun[0],
+                   halt_ref_begun[1], halt_vec_begun));
+  endtask
+
+  // Count the words that a reference stream takes after a BIST halt until
+  // its ready first falls, which must be at row 9 of the restart frame
+  int take_phase [2];
+  int take_from [2];
+
+  always @(negedge clk) begin
+    if (judge && !finished && case_loaded) begin
+      for (int s = 0; s < 2; s++) begin
+        int position;
+        int expected;
+        position = stream_row(s) * ROW_WORDS + ref_word[s];
+        if (take_phase[s] == 1 && halt_expected && ref_ready_w[s] !== 1'b1) begin
+          take_phase[s] = 2;
+        end else if (take_phase[s] == 2 && ref_ready_w[s] === 1'b1) begin
+          take_phase[s] = 3;
+          take_from[s] = position;
+        end else if (take_phase[s] == 3 && ref_ready_w[s] !== 1'b1) begin
+          take_phase[s] = 0;
+          expected = (first_line(wait_frame) + PRIME_ROWS) * ROW_WORDS;
+          note($sformatf("%s took %0d words after the halt before its ready fell, %0d expected", stream_name(s),
+                         position - take_from[s], expected - take_from[s]));
+          if (position != expected) begin
+            fail($sformatf("%s_ready fell at frame %0d row %0d word %0d, expected at row %0d of frame %0d",
+                           stream_name(s), ref_frame[s], ref_row[s], ref_word[s], PRIME_ROWS, wait_frame));
+          end
+        end
+      end
+    end
+  end
+
+  // Lower the format in the blanking of frame 1, when the vector source,
+  // one block row ahead, has sent rows 0 and 1 of frame 2 as far as the
+  // buffer takes them, and raise it again in blanking line 17 of frame 3.
+  // The writes fall around line decisions, on both sides of cycle 1,494.
+  task automatic run_fmt_lower();
+    vec_pace_rows = 1;
+    configure(0);
+    start_traffic(0, case_frames - 1);
+
+    frame_counters(0, 0);
+    frame_counters(1, 0);
+
+    // Lower ACTIVE_LINES and then FRAME_LINES for frame 2
+    write_at(ADDR_ACTIVE_LINES, lines_in(2), lines_in(1), LINE_DECISION, "ACTIVE_LINES");
+    note($sformatf("the vector source had sent %0d of the block rows of frame 2", vec_rows_done - first_block_row(2)));
+    write_at(ADDR_FRAME_LINES, period_of(2), lines_in(1) + 1, LINE_DECISION + 1, "FRAME_LINES");
+    frame_counters(2, 0);
+
+    // Raise FRAME_LINES and then ACTIVE_LINES for frame 4 in blanking line 17 of frame 3
+    wait_line_start(3, lines_in(3) - 1);
+    write_at(ADDR_FRAME_LINES, period_of(4), lines_in(3) + 1, 700, "FRAME_LINES");
+    write_at(ADDR_ACTIVE_LINES, lines_in(4), lines_in(3) + 1, LINE_DECISION - 1, "ACTIVE_LINES");
+    note($sformatf("the vector source had sent %0d of the block rows of frame 4", vec_rows_done - first_block_row(4)));
+    frame_counters(3, 0);
+
+    wait_frame_done(case_frames - 1);
+    for (int f = 1; f < case_frames; f++) check_frame_gap(f, 1);
+    check_lines(first_line(case_frames) * LANES);
+    check_standin(0, case_frames - 1);
+    check_quiet_counters();
+  endtask
+
+  // Write the first frame's format while the timer waits, after the vector
+  // source has sent what the buffer takes of frame 0 under another format.
+  // Then raise the format just after the tick that starts frame 1 and lower
+  // it again a few cycles before the line decision of the tick that ends
+  // frame 2.
+  task automatic run_fmt_wait();
+    reg_write(ADDR_ACTIVE_LINES, 32'(lines_in(2)));
+    reg_write(ADDR_FRAME_LINES, 32'(period_of(2)));
+    reg_write(ADDR_PHASE, {24'd0, frame_phase(0)});
+    reg_write(ADDR_MATTE_SHIFT, {29'd0, frame_shift(0)});
+    settings_frame = 0;
+    note($sformatf("configured ACTIVE_LINES %0d, FRAME_LINES %0d, PHASE 0x%02h, MATTE_SHIFT %0d", lines_in(2),
+                   period_of(2), frame_phase(0), frame_shift(0)));
+    ref_hold[0] = 1'b1;
+    ref_hold[1] = 1'b1;
+    start_traffic(0, case_frames - 1);
+
+    // Let the vector source run alone, then write frame 0's format
+    wait_cycles(3000);
+    note($sformatf("the vector source has sent %0d block rows while the timer waits", vec_rows_done));
+    write_now(ADDR_ACTIVE_LINES, lines_in(0), "ACTIVE_LINES");
+    write_now(ADDR_FRAME_LINES, period_of(0), "FRAME_LINES");
+    ref_hold[0] = 1'b0;
+    ref_hold[1] = 1'b0;
+
+    // Raise the format for frame 2 just after the tick that starts frame 1
+    frame_counters(0, 0);
+    write_at(ADDR_FRAME_LINES, period_of(2), 0, 3, "FRAME_LINES");
+    write_at(ADDR_ACTIVE_LINES, lines_in(2), 0, 20, "ACTIVE_LINES");
+    frame_counters(1, 0);
+
+    // Lower it for frame 3 before the tick that ends frame 2
+    frame_counters(2, 0);
+    write_at(ADDR_ACTIVE_LINES, lines_in(3), period_of(2) - 1, LINE_DECISION - 24, "ACTIVE_LINES");
+    write_at(ADDR_FRAME_LINES, period_of(3), period_of(2) - 1, LINE_DECISION - 4, "FRAME_LINES");
+
+    wait_frame_done(case_frames - 1);
+    for (int f = 1; f < case_frames; f++) check_frame_gap(f, 1);
+    check_lines(first_line(case_frames) * LANES);
+    check_standin(0, case_frames - 1);
+    check_quiet_counters();
+  endtask
+
+  // The previous-frame source stops in line 3 of frame 1 for 22 lines, and
+  // the format is raised in line 5. The stream is still in frame 1 at the
+  // next tick, so no frame starts there, and frame 1 ends with its own 16
+  // rows. Lines 4 to 15 of frame 1 start before row y + 8 is complete.
+  task automatic run_fmt_late();
+    logic [31:0] data;
+    pause_stream = 0;
+    pause_line = first_line(1) + 3;
+    pause_cycles = 22 * LINE_CYCLES;
+    skip_first_line = first_line(1) + 4;
+    skip_last_line = first_line(2) - 1;
+    configure(0);
+    start_traffic(0, case_frames - 1);
+
+    frame_counters(0, 0);
+    wait_line_start(1, 3);
+    note($sformatf("ref_prev stops in line 3 of frame 1 for 22 lines, lines %0d to %0d of frame 1 are late and not compared",
+                   line_in_frame(skip_first_line), line_in_frame(skip_last_line)));
+    wait_line_start(1, 5);
+    write_at(ADDR_FRAME_LINES, period_of(2), 5, 600, "FRAME_LINES");
+    write_at(ADDR_ACTIVE_LINES, lines_in(2), 5, 1200, "ACTIVE_LINES");
+    frame_counters(1, skip_last_line - skip_first_line + 1);
+    frame_counters(2, skip_last_line - skip_first_line + 1);
+
+    wait_frame_done(case_frames - 1);
+    check_frame_gap(1, 1);
+    check_frame_gap(2, 2);
+    for (int f = 3; f < case_frames; f++) check_frame_gap(f, 1);
+    check_lines((first_line(case_frames) - (skip_last_line - skip_first_line + 1)) * LANES);
+    check_standin(0, case_frames - 1);
+    reg_read(ADDR_LATE_COUNT, data);
+    note($sformatf("LATE_COUNT %0d", data));
+    if (data !== 32'(skip_last_line - skip_first_line + 1)) begin
+      fail($sformatf("LATE_COUNT %0d, expected %0d", data, skip_last_line - skip_first_line + 1));
+    end
+    reg_expect(ADDR_FIRST_ERRORS, 32'd0, "no early first word");
+  endtask
+
+  // Start BIST while the vector stream is a frame or more ahead of the
+  // references, and again while the references still discard frames after
+  // the first run. Then stop the previous-frame source after a frame and
+  // run BIST twice more, so that it falls three frames behind the target.
+  task automatic run_bist_apart();
+    longint cycles;
+    int     restart;
+    int     matched;
+    int     ahead_frame;
+    valid_gaps = 1'b0;
+    configure(0);
+    start_traffic(0, case_frames - 1);
+
+    // Start the first run in line 10 of frame 0
+    wait_line_start(0, 10);
+    wait_cycles(300);
+    run_bist(1'b0, cycles);
+    report_begun("at the first BIST start");
+    ahead_frame = halt_ref_begun[0] > halt_ref_begun[1] ? halt_ref_begun[0] : halt_ref_begun[1];
+    if (halt_vec_begun <= ahead_frame) fail("the vector stream was not ahead of the references at the first BIST start");
+    restart = restart_frame();
+    note($sformatf("expecting the restart at frame %0d", restart));
+    expect_restart(restart);
+    matched = lines_matched[0] + lines_matched[1] + lines_matched[2] + lines_matched[3];
+
+    // Start the second run while the references discard frames
+    wait_cycles(3000);
+    note($sformatf("sources at frames: prev %0d row %0d, next %0d row %0d, vec %0d block row %0d", ref_frame[0],
+                   ref_row[0], ref_frame[1], ref_row[1], vec_frame, vec_row));
+    if (ref_frame[0] >= restart || ref_frame[1] >= restart) begin
+      fail("a reference source had reached the restart frame before the second BIST start");
+    end
+    take_phase[0] = 1;
+    take_phase[1] = 1;
+    run_bist(1'b0, cycles);
+    report_begun("at the second BIST start");
+    restart = restart_frame();
+    note($sformatf("expecting the restart at frame %0d", restart));
+    if (restart + 1 >= case_frames) begin
+      fail($sformatf("restart frame %0d has no expected results", restart));
+      return;
+    end
+    expect_restart(restart);
+    ref_stop_frame[0] = restart + 2;
+    wait_frame_done(restart + 1);
+    check_frame_gap(restart + 1, 1);
+    matched += (lines_in(restart) + lines_in(restart + 1)) * LANES;
+    check_lines(matched);
+
+    // Run BIST twice while ref_prev sends nothing of the next frame
+    note($sformatf("ref_prev sends nothing of frame %0d", restart + 2));
+    wait_cycles(2 * LINE_CYCLES);
+    run_bist(1'b0, cycles);
+    report_begun("at the third BIST start");
+    restart = restart_frame();
+    note($sformatf("expecting the restart at frame %0d", restart));
+    expect_restart(restart);
+    wait_cycles(3000);
+    take_phase[0] = 1;
+    take_phase[1] = 1;
+    run_bist(1'b0, cycles);
+    report_begun("at the fourth BIST start");
+    restart = restart_frame();
+    note($sformatf("expecting the restart at frame %0d, %0d frames past the last that ref_prev has begun", restart,
+                   restart - halt_ref_begun[0]));
+    if (restart >= case_frames) begin
+      fail($sformatf("restart frame %0d has no expected results", restart));
+      return;
+    end
+    expect_restart(restart);
+    ref_stop_frame[0] = 1 << 30;
+    wait_frame_done(restart);
+    matched += lines_in(restart) * LANES;
+    check_lines(matched);
+    check_quiet_counters();
+  endtask
+
   // Set every bench variable, because gate-level runs start them at random
   task automatic init_state();
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 9.876;
@@ -1920,6 +2323,21 @@ module mci_tb;
     vec_ready_sampled = 1'b0;
     vec_valid_sampled = 1'b0;
     vec_gap_checks = 0;
+    case_formats = 1'b0;
+    window_period = 20;
+    window_zero_cycle = 0;
+    vec_pace_rows = -1;
+    ref_stop_frame[0] = 1 << 30;
+    ref_stop_frame[1] = 1 << 30;
+    pause_stream = -1;
+    pause_line = 0;
+    pause_cycles = 0;
+    pause_start = -1;
+    for (int f = 0; f < FRAME_MAX; f++) frame_sol_cycle[f] = -1;
+    for (int s = 0; s < 2; s++) begin
+      take_phase[s] = 0;
+      take_from[s] = 0;
+    end
   endtask
 
   // Main sequence
@@ -1943,6 +2361,10 @@ module mci_tb;
       "reset": run_index = 8;
       "stalls": run_index = 9;
       "regs": run_index = 10;
+      "fmt_lower": run_index = 21;
+      "fmt_wait": run_index = 22;
+      "fmt_late": run_index = 23;
+      "bist_apart": run_index = 24;
       default: run_index = -1;
     endcase
     $display("[0] %s: period %0.3f ns", test_name, period_ns);
@@ -1955,6 +2377,10 @@ module mci_tb;
     if (run_index == 1) watchdog_limit = 130000;
     if (run_index == 4) watchdog_limit = 120000;
     if (run_index == 2) watchdog_limit = 30000;
+    if (run_index == 21) watchdog_limit = 260000;
+    if (run_index == 22) watchdog_limit = 180000;
+    if (run_index == 23) watchdog_limit = 220000;
+    if (run_index == 24) watchdog_limit = 260000;
 
     // Hold reset, then release it between edges
     wait_cycles(2);
@@ -1979,6 +2405,10 @@ module mci_tb;
         8: run_reset();
         9: run_stalls();
         10: run_regs();
+        21: run_fmt_lower();
+        22: run_fmt_wait();
+        23: run_fmt_late();
+        24: run_bist_apart();
         default: ;
       endcase
       if (lane_offset_known[1] && lane_offset_known[2] && lane_offset_known[3]) begin

@@ -17,6 +17,7 @@ import mci_model  # noqa: E402
 
 MASK = 0xFFFFFFFF
 CASE_MAGIC = 0x4D434943
+FORMAT_MAGIC = 0x4D434946
 LANES = 4
 LANE_PIXELS = 480
 BLOCKS = 240
@@ -258,11 +259,11 @@ def spec_line(prev, nxt, words, y, phase, shift, active_lines, depth, carry=None
     return pixels, standin
 
 
-def spec_check(name, frame, blocks, phase, shift, depth):
-    for y in (0, 5, ACTIVE_LINES - 1):
+def spec_check(name, frame, blocks, phase, shift, depth, active_lines=ACTIVE_LINES):
+    for y in (0, 5, active_lines - 1):
         words = blocks[y // 8]
-        model = mci_model.render_line(picture(frame), picture(frame + 1), words, y, phase, shift, ACTIVE_LINES, depth)
-        plain = spec_line(picture(frame), picture(frame + 1), words, y, phase, shift, ACTIVE_LINES, depth)
+        model = mci_model.render_line(picture(frame), picture(frame + 1), words, y, phase, shift, active_lines, depth)
+        plain = spec_line(picture(frame), picture(frame + 1), words, y, phase, shift, active_lines, depth)
         if model[1] != plain[1]:
             raise SystemExit(f"gen_cases: {name} frame {frame} line {y}: model stand-ins {model[1]}, "
                              f"spec check {plain[1]}")
@@ -284,6 +285,20 @@ RUNS = {
     "reset": (8, [(0x90, 4)] * 2, smooth_field),
     "stalls": (9, [(0x80, 2)], smooth_field),
     "regs": (10, [(0x80, 2), (0x41, 2)], jump_field),
+    "fmt_lower": (21, [(0x80, 2), (0x60, 3), (0xA0, 2), (0x80, 4), (0x50, 2)], smooth_field),
+    "fmt_wait": (22, [(0x70, 3), (0x90, 2), (0x80, 3), (0x60, 2)], smooth_field),
+    "fmt_late": (23, [(0x80, 2), (0x90, 3), (0x70, 2), (0x80, 2)], smooth_field),
+    "bist_apart": (24, [(0x80, 2), (0x68, 3)] * 6, smooth_field),
+}
+
+# Frame formats: run, then (ACTIVE_LINES, FRAME_LINES) of each frame
+#
+# A run listed here writes both registers while the streams run, and its
+# expected file holds each frame's format after the frame's settings.
+FORMATS = {
+    "fmt_lower": [(24, 28), (24, 28), (16, 20), (16, 20), (24, 28)],
+    "fmt_wait": [(16, 20), (16, 20), (24, 28), (16, 20)],
+    "fmt_late": [(16, 20), (16, 20), (24, 28), (24, 28)],
 }
 
 # Late block rows: run, then (frame, block row, seed of the row's first word)
@@ -326,17 +341,17 @@ def stale_alpha(seeds, shift, carry):
     return alpha
 
 
-def late_line(name, frame, words, stale_words, y, phase, shift, depth):
+def late_line(name, frame, words, stale_words, y, phase, shift, depth, active_lines=ACTIVE_LINES):
     """Pixels of a late line that starts from the carry-ins of the buffer's previous row."""
     fields = [mci_model.unpack_block(word) for word in words]
     carry = mci_model.carry_ins([mci_model.unpack_block(word)["seed"] for word in stale_words], shift)
     alpha = stale_alpha([block["seed"] for block in fields], shift, carry)
     read_prev = mci_model._row_reader(picture(frame), {})
     read_next = mci_model._row_reader(picture(frame + 1), {})
-    pixels, standin = mci_model._render_line(read_prev, read_next, fields, alpha, y, phase, ACTIVE_LINES, depth)
+    pixels, standin = mci_model._render_line(read_prev, read_next, fields, alpha, y, phase, active_lines, depth)
 
     # Check the late line against the plain reading as well
-    plain = spec_line(picture(frame), picture(frame + 1), words, y, phase, shift, ACTIVE_LINES, depth, carry)
+    plain = spec_line(picture(frame), picture(frame + 1), words, y, phase, shift, active_lines, depth, carry)
     if plain != (pixels, standin):
         raise SystemExit(f"gen_cases: {name} frame {frame} late line {y}: model and spec check differ")
     return pixels
@@ -355,35 +370,47 @@ def rtl_depth():
 def generate(name, depth, out_root):
     index, settings, field = RUNS[name]
     rng = random.Random(f"mci-{name}")
-    block_rows = ACTIVE_LINES // 8
     frames = len(settings)
-    expected = [CASE_MAGIC, index, ACTIVE_LINES, FRAME_LINES, frames, depth]
+    formats = FORMATS.get(name)
+    if formats is not None and len(formats) != frames:
+        raise SystemExit(f"gen_cases: {name} has {frames} frames but {len(formats)} formats")
+    for active_lines, frame_lines in formats or []:
+        if active_lines % 8 or not 16 <= active_lines <= 1080 or not active_lines + 4 <= frame_lines <= 2047:
+            raise SystemExit(f"gen_cases: {name} has the format {active_lines}/{frame_lines}")
+    first_format = formats[0] if formats else (ACTIVE_LINES, FRAME_LINES)
+    expected = [FORMAT_MAGIC if formats else CASE_MAGIC, index, *first_format, frames, depth]
     comments = {0: "magic, run index, ACTIVE_LINES, FRAME_LINES, frames, GATHER_DEPTH"}
     vector_lines = []
     sent = []
     late = LATE_ROWS.get(name)
 
     for frame, (phase, shift) in enumerate(settings):
-        blocks = field(rng, frame, block_rows)
+        active_lines, frame_lines = formats[frame] if formats else (ACTIVE_LINES, FRAME_LINES)
+        blocks = field(rng, frame, active_lines // 8)
         if late and late[0] == frame:
             blocks[late[1]], stale_words = late_row(sent, frame, late[1], late[2], phase, shift)
-        spec_check(name, frame, blocks, phase, shift, depth)
+        spec_check(name, frame, blocks, phase, shift, depth, active_lines)
         rows, standin = mci_model.render_frame(picture(frame), picture(frame + 1), blocks, phase, shift,
-                                               ACTIVE_LINES, depth)
+                                               active_lines, depth)
 
         # Replace the first line of a late row, whose stand-ins stay those of an on-time line
         if late and late[0] == frame:
             y = 8 * late[1]
-            pixels = late_line(name, frame, blocks[late[1]], stale_words, y, phase, shift, depth)
+            pixels = late_line(name, frame, blocks[late[1]], stale_words, y, phase, shift, depth, active_lines)
             if pixels == rows[y]:
                 raise SystemExit(f"gen_cases: {name} frame {frame} late line {y} equals the on-time line")
             rows[y] = pixels
             print(f"gen_cases: {name} frame {frame}: line {y} starts late from the carry-ins of the buffer's "
                   "previous row")
         sent += [(words, phase, shift) for words in blocks]
-        comments[len(expected)] = (f"frame {frame}: PHASE, MATTE_SHIFT, CRC-32 of each line for lanes 0 to 3, "
-                                   "STANDIN_COUNT of lanes 0 to 3")
-        expected += [phase, shift]
+        if formats:
+            comments[len(expected)] = (f"frame {frame}: PHASE, MATTE_SHIFT, ACTIVE_LINES, FRAME_LINES, CRC-32 of "
+                                       "each line for lanes 0 to 3, STANDIN_COUNT of lanes 0 to 3")
+            expected += [phase, shift, active_lines, frame_lines]
+        else:
+            comments[len(expected)] = (f"frame {frame}: PHASE, MATTE_SHIFT, CRC-32 of each line for lanes 0 to 3, "
+                                       "STANDIN_COUNT of lanes 0 to 3")
+            expected += [phase, shift]
         for pixels in rows:
             for lane in range(LANES):
                 expected.append(line_crc(pixels[LANE_PIXELS * lane:LANE_PIXELS * (lane + 1)]))
@@ -391,8 +418,9 @@ def generate(name, depth, out_root):
         vector_lines.append(f"// frame {frame}")
         for words in blocks:
             vector_lines += [f"1{word:012x}" for word in words]
-        print(f"gen_cases: {name} frame {frame}: PHASE 0x{phase:02x}, MATTE_SHIFT {shift}, stand-ins {standin}, "
-              "sample lines agree with the spec check")
+        shape = f"ACTIVE_LINES {active_lines}, FRAME_LINES {frame_lines}, " if formats else ""
+        print(f"gen_cases: {name} frame {frame}: {shape}PHASE 0x{phase:02x}, MATTE_SHIFT {shift}, "
+              f"stand-ins {standin}, sample lines agree with the spec check")
     comments[len(expected)] = "end mark"
     expected.append(CASE_MAGIC)
 

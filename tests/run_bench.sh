@@ -21,6 +21,10 @@ runs=(
   "+test=reset"
   "+test=stalls"
   "+test=regs"
+  "+test=fmt_lower"
+  "+test=fmt_wait"
+  "+test=fmt_late"
+  "+test=bist_apart"
 )
 
 all_runs=("${runs[@]}")
