@@ -592,8 +592,10 @@ Where requests meet
      - The register reads back the written value at once. The line timer
        keeps a copy of both values for each frame, which it loads when a
        frame starts and in every cycle in which it waits for a first frame.
-       The new values apply whole from the first frame that the timer
-       starts after the write. The frame in progress, and any stream still
+       A frame that starts at a tick takes the values that the registers
+       hold in line cycle 1,499 of the line before its line 0. The new
+       values apply whole from the first frame that the timer starts after
+       the write. The frame in progress, and any stream still
        in it, ends with the values that it started with. This holds for a
        lower or higher value written in an active line, in blanking, in the
        cycle of a row end, a frame tick or a line decision, while the timer
