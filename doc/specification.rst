@@ -990,7 +990,8 @@ The runs are selected with ``+test=NAME``.
    * - ``edges``
      - vectors pointing out of the picture at all four edges
    * - ``ahead``
-     - sources a full frame ahead, and vectors three block rows ahead
+     - sources a full frame ahead, and vectors as far ahead as the buffers
+       and the line timer allow
    * - ``bist_midline``
      - a BIST start in mid-line, with the streams restarting on the same
        frame
@@ -1002,6 +1003,20 @@ The runs are selected with ``+test=NAME``.
    * - ``regs``
      - every register, clear on write, and the per-frame latch of
        ``PHASE`` and ``MATTE_SHIFT``
+   * - ``fmt_lower``
+     - ``ACTIVE_LINES`` and ``FRAME_LINES`` lowered in blanking with the
+       vector source ahead, and raised in blanking, with writes at line
+       cycles 1,493 to 1,495
+   * - ``fmt_wait``
+     - both registers written while the timer waits for its first frame
+       and just after and before a tick
+   * - ``fmt_late``
+     - a source still in its frame at a tick while both registers are
+       raised, with the frame ending on its own 16 rows
+   * - ``bist_apart``
+     - BIST runs with the streams apart, two of them while the
+       previous-frame source sends nothing, and the restart at the first
+       frame that no stream has begun
 
 The other checks are listed below.
 
