@@ -421,7 +421,8 @@ starts before row ``min(y + 8, ACTIVE_LINES - 1)`` of both streams and its
 block row are complete increments ``LATE_COUNT``, and the line is rendered
 from the window and vector buffer as they stand. The late words are
 accepted in the next write windows. In a late line, each block whose word
-is in place renders with its own vector. Lane 0 starts its matte from the
+is in place renders with its own vector and its frame's ``PHASE`` and
+``MATTE_SHIFT`` once the block row's first word is in place. Lane 0 starts its matte from the
 seed of block 0 if that word is in place, and lane ``n`` (1 to 3) takes its
 carry-in from the block row if blocks 0 to ``60n - 1`` are in place.
 Otherwise a lane starts from the values of the block row that its vector
@@ -433,8 +434,8 @@ four block rows are complete and not yet freed, with two exceptions:
 
 * Of a frame that the line timer has not started, only block row 0 is
   taken. ``vec_ready`` then stays 0 until the frame starts.
-* While a late block row is read out to the lanes, from line cycle 1,496
-  of the line before to about line cycle 960, ``vec_ready`` is 0.
+* While a late block row is read out to the lanes, from line cycle 1,497
+  of the line before to line cycle 959, ``vec_ready`` is 0.
 
 The source can therefore run up to three block rows ahead within a frame,
 and block row 0 of the next frame ahead of its tick. A buffer is freed

@@ -189,16 +189,16 @@ module mci_vec_buffer
     end
   end
 
-  // Tag each finished block row with the settings of its frame
+  // Tag each block row with the settings of its frame at its first word, so a late row has them too
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < 4; b++) begin
         tag_phase[b] <= '0;
         tag_shift[b] <= '0;
       end
-    end else if (frame_word && row_end && keep) begin
-      tag_phase[write_seq[1:0]] <= frame_phase;
-      tag_shift[write_seq[1:0]] <= frame_shift;
+    end else if ((take_first || frame_word) && keep && (carry_index == 8'd0) && !halt && !restart) begin
+      tag_phase[write_seq[1:0]] <= take_first ? phase : frame_phase;
+      tag_shift[write_seq[1:0]] <= take_first ? matte_shift : frame_shift;
     end
   end
 
