@@ -1003,6 +1003,17 @@ The runs are selected with ``+test=NAME``.
    * - ``regs``
      - every register, clear on write, and the per-frame latch of
        ``PHASE`` and ``MATTE_SHIFT``
+   * - ``ref_tail``
+     - a previous-frame source that completes a 24-line frame in its last
+       active lines, with the ready held at 0 until blanking
+   * - ``carry_late``
+     - a block row completed 100 and 1,500 cycles before its first line,
+       with exact carry-ins and no late line
+   * - ``carry_start``
+     - line 0 after the word that completes block row 0, and a frame start
+       at the tick with block row 0 completed 3,000 cycles before it
+   * - ``vec_late_row``
+     - a late block row, with the blocks in place exact and no word lost
    * - ``fmt_lower``
      - ``ACTIVE_LINES`` and ``FRAME_LINES`` lowered in blanking with the
        vector source ahead, and raised in blanking, with writes at line
