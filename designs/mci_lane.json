@@ -60,7 +60,11 @@
       "+test=bist_midline",
       "+test=reset",
       "+test=stalls",
-      "+test=regs"
+      "+test=regs",
+      "+test=ref_tail",
+      "+test=carry_late",
+      "+test=carry_start",
+      "+test=vec_late_row"
     ]
   },
   "spec": "doc/interface.rst",

@@ -34,6 +34,10 @@ module mci_tb;
   localparam int VECTOR_BUFFERS = 4;
   localparam int WRITE_OPEN = 1010;
   localparam int WRITE_CLOSE = 1490;
+  localparam int READ_START = 1495;
+  localparam int READ_END = 940;
+  localparam int READ_RESUME = 1000;
+  localparam int VEC_SPACING = 4;
 
   // Bench limits
   localparam longint DRAIN_CYCLES = 16;
@@ -42,18 +46,26 @@ module mci_tb;
   localparam longint BIST_LIMIT = 20000;
   localparam int STANDIN_DELAY = 32;
   localparam int ERROR_LIMIT = 20;
+  localparam int VEC_SETTLE = 8;
+  localparam int FREE_MARGIN = 1100;
+  localparam int FIRST_LINE_DELAY_MAX = 16;
+  localparam int PIXEL_REPORTS = 4;
 
   // Source gaps and the clear sweep
   localparam int GAP_SPACING = 61;
   localparam int GAP_CYCLES = 3;
-  localparam int SWEEP_TRIALS = 12;
+  localparam int SWEEP_TRIALS = 28;
   localparam int SWEEP_BLOCK = 20;
+  localparam int SWEEP_FRAME = 1;
 
   // Case files
   localparam int EXPECTED_MAX = 4096;
   localparam int VECTOR_MAX = 8192;
   localparam int HEADER_WORDS = 6;
   localparam logic [31:0] CASE_MAGIC = 32'h4D43_4943;
+  localparam int PIXEL_MAX = 20480;
+  localparam int PICTURE_WIDTH = 1920;
+  localparam int LINE_SLOTS = 64;
 
   // DUT ports
   logic         clk;
@@ -190,6 +202,8 @@ module mci_tb;
   int          case_frames;
   int          case_depth;
   int          block_rows;
+  logic [31:0] pixel_words [PIXEL_MAX];
+  int          pixel_lines;
 
   // Run options
   bit order_checks;
@@ -209,6 +223,17 @@ module mci_tb;
   int skip_first_line;
   int skip_last_line;
   bit clear_sweep;
+  bit late_tracking;
+  int vec_lead_rows;
+  bit vec_row_from_line;
+  int vec_hold_frame;
+  int vec_hold_row;
+  int vec_hold_block;
+  longint vec_hold_until;
+  int ref_pause_stream;
+  int ref_pause_frame;
+  longint ref_pause_from;
+  longint ref_pause_until;
 
   // Wrap up the run and print the verdict last
   task automatic finish_run();
@@ -325,6 +350,18 @@ module mci_tb;
     return vector_words[(frame * block_rows + block_row) * ROW_BLOCKS + block][47:0];
   endfunction
 
+  // Pixel file layout, -1 if the line is not listed
+  function automatic int pixel_entry(input int frame, input int line);
+    for (int i = 0; i < pixel_lines; i++) begin
+      if (pixel_words[1 + i * (1 + PICTURE_WIDTH)] == {16'(frame), 16'(line)}) return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [15:0] expected_pixel(input int entry, input int x);
+    return pixel_words[2 + entry * (1 + PICTURE_WIDTH) + x][15:0];
+  endfunction
+
   task automatic load_case(input int run_index);
     string path;
     int    fd;
@@ -380,9 +417,28 @@ module mci_tb;
         return;
       end
     end
+
+    // Read the on-time pixels of listed lines, if the case has any
+    path = {case_root, "/", test_name, "/pixels.hex"};
+    pixel_lines = 0;
+    fd = $fopen(path, "r");
+    if (fd != 0) begin
+      $fclose(fd);
+      for (int i = 0; i < PIXEL_MAX; i++) pixel_words[i] = 32'hFFFF_FFFF;
+      $readmemh(path, pixel_words);
+      pixel_lines = int'(pixel_words[0]);
+      if (pixel_lines < 1 || 1 + pixel_lines * (1 + PICTURE_WIDTH) > PIXEL_MAX
+          || pixel_words[pixel_lines * (1 + PICTURE_WIDTH)] > 32'hFFFF
+          || pixel_words[1 + pixel_lines * (1 + PICTURE_WIDTH)] != 32'hFFFF_FFFF) begin
+        fail({path, " is short or malformed"});
+        finish_run();
+        return;
+      end
+    end
     case_loaded = 1'b1;
-    note($sformatf("case loaded: ACTIVE_LINES %0d, FRAME_LINES %0d, %0d frames, expected for GATHER_DEPTH %0d",
-                   active_lines, frame_lines, case_frames, case_depth));
+    note($sformatf("case loaded: ACTIVE_LINES %0d, FRAME_LINES %0d, %0d frames, expected for GATHER_DEPTH %0d%s",
+                   active_lines, frame_lines, case_frames, case_depth,
+                   pixel_lines > 0 ? $sformatf(", %0d lines pixel by pixel", pixel_lines) : ""));
   endtask
 
   // Fixed inputs and power-up
@@ -598,6 +654,16 @@ module mci_tb;
   int          line_period_max;
   int          line_period_count;
   bit          lateness_reported;
+  logic [15:0] line_data [LANES][LANE_PIXELS];
+  int          lines_partial [LANES];
+  int          partial_pixels;
+  int          late_lines_seen;
+  int          sol_line_cycle;
+
+  // What each line found in place when it started, by global line
+  int          slot_line [LINE_SLOTS];
+  bit          slot_refs_ready [LINE_SLOTS];
+  int          slot_in_place [LINE_SLOTS];
 
   // Write window monitor state
   bit     wait_on [2];
@@ -615,9 +681,24 @@ module mci_tb;
   logic   window_ready [2][LINE_CYCLES];
   int     window_row [2][LINE_CYCLES];
   logic   ready_sampled [2];
-  logic   vec_ready_sampled;
-  logic   vec_valid_sampled;
-  int     vec_gap_checks;
+
+  // Vector port monitor state
+  longint vec_ready_last;
+  int     vec_ready_gap;
+  int     vec_free_run;
+  int     vec_base_row;
+  int     vec_freed_rows;
+  int     vec_free_row;
+  longint vec_free_sample;
+  int     vec_sol_seen;
+  int     vec_read_line;
+  longint vec_read_from;
+  longint vec_read_until;
+  int     vec_early_frame;
+  longint vec_early_sample;
+  longint vec_start_sample;
+  int     vec_misses [5];
+  int     vec_port_checks;
 
   task automatic abandon_lines(input string reason);
     stop_windows();
@@ -642,13 +723,99 @@ module mci_tb;
     wait_frame = frame;
     wait_on[0] = 1'b1;
     wait_on[1] = 1'b1;
+    vec_base_row = frame * block_rows;
+    vec_freed_rows = vec_base_row;
+  endtask
+
+  // Name the first wrong pixels of a lane against the pixel file
+  function automatic int wrong_pixels(input int l, input int entry, input int count, input bit report);
+    int wrong;
+    wrong = 0;
+    for (int n = 0; n < count; n++) begin
+      if (line_data[l][n] !== expected_pixel(entry, LANE_PIXELS * l + n)) begin
+        if (report && wrong < PIXEL_REPORTS) begin
+          $display("[%0d] ERROR frame %0d line %0d lane %0d pixel %0d (x = %0d): 0x%04h, model 0x%04h", cycle,
+                   mon_frame[l], mon_line[l], l, n, LANE_PIXELS * l + n, line_data[l][n],
+                   expected_pixel(entry, LANE_PIXELS * l + n));
+        end
+        wrong++;
+      end
+    end
+    return wrong;
+  endfunction
+
+  // Record at lane 0's sol what the line finds in place. No reference or
+  // vector word of a late row is taken between the line decision and the
+  // sol, so this is also what the line found at its start.
+  task automatic record_line_start(input int global_line);
+    int frame;
+    int line;
+    int slot;
+    int need;
+    int row;
+    int written;
+    frame = global_line / active_lines;
+    line = global_line % active_lines;
+    need = frame * active_lines + (line + PRIME_ROWS - 1 < active_lines ? line + PRIME_ROWS - 1 : active_lines - 1);
+    row = global_line / 8;
+    written = vec_frame * block_rows + vec_row;
+    slot = global_line % LINE_SLOTS;
+    slot_line[slot] = global_line;
+    slot_refs_ready[slot] = stream_row(0) > need && stream_row(1) > need;
+    slot_in_place[slot] = written > row ? ROW_BLOCKS : written == row ? vec_block : 0;
+    if (late_tracking && frame < case_frames && (!slot_refs_ready[slot] || slot_in_place[slot] < ROW_BLOCKS)) begin
+      late_lines_seen++;
+      if (!slot_refs_ready[slot]) begin
+        note($sformatf("frame %0d line %0d starts late, reference row %0d incomplete, so it is not compared", frame,
+                       line, need % active_lines));
+      end else if (slot_in_place[slot] > 0 && pixel_entry(frame, line) >= 0) begin
+        note($sformatf("frame %0d line %0d starts late with %0d of %0d block words in place, pixels 0 to %0d compared",
+                       frame, line, slot_in_place[slot], ROW_BLOCKS, 8 * slot_in_place[slot] - 1));
+      end else begin
+        note($sformatf("frame %0d line %0d starts late with %0d of %0d block words in place, not compared", frame,
+                       line, slot_in_place[slot], ROW_BLOCKS));
+      end
+    end
+  endtask
+
+  function automatic bit line_was_late(input int global_line);
+    int slot;
+    slot = global_line % LINE_SLOTS;
+    return slot_line[slot] == global_line && (!slot_refs_ready[slot] || slot_in_place[slot] < ROW_BLOCKS);
+  endfunction
+
+  // Compare a late line over the blocks that were in place at its start
+  task automatic check_late_line(input int l, input int global_line);
+    int slot;
+    int entry;
+    int count;
+    int wrong;
+    slot = global_line % LINE_SLOTS;
+    entry = pixel_entry(mon_frame[l], mon_line[l]);
+    count = 8 * slot_in_place[slot] - LANE_PIXELS * l;
+    if (count > LANE_PIXELS) count = LANE_PIXELS;
+    if (!slot_refs_ready[slot] || entry < 0 || count <= 0) begin
+      lines_skipped[l]++;
+      return;
+    end
+    wrong = wrong_pixels(l, entry, count, 1'b1);
+    partial_pixels += count;
+    if (wrong > 0) begin
+      fail($sformatf("frame %0d line %0d lane %0d: %0d of the %0d pixels of blocks in place differ from the model",
+                     mon_frame[l], mon_line[l], l, wrong, count));
+    end else begin
+      lines_partial[l]++;
+    end
   endtask
 
   task automatic close_line(input int l);
     int global_line;
+    int entry;
     global_line = mon_frame[l] * active_lines + mon_line[l];
     if (line_pixels[l] != LANE_PIXELS) begin
       fail($sformatf("frame %0d line %0d lane %0d: eol after %0d pixels", mon_frame[l], mon_line[l], l, line_pixels[l]));
+    end else if (late_tracking && mon_frame[l] < case_frames && line_was_late(global_line)) begin
+      check_late_line(l, global_line);
     end else if (mon_frame[l] < case_frames && global_line < compare_stop_line
                  && (global_line < skip_first_line || global_line > skip_last_line)) begin
       if (~line_crc[l] === expected_crc(mon_frame[l], mon_line[l], l)) begin
@@ -656,6 +823,11 @@ module mci_tb;
       end else begin
         fail($sformatf("frame %0d line %0d lane %0d: CRC 0x%08h, model 0x%08h", mon_frame[l], mon_line[l], l,
                        ~line_crc[l], expected_crc(mon_frame[l], mon_line[l], l)));
+        entry = pixel_entry(mon_frame[l], mon_line[l]);
+        if (entry >= 0) begin
+          $display("[%0d] frame %0d line %0d lane %0d: %0d of %0d pixels differ", cycle, mon_frame[l], mon_line[l], l,
+                   wrong_pixels(l, entry, LANE_PIXELS, 1'b1), LANE_PIXELS);
+        end
       end
     end else begin
       lines_skipped[l]++;
@@ -716,6 +888,7 @@ module mci_tb;
             last_sol_cycle[l] = cycle;
             last_sol_global[l] = global_line;
             sol_global[l] = global_line;
+            if (l == 0) record_line_start(global_line);
 
             // Check the lane offset against lane 0
             if (l == 0) begin
@@ -741,6 +914,7 @@ module mci_tb;
             end
             line_open[l] = 1'b1;
             line_pixels[l] = 1;
+            line_data[l][0] = pix_data[l];
             line_crc[l] = crc_pixel(32'hFFFF_FFFF, pix_data[l]);
             last_pixel_cycle[l] = cycle;
             if (pix_eol[l] === 1'b1) close_line(l);
@@ -751,6 +925,7 @@ module mci_tb;
               fail($sformatf("frame %0d line %0d lane %0d: pixel %0d came %0d cycles after the previous one",
                              mon_frame[l], mon_line[l], l, line_pixels[l], cycle - last_pixel_cycle[l]));
             end
+            if (line_pixels[l] < LANE_PIXELS) line_data[l][line_pixels[l]] = pix_data[l];
             line_pixels[l]++;
             line_crc[l] = crc_pixel(line_crc[l], pix_data[l]);
             last_pixel_cycle[l] = cycle;
@@ -786,6 +961,7 @@ module mci_tb;
   int          ref_junk_left [2];
   int          ref_gap_left [2];
   int          ref_gap_word [2];
+  longint      ref_prime_cycle [2];
   int          vec_frame;
   int          vec_row;
   int          vec_block;
@@ -805,6 +981,8 @@ module mci_tb;
   int          vec_pause_block;
   longint      vec_resume_cycle;
   longint      sweep_transfer_cycle;
+  longint      sweep_second_cycle;
+  longint      vec_row_done_cycle;
 
   assign ref_prev_valid = ref_valid_q[0];
   assign ref_prev_first = ref_first_q[0];
@@ -826,8 +1004,11 @@ module mci_tb;
   endfunction
 
   function automatic bit early_first_vec(input int frame, input int block_row, input int block);
-    if (frame != 0 || block_row != 1) return 1'b0;
-    if (clear_sweep && block >= SWEEP_BLOCK && block < SWEEP_BLOCK + 2 * SWEEP_TRIALS) return 1'b1;
+    if (block_row != 1) return 1'b0;
+    if (frame == SWEEP_FRAME && clear_sweep && block >= SWEEP_BLOCK && block < SWEEP_BLOCK + 2 * SWEEP_TRIALS) begin
+      return 1'b1;
+    end
+    if (frame != 0) return 1'b0;
     return (early_vec_count > 0 && block == 150) || (early_vec_count > 1 && block == 100)
            || (early_vec_count > 2 && block == 200);
   endfunction
@@ -860,6 +1041,17 @@ module mci_tb;
 
   function automatic int seen_line();
     return sol_global[0];
+  endfunction
+
+  // Hold a block row until the line that the run lets it start in
+  function automatic bit vec_row_released();
+    int global_row;
+    global_row = vec_frame * block_rows + vec_row;
+    if (vec_lead_rows >= 0 && global_row - vec_lead_rows >= start_line / 8
+        && seen_line() < 8 * (global_row - vec_lead_rows)) begin
+      return 1'b0;
+    end
+    return !(vec_row_from_line && vec_row > 0 && seen_line() < 8 * global_row);
   endfunction
 
   task automatic restart_sources(input int frame);
@@ -907,6 +1099,7 @@ module mci_tb;
           if (ref_word[s] == ROW_WORDS) begin
             ref_word[s] = 0;
             ref_row[s]++;
+            if (ref_row[s] == PRIME_ROWS) ref_prime_cycle[s] = cycle;
             if (ref_row[s] == active_lines) begin
               ref_row[s] = 0;
               ref_frame[s]++;
@@ -919,6 +1112,10 @@ module mci_tb;
           offer = 1'b0;
         end else begin
           offer = ref_frame[s] <= last_frame && !ref_hold[s] && !withheld(s);
+          if (s == ref_pause_stream && ref_frame[s] == ref_pause_frame && cycle >= ref_pause_from
+              && cycle < ref_pause_until) begin
+            offer = 1'b0;
+          end
           if (offer && prime_stall_percent > 0 && ref_frame[s] == 0 && ref_row[s] < PRIME_ROWS) begin
             offer = !stall_now(prime_stall_percent);
           end
@@ -948,8 +1145,11 @@ module mci_tb;
           int global_row;
           global_row = vec_frame * block_rows + vec_row;
           if (vec_row == 0 && vec_block == 0) vec_begun = vec_frame;
-          if (vec_pause_on && vec_frame == 0 && vec_row == 1 && vec_block == vec_pause_block) begin
+          if (vec_pause_on && vec_frame == SWEEP_FRAME && vec_row == 1 && vec_block == vec_pause_block) begin
             sweep_transfer_cycle = cycle;
+          end
+          if (vec_pause_on && vec_frame == SWEEP_FRAME && vec_row == 1 && vec_block == vec_pause_block + 1) begin
+            sweep_second_cycle = cycle;
           end
           if (order_checks && vec_block == 0 && global_row >= VECTOR_BUFFERS) begin
             if (seen_line() < 8 * (global_row - VECTOR_BUFFERS) + 7) begin
@@ -961,6 +1161,7 @@ module mci_tb;
             vec_block = 0;
             vec_row++;
             vec_rows_done = global_row + 1;
+            vec_row_done_cycle = cycle;
             begin
               int in_use;
               in_use = (seen_line() > start_line ? seen_line() : start_line) / 8;
@@ -979,12 +1180,18 @@ module mci_tb;
 
           // Hold a frame's first block word until its settings are written
           if (offer && vec_row == 0 && vec_block == 0 && vec_frame > settings_frame && vec_junk_left == 0) offer = 1'b0;
-          if (offer && vec_pause_on && vec_frame == 0 && vec_row == 1
-              && ((vec_block == vec_pause_block && cycle < vec_resume_cycle) || vec_block == vec_pause_block + 2)) begin
+          if (offer && vec_pause_on && vec_frame == SWEEP_FRAME && vec_row == 1
+              && ((vec_block == vec_pause_block && (cycle < vec_resume_cycle || vec_ready !== 1'b1))
+                  || vec_block == vec_pause_block + 2)) begin
             offer = 1'b0;
           end
           if (offer && vec_frame == late_vec_frame && vec_row == late_vec_row && vec_block > 0
               && eol_global[LANES - 1] < vec_frame * active_lines + 8 * vec_row) begin
+            offer = 1'b0;
+          end
+          if (offer && vec_junk_left == 0 && vec_block == 0 && !vec_row_released()) offer = 1'b0;
+          if (offer && vec_frame == vec_hold_frame && vec_row == vec_hold_row && vec_block == vec_hold_block
+              && cycle < vec_hold_until) begin
             offer = 1'b0;
           end
           if (offer && vec_stall_percent > 0) offer = !stall_now(vec_stall_percent);
@@ -1066,6 +1273,129 @@ module mci_tb;
     window_locked = 1'b0;
     wait_on[0] = 1'b0;
     wait_on[1] = 1'b0;
+    vec_read_from = -1;
+    vec_read_until = -2;
+    vec_free_row = -1;
+    if (vec_early_frame >= 0) begin
+      fail($sformatf("vec_ready 1 after block row 0 of frame %0d, which had not started when the streams stopped",
+                     vec_early_frame));
+      vec_early_frame = -1;
+    end
+  endtask
+
+  // Vector port rules
+
+  // Report the first miss of each rule in full and count the rest, so
+  // that a port that breaks a rule in every line still lets the run go on
+  task automatic vec_rule(input int kind, input string message);
+    if (vec_misses[kind] == 0) fail(message);
+    vec_misses[kind]++;
+  endtask
+
+  task automatic check_vec_port();
+    bit     ahead;
+    int     freed;
+    int     outstanding;
+    int     line_cycle;
+    longint start_sample;
+
+    if (!(judge && !finished && case_loaded && rst_n === 1'b1 && reset_at_2)) begin
+      vec_free_run = 0;
+      return;
+    end
+
+    // Check the spacing of ready cycles
+    if (vec_ready === 1'b1) begin
+      if (vec_ready_last >= 0 && window_sample - vec_ready_last < longint'(VEC_SPACING)) begin
+        vec_rule(0, $sformatf("vec_ready 1 again %0d cycles after the last time, at most once in %0d cycles expected",
+                              window_sample - vec_ready_last, VEC_SPACING));
+      end
+      vec_ready_last = window_sample;
+      vec_ready_gap = 0;
+    end else begin
+      vec_ready_gap++;
+    end
+    // Skip the cycles between a halt and the run's restart frame, which the
+    // bench knows only once it has read the frame counts
+    if (halt_expected || !sources_on || (mon_halted && !mon_restart)) begin
+      vec_free_run = 0;
+      return;
+    end
+    vec_port_checks++;
+
+    // Follow line starts for freed buffers and frame starts
+    if (sol_global[0] != vec_sol_seen) begin
+      vec_sol_seen = sol_global[0];
+      if (vec_sol_seen % 8 == 7) begin
+        vec_free_row = vec_sol_seen / 8;
+        vec_free_sample = window_sample + longint'(FREE_MARGIN);
+      end
+      if (vec_early_frame >= 0 && vec_start_sample < 0 && vec_sol_seen >= vec_early_frame * active_lines) begin
+        vec_start_sample = window_sample - 1;
+      end
+    end
+    if (vec_free_row >= 0 && window_sample >= vec_free_sample) begin
+      if (vec_free_row + 1 > vec_freed_rows) vec_freed_rows = vec_free_row + 1;
+      vec_free_row = -1;
+    end
+
+    // Hold after block row 0 of a frame that has not started
+    ahead = vec_frame >= wait_frame && vec_row >= 1 && sol_global[0] < vec_frame * active_lines;
+    if (ahead && vec_ready === 1'b1 && vec_early_frame < 0) begin
+      vec_early_frame = vec_frame;
+      vec_early_sample = window_sample;
+      vec_start_sample = -1;
+    end
+    if (vec_early_frame >= 0 && vec_start_sample >= 0 && sol_line_cycle >= 0) begin
+      start_sample = vec_start_sample - longint'(sol_line_cycle);
+      if (vec_early_sample < start_sample) begin
+        vec_rule(2, $sformatf("vec_ready 1 %0d cycles before frame %0d started, with its block row 0 complete",
+                              start_sample - vec_early_sample, vec_early_frame));
+      end
+      vec_early_frame = -1;
+    end
+
+    // Hold while a late block row is read out
+    if (window_locked) begin
+      line_cycle = int'(window_sample - window_line_start);
+      if (line_cycle == READ_START && sol_global[0] != window_sol_at_open
+          && sol_global[0] % active_lines + 1 < active_lines
+          && vec_frame * block_rows + vec_row <= (sol_global[0] + 1) / 8) begin
+        vec_read_line = sol_global[0] + 1;
+        vec_read_from = window_sample;
+        vec_read_until = window_line_start + longint'(LINE_CYCLES) + longint'(READ_END);
+      end
+      if (vec_ready === 1'b1 && window_sample >= vec_read_from && window_sample <= vec_read_until) begin
+        vec_rule(3, $sformatf("vec_ready 1 at cycle %0d of frame %0d line %0d, whose late block row is read with %0d of %0d words in place",
+                              window_sample - vec_read_from + longint'(READ_START) - longint'(LINE_CYCLES),
+                              vec_read_line / active_lines,
+                              vec_read_line % active_lines, vec_block, ROW_BLOCKS));
+      end
+    end
+
+    // Hold while four block rows are complete
+    freed = vec_base_row;
+    if ((sol_global[0] + 2) / 8 > freed) freed = (sol_global[0] + 2) / 8;
+    if (vec_rows_done - freed >= VECTOR_BUFFERS && vec_ready === 1'b1) begin
+      vec_rule(4, $sformatf("vec_ready 1 while block rows %0d to %0d are complete and not freed", freed,
+                            vec_rows_done - 1));
+    end
+
+    // Offer a ready cycle in every four while a buffer is free
+    freed = vec_freed_rows > vec_base_row ? vec_freed_rows : vec_base_row;
+    outstanding = vec_rows_done - freed;
+    if (outstanding < VECTOR_BUFFERS && !ahead
+        && !(window_sample >= vec_read_from - 5 && window_sample <= vec_read_until + longint'(READ_RESUME) - longint'(READ_END))
+        && (window_locked || sol_global[0] < wait_frame * active_lines)) begin
+      vec_free_run++;
+      if (vec_free_run >= VEC_SETTLE + VEC_SPACING && vec_ready_gap >= VEC_SPACING) begin
+        vec_rule(1, $sformatf("vec_ready 0 for %0d cycles in a row while %0d block rows are complete and not freed",
+                              vec_ready_gap, outstanding < 0 ? 0 : outstanding));
+        vec_free_run = 0;
+      end
+    end else begin
+      vec_free_run = 0;
+    end
   endtask
 
   // Judge one whole line against the window table
@@ -1148,6 +1478,11 @@ module mci_tb;
           end
           note($sformatf("line timing found: pix0_sol comes %0d cycles into the line, windows judged from the next line",
                          window_armed_sample - window_line_start));
+          if (sol_line_cycle >= 0 && sol_line_cycle != int'(window_armed_sample - window_line_start) - 1) begin
+            fail($sformatf("pix0_sol moved from line cycle %0d to %0d", sol_line_cycle,
+                           window_armed_sample - window_line_start - 1));
+          end
+          sol_line_cycle = int'(window_armed_sample - window_line_start) - 1;
           window_locked = 1'b1;
           window_line_start += LINE_CYCLES;
           window_timer_line = (sol_global[0] % active_lines + 1) % frame_lines;
@@ -1168,22 +1503,11 @@ module mci_tb;
         end
       end
 
-      // A vector buffer fills only with a word, so vec_ready may not fall
-      // in a cycle without a transfer. The last words of a block row are
-      // left out because the port counts on a word in flight there.
-      if (sources_on && vec_ready_sampled === 1'b1 && vec_valid_sampled !== 1'b1) begin
-        vec_gap_checks++;
-        if (vec_ready !== 1'b1 && vec_block < ROW_BLOCKS - 3) begin
-          fail($sformatf("vec_ready fell with no word transferred, next block word %0d of block row %0d", vec_block,
-                         vec_row));
-        end
-      end
     end
+    check_vec_port();
     window_sol_seen = sol_global[0];
     ready_sampled[0] = ref_ready_w[0];
     ready_sampled[1] = ref_ready_w[1];
-    vec_ready_sampled = vec_ready;
-    vec_valid_sampled = vec_valid_q;
   end
 
   // Run steps
@@ -1246,6 +1570,19 @@ module mci_tb;
     if (matched != count) fail($sformatf("%0d lines matched, expected %0d", matched, count));
   endtask
 
+  // Every line that was not late must match, and LATE_COUNT must count exactly the late ones
+  task automatic check_late_lines(input int frames);
+    logic [31:0] data;
+    check_lines((frames * active_lines - late_lines_seen) * LANES);
+    if (partial_pixels > 0) begin
+      note($sformatf("%0d lane lines of late lines matched over the blocks in place, %0d pixels in all",
+                     lines_partial[0] + lines_partial[1] + lines_partial[2] + lines_partial[3], partial_pixels));
+    end
+    reg_read(ADDR_LATE_COUNT, data);
+    note($sformatf("LATE_COUNT %0d, %0d late lines seen", data, late_lines_seen));
+    if (data !== 32'(late_lines_seen)) fail($sformatf("LATE_COUNT %0d, expected %0d", data, late_lines_seen));
+  endtask
+
   // Start BIST and return the cycles until done is read
   int halt_ref_begun [2];
   int halt_vec_begun;
@@ -1302,12 +1639,19 @@ module mci_tb;
     return frame + 1;
   endfunction
 
+  // The vector ready comes in one cycle of four, so look at four cycles
   task automatic check_readies_open();
+    bit vec_seen;
     wait_cycles(16);
-    if (ref_prev_ready !== 1'b1 || ref_next_ready !== 1'b1 || vec_ready !== 1'b1) begin
-      fail($sformatf("readies after BIST: prev %b next %b vec %b, all expected 1", ref_prev_ready, ref_next_ready,
-                     vec_ready));
+    vec_seen = 1'b0;
+    for (int i = 0; i < VEC_SPACING; i++) begin
+      if (vec_ready === 1'b1) vec_seen = 1'b1;
+      if (ref_prev_ready !== 1'b1 || ref_next_ready !== 1'b1) begin
+        fail($sformatf("readies after BIST: prev %b next %b, both expected 1", ref_prev_ready, ref_next_ready));
+      end
+      @(posedge clk);
     end
+    if (!vec_seen) fail($sformatf("vec_ready 0 in %0d cycles after BIST, 1 expected in one of them", VEC_SPACING));
   endtask
 
   // Runs
@@ -1399,12 +1743,12 @@ module mci_tb;
     reg_expect(ADDR_STATUS, 32'h0, "STATUS after BIST");
     check_readies_open();
 
-    // Start the second run during priming, while the carry-in pass works
-    // through frame 0, and start it again while busy, which must not lengthen it
+    // Start the second run during priming, once block row 0 of frame 0 is
+    // in, and start it again while busy, which must not lengthen it
     configure(0);
     start_traffic(0, case_frames - 1);
     vec_last_frame = 0;
-    while (!finished && vec_rows_done < block_rows) @(posedge clk);
+    while (!finished && vec_rows_done < 1) @(posedge clk);
     wait_cycles(300);
     note("BIST start during priming");
     run_bist(1'b1, cycles_again);
@@ -1450,43 +1794,34 @@ module mci_tb;
   endtask
 
   // Send the first word of block row 1 of frame 2 early and the rest only
-  // after every lane has read line 8. That line is late, so it starts from
-  // the carry-ins that the buffer holds from frame 0, and the case file has
-  // its result. The carry-in pass of the row then takes about two and a half
-  // lines, so the four lines after the late one are left out.
+  // after every lane has read line 8. That line is late with one block in
+  // place, so only lane 0's first eight pixels are fixed, and so are the
+  // blocks in place on any later line that starts before the row is done.
+  // The row repeats the words that its buffer held, apart from the first
+  // seed, so only a stale carry-in would show.
   task automatic run_matte();
-    logic [31:0] data;
-    int          late_line;
     if (case_frames < 3) begin
       fail("the matte case needs three frames");
       return;
     end
     late_vec_frame = 2;
     late_vec_row = 1;
-    late_line = late_vec_frame * active_lines + 8 * late_vec_row;
-    skip_first_line = late_line + 1;
-    skip_last_line = late_line + 4;
+    late_tracking = 1'b1;
     configure(0);
     start_traffic(0, case_frames - 1);
     wait_line_start(late_vec_frame, 8 * late_vec_row);
     note($sformatf("block row %0d of frame %0d is held after its first word, so line %0d starts late", late_vec_row,
                    late_vec_frame, 8 * late_vec_row));
-    note($sformatf("lines %0d to %0d of frame %0d are not compared", skip_first_line % active_lines,
-                   skip_last_line % active_lines, late_vec_frame));
     wait_frame_done(case_frames - 1);
-    check_lines((case_frames * active_lines - (skip_last_line - skip_first_line + 1)) * LANES);
+    check_late_lines(case_frames);
     check_standin(0, case_frames - 1);
-    reg_read(ADDR_LATE_COUNT, data);
-    note($sformatf("LATE_COUNT %0d", data));
-    if (data < 32'd1 || data > 32'(skip_last_line - late_line + 1)) begin
-      fail($sformatf("LATE_COUNT %0d, expected 1 to %0d", data, skip_last_line - late_line + 1));
-    end
     reg_expect(ADDR_FIRST_ERRORS, 32'd0, "no early first word");
   endtask
 
   // The vector source sends one frame more than the references, so the
   // buffers have to hold it back
   task automatic run_ahead();
+    int lead;
     configure(0);
     start_traffic(0, case_frames - 2);
     vec_last_frame = case_frames - 1;
@@ -1494,9 +1829,12 @@ module mci_tb;
     check_lines((case_frames - 1) * active_lines * LANES);
     check_standin(0, case_frames - 2);
     check_quiet_counters();
+    // Within a started frame the source runs up to three block rows ahead,
+    // and across a frame boundary only block row 0 of the next frame
+    lead = block_rows < VECTOR_BUFFERS - 1 ? block_rows : VECTOR_BUFFERS - 1;
     note($sformatf("vector source ran up to %0d block rows beyond the one in use", vec_lead_max));
-    if (vec_lead_max < VECTOR_BUFFERS - 1) begin
-      fail($sformatf("vector source got only %0d block rows ahead, %0d expected", vec_lead_max, VECTOR_BUFFERS - 1));
+    if (vec_lead_max != lead) begin
+      fail($sformatf("vector source got %0d block rows ahead, %0d expected", vec_lead_max, lead));
     end
   endtask
 
@@ -1664,23 +2002,20 @@ module mci_tb;
     note("access types checked");
 
     // Run two frames with early first words, stand-ins and a PHASE change in
-    // frame 0, and hold the references until the clear sweep is over
+    // frame 0, and sweep the FIRST_ERRORS clear over block row 1 of frame 1.
+    // The vector stream takes that row only once frame 1 has started, after
+    // the reference streams' early first words of frame 0 have been read.
     early_prev_count = 1;
     early_next_count = 2;
     early_vec_count = 3;
     settings_wait_line = 2;
     clear_sweep = 1'b1;
     vec_pause_on = 1'b1;
-    ref_hold[0] = 1'b1;
-    ref_hold[1] = 1'b1;
     withhold_stream = 1;
     withhold_frame = 1;
     withhold_row = 11;
     configure(0);
     start_traffic(0, 1);
-    clear_sweep_test();
-    ref_hold[0] = 1'b0;
-    ref_hold[1] = 1'b0;
     wait_line_start(0, 4);
     reg_read(ADDR_STATUS, data);
     if (data[0] !== 1'b1) fail($sformatf("STATUS 0x%08h while frame 0 renders", data));
@@ -1706,6 +2041,7 @@ module mci_tb;
     compare_stop_line = active_lines + withhold_row - PRIME_ROWS + 1;
     note($sformatf("ref_next withholds row %0d of frame 1, %0d late lines expected", withhold_row,
                    active_lines - withhold_row));
+    clear_sweep_test();
     wait_frame_done(1);
     reg_read(ADDR_LATE_COUNT, data);
     note($sformatf("LATE_COUNT %0d", data));
@@ -1718,31 +2054,52 @@ module mci_tb;
   endtask
 
   // Clear FIRST_ERRORS at a range of offsets to a pair of early first
-  // vector words taken on consecutive cycles. The count left behind falls
-  // from 2 to 0 as the clear moves later, and passes 1 at exactly one
-  // offset only if the clear wins in the cycle of an increment.
+  // vector words taken as close together as the port allows. The count left
+  // behind falls from 2 to 0 as the clear moves later. The 1s span as many
+  // offsets as the pair is cycles apart only if the clear wins in the cycle
+  // of an increment, and one fewer if the increment wins. The port's ready
+  // pattern shifts the offsets between trials, so the span is judged from
+  // its ends, each of which needs a trial just outside it.
   task automatic clear_sweep_test();
     int          offsets [SWEEP_TRIALS];
     int          counts [SWEEP_TRIALS];
-    int          ones;
-    int          one_offset;
+    int          lowest;
+    int          highest;
+    bit          below;
+    bit          above;
+    int          spacing;
     longint      acknowledged;
     logic [31:0] data;
+    spacing = -1;
     for (int i = 0; i < SWEEP_TRIALS; i++) begin
 
-      // Hold the source before the pair, then let it go a few cycles before or after the clear
+      // Hold the source before the pair, then let it go a few cycles before
+      // or after the clear. The source starts on a ready cycle eight cycles
+      // after one seen here, so a periodic ready pattern meets the pair at
+      // the same place in every trial.
       vec_pause_block = SWEEP_BLOCK + 2 * i;
       vec_resume_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
-      while (!finished && !(vec_frame == 0 && vec_row == 1 && vec_block == vec_pause_block
+      while (!finished && !(vec_frame == SWEEP_FRAME && vec_row == 1 && vec_block == vec_pause_block
                             && vec_valid_q === 1'b0)) begin
         @(posedge clk);
       end
-      vec_resume_cycle = cycle + 4;
+      do @(negedge clk); while (!finished && vec_ready !== 1'b1);
+      vec_resume_cycle = cycle + 8;
       wait_cycles(i);
       reg_write(ADDR_FIRST_ERRORS, 32'd0);
       acknowledged = ack_cycle;
+
+      // Read the count once both words of the pair have been counted
+      while (!finished && !(vec_frame == SWEEP_FRAME && vec_row == 1 && vec_block == vec_pause_block + 2)) begin
+        @(posedge clk);
+      end
       wait_cycles(12);
       offsets[i] = int'(acknowledged - sweep_transfer_cycle);
+      if (spacing < 0) spacing = int'(sweep_second_cycle - sweep_transfer_cycle);
+      if (sweep_second_cycle - sweep_transfer_cycle != longint'(spacing)) begin
+        fail($sformatf("the pair was taken %0d cycles apart, %0d in the first trial",
+                       sweep_second_cycle - sweep_transfer_cycle, spacing));
+      end
       reg_read(ADDR_FIRST_ERRORS, data);
       counts[i] = int'(data[23:16]);
       if (data[15:0] !== 16'd0) fail($sformatf("FIRST_ERRORS 0x%08h counts reference words during the sweep", data));
@@ -1751,20 +2108,20 @@ module mci_tb;
     end
 
     // Let the source wait after the last pair and clear once more
-    while (!finished && !(vec_frame == 0 && vec_row == 1 && vec_block == vec_pause_block + 2)) @(posedge clk);
+    while (!finished && !(vec_frame == SWEEP_FRAME && vec_row == 1 && vec_block == vec_pause_block + 2)) begin
+      @(posedge clk);
+    end
     reg_write(ADDR_FIRST_ERRORS, 32'd0);
     reg_expect(ADDR_FIRST_ERRORS, 32'd0, "FIRST_ERRORS after the sweep");
     vec_pause_on = 1'b0;
 
     // Check the counts against the offsets
-    ones = 0;
-    one_offset = 0;
+    lowest = 1 << 30;
+    highest = -(1 << 30);
     for (int i = 0; i < SWEEP_TRIALS; i++) begin
       if (counts[i] > 2) fail($sformatf("vector count %0d after a clear, at most 2 expected", counts[i]));
-      if (counts[i] == 1 && (ones == 0 || offsets[i] != one_offset)) begin
-        ones++;
-        one_offset = offsets[i];
-      end
+      if (counts[i] == 1 && offsets[i] < lowest) lowest = offsets[i];
+      if (counts[i] == 1 && offsets[i] > highest) highest = offsets[i];
       for (int j = 0; j < SWEEP_TRIALS; j++) begin
         if (offsets[j] > offsets[i] && counts[j] > counts[i]) begin
           fail($sformatf("vector count %0d at offset %0d but %0d at the later offset %0d", counts[i], offsets[i],
@@ -1773,9 +2130,197 @@ module mci_tb;
         if (offsets[j] == offsets[i] && counts[j] != counts[i]) fail("the sweep gave two counts at one offset");
       end
     end
-    if (counts[0] == counts[SWEEP_TRIALS - 1]) fail("the sweep did not cross the increments");
-    if (ones != 1) fail($sformatf("a count of 1 at %0d offsets, expected exactly 1", ones));
-    else note($sformatf("the clear met the first increment at offset %0d and won", one_offset));
+    if (counts[0] != 2 || counts[SWEEP_TRIALS - 1] != 0) fail("the sweep did not cross both increments");
+    note($sformatf("the pair was taken %0d cycles apart", spacing));
+    below = 1'b0;
+    above = 1'b0;
+    for (int i = 0; i < SWEEP_TRIALS; i++) begin
+      if (offsets[i] == lowest - 1) below = 1'b1;
+      if (offsets[i] == highest + 1) above = 1'b1;
+    end
+    if (highest < lowest) begin
+      fail("no clear left a count of 1, so an increment won over the clear");
+    end else if (!below || !above) begin
+      fail($sformatf("the sweep has no trial next to the count of 1 at offsets %0d to %0d", lowest, highest));
+    end else if (highest - lowest + 1 != spacing) begin
+      fail($sformatf("a count of 1 at offsets %0d to %0d, expected %0d offsets", lowest, highest, spacing));
+    end else begin
+      note($sformatf("the clear met the first increment at offset %0d and won", lowest));
+    end
+  endtask
+
+  // Line start in cycles from a sol of lane 0, once the line timing is known
+  function automatic longint line_start(input longint sol_cycle);
+    return sol_cycle - longint'(sol_line_cycle);
+  endfunction
+
+  // The previous-frame source stops for 100 cycles in the window of line 10,
+  // so it finishes the frame's last row in line 15 and then offers the next
+  // frame's first words. Its ready must stay 0 from then on until blanking,
+  // which the window check sees, and line 16 must be exact.
+  task automatic run_ref_tail();
+    longint start;
+    int     tail_line;
+    late_tracking = 1'b1;
+    ref_pause_stream = 0;
+    ref_pause_frame = 0;
+    configure(0);
+    start_traffic(0, case_frames - 1);
+
+    // Stop the source in the write window of line 10
+    wait_line_start(0, 10);
+    start = line_start(lane0_sol_cycle[0]);
+    ref_pause_from = start + 1020;
+    ref_pause_until = start + 1120;
+    note("ref_prev offers no word from line cycle 1020 to 1120 of line 10");
+
+    // Find the line in which the frame's last row is done
+    while (!finished && stream_row(0) < active_lines) @(posedge clk);
+    tail_line = sol_global[0] % active_lines;
+    note($sformatf("ref_prev finished row %0d in line %0d at line cycle %0d, then offered frame 1's first word",
+                   active_lines - 1, tail_line, cycle - line_start(lane0_sol_cycle[0])));
+    if (tail_line != active_lines - PRIME_ROWS) begin
+      fail($sformatf("row %0d was done in line %0d, the run needs line %0d", active_lines - 1, tail_line,
+                     active_lines - PRIME_ROWS));
+    end
+    wait_frame_done(case_frames - 1);
+    check_late_lines(case_frames);
+    check_standin(0, case_frames - 1);
+    reg_expect(ADDR_FIRST_ERRORS, 32'd0, "no early first word");
+  endtask
+
+  // Hold one block word until the run sets vec_hold_until
+  task automatic hold_block_word(input int frame, input int block_row, input int block);
+    vec_hold_frame = frame;
+    vec_hold_row = block_row;
+    vec_hold_block = block;
+    vec_hold_until = 64'h7FFF_FFFF_FFFF_FFFF;
+  endtask
+
+  task automatic wait_row_done(input int frame, input int block_row);
+    while (!finished && vec_frame * block_rows + vec_row <= frame * block_rows + block_row) @(posedge clk);
+  endtask
+
+  // The vector source runs one block row ahead. In frames 1 and 2 the last
+  // word of block row 1 comes only 100 and 1,500 cycles before line 8
+  // starts. Its carry-ins must be ready for line 8 all the same, so every
+  // line is exact and none is late.
+  task automatic run_carry_late();
+    int margins [2];
+    margins = '{100, 1500};
+    late_tracking = 1'b1;
+    vec_lead_rows = 1;
+    hold_block_word(1, 1, ROW_BLOCKS - 1);
+    configure(0);
+    start_traffic(0, case_frames - 1);
+    for (int f = 1; f < case_frames && f <= 2; f++) begin
+      longint line8;
+      wait_line_start(f, 6);
+      line8 = line_start(lane0_sol_cycle[0]) + 2 * LINE_CYCLES;
+      vec_hold_until = line8 - longint'(margins[f - 1]);
+      note($sformatf("frame %0d: block %0d of block row 1 held until %0d cycles before line 8", f, ROW_BLOCKS - 1,
+                     margins[f - 1]));
+      wait_row_done(f, 1);
+      note($sformatf("frame %0d: block row 1 done %0d cycles before line 8 starts", f, line8 - vec_row_done_cycle));
+      if (f + 1 < case_frames && f < 2) hold_block_word(f + 1, 1, ROW_BLOCKS - 1);
+    end
+    wait_frame_done(case_frames - 1);
+    check_late_lines(case_frames);
+    if (late_lines_seen != 0) fail($sformatf("%0d lines were late, the run expects none", late_lines_seen));
+    check_standin(0, case_frames - 1);
+    reg_expect(ADDR_FIRST_ERRORS, 32'd0, "no early first word");
+  endtask
+
+  // Frame 0 after reset waits for its block row 0, which completes last,
+  // and must start a few cycles after that word. The last word of frame 1's
+  // block row 0 comes 3,000 cycles before the tick, before the references
+  // are primed for frame 1, and frame 1 must start at that tick.
+  task automatic run_carry_start();
+    longint first_sol;
+    longint tick;
+    longint primed;
+    longint delay;
+    late_tracking = 1'b1;
+    vec_lead_rows = 1;
+    hold_block_word(0, 0, ROW_BLOCKS - 1);
+    configure(0);
+    start_traffic(0, case_frames - 1);
+
+    // Let block row 0 of frame 0 finish after the references
+    while (!finished && (stream_row(0) < PRIME_ROWS || stream_row(1) < PRIME_ROWS)) @(posedge clk);
+    primed = ref_prime_cycle[0] > ref_prime_cycle[1] ? ref_prime_cycle[0] : ref_prime_cycle[1];
+    wait_cycles(200);
+    vec_hold_until = cycle;
+    wait_row_done(0, 0);
+    note($sformatf("block row 0 of frame 0 done %0d cycles after the references were primed",
+                   vec_row_done_cycle - primed));
+    hold_block_word(1, 0, ROW_BLOCKS - 1);
+    delay = vec_row_done_cycle;
+    wait_line_start(0, 0);
+    first_sol = lane0_sol_cycle[0];
+
+    // Time line 0 once the line timing is known
+    wait_line_start(0, 1);
+    delay = line_start(first_sol) - delay;
+    $display("FIGURE first_line_cycles %0d", delay);
+    note($sformatf("line 0 started %0d cycles after the last word it waited for", delay));
+    if (delay < 0 || delay > longint'(FIRST_LINE_DELAY_MAX)) begin
+      fail($sformatf("line 0 started %0d cycles after the word that completed its block row 0, at most %0d expected",
+                     delay, FIRST_LINE_DELAY_MAX));
+    end
+
+    // Hold frame 1's block row 0 until 3,000 cycles before the tick
+    tick = line_start(first_sol) + longint'(frame_lines) * LINE_CYCLES;
+    vec_hold_until = tick - 3000;
+    wait_row_done(1, 0);
+    note($sformatf("block row 0 of frame 1 done %0d cycles before the tick", tick - vec_row_done_cycle));
+    while (!finished && cycle < tick && (stream_row(0) < active_lines + PRIME_ROWS
+                                         || stream_row(1) < active_lines + PRIME_ROWS)) begin
+      @(posedge clk);
+    end
+    primed = ref_prime_cycle[0] > ref_prime_cycle[1] ? ref_prime_cycle[0] : ref_prime_cycle[1];
+    if (cycle >= tick) fail("the references were not primed for frame 1 by its tick");
+    else note($sformatf("references primed for frame 1 %0d cycles before the tick", tick - primed));
+
+    // Check that frame 1 starts at that tick
+    wait_line_start(1, 0);
+    note($sformatf("frame 1 started %0d cycles after frame 0", lane0_sol_cycle[0] - first_sol));
+    if (lane0_sol_cycle[0] - first_sol != longint'(frame_lines) * LINE_CYCLES) begin
+      fail($sformatf("frame 1 started %0d cycles after frame 0, not at the tick %0d cycles after it",
+                     lane0_sol_cycle[0] - first_sol, frame_lines * LINE_CYCLES));
+    end
+    wait_frame_done(case_frames - 1);
+    check_late_lines(case_frames);
+    if (late_lines_seen != 0) fail($sformatf("%0d lines were late, the run expects none", late_lines_seen));
+    check_standin(0, case_frames - 1);
+    reg_expect(ADDR_FIRST_ERRORS, 32'd0, "no early first word");
+  endtask
+
+  // The vector source sends block row b only from line 8b, so those lines
+  // are late. In frame 2 block row 1 stops after word 99 and goes on at line
+  // cycle 500 of line 9. Line 9 must render its 100 blocks in place exactly,
+  // which is all of lane 0 and the first 40 blocks of lane 1. The row's
+  // buffer held frame 0's block row 1 before, with the same settings.
+  task automatic run_vec_late_row();
+    int slot;
+    late_tracking = 1'b1;
+    vec_row_from_line = 1'b1;
+    hold_block_word(2, 1, 100);
+    configure(0);
+    start_traffic(0, case_frames - 1);
+    wait_line_start(2, 9);
+    vec_hold_until = line_start(lane0_sol_cycle[0]) + 500;
+    slot = (2 * active_lines + 9) % LINE_SLOTS;
+    if (slot_in_place[slot] != 100) begin
+      fail($sformatf("line 9 of frame 2 found %0d block words in place, the run needs 100", slot_in_place[slot]));
+    end
+    note("block row 1 of frame 2 goes on at line cycle 500 of line 9");
+    wait_frame_done(case_frames - 1);
+    check_late_lines(case_frames);
+
+    // Late lines read the old words of blocks not yet in place, so the stand-in counts are not fixed
+    note("STANDIN_COUNT is not compared, because late lines read blocks that were not in place");
+    reg_expect(ADDR_FIRST_ERRORS, 32'd0, "no early first word");
   endtask
 
   // Set every bench variable, because gate-level runs start them at random
@@ -1817,6 +2362,26 @@ module mci_tb;
     skip_first_line = 1 << 30;
     skip_last_line = -1;
     clear_sweep = 1'b0;
+    late_tracking = 1'b0;
+    vec_lead_rows = -1;
+    vec_row_from_line = 1'b0;
+    vec_hold_frame = -1;
+    vec_hold_row = -1;
+    vec_hold_block = -1;
+    vec_hold_until = 0;
+    ref_pause_stream = -1;
+    ref_pause_frame = -1;
+    ref_pause_from = 0;
+    ref_pause_until = 0;
+    pixel_lines = 0;
+    partial_pixels = 0;
+    late_lines_seen = 0;
+    sol_line_cycle = -1;
+    for (int i = 0; i < LINE_SLOTS; i++) begin
+      slot_line[i] = -1;
+      slot_refs_ready[i] = 1'b0;
+      slot_in_place[i] = 0;
+    end
     reg_lock = 1'b0;
     ack_cycle = 0;
     reset_checks = 0;
@@ -1850,6 +2415,7 @@ module mci_tb;
       lines_skipped[l] = 0;
       lane_offset[l] = 0;
       lane_offset_known[l] = 1'b0;
+      lines_partial[l] = 0;
     end
     for (int i = 0; i < 2; i++) begin
       lane0_sol_cycle[i] = 0;
@@ -1869,6 +2435,7 @@ module mci_tb;
       ref_gap_left[i] = 0;
       ref_gap_word[i] = -1;
       halt_ref_begun[i] = -1;
+      ref_prime_cycle[i] = 0;
       wait_on[i] = 1'b0;
       ready_sampled[i] = 1'b0;
     end
@@ -1906,6 +2473,8 @@ module mci_tb;
     vec_pause_block = 0;
     vec_resume_cycle = 0;
     sweep_transfer_cycle = 0;
+    sweep_second_cycle = 0;
+    vec_row_done_cycle = 0;
     wait_frame = 0;
     window_armed = 1'b0;
     window_locked = 1'b0;
@@ -1917,9 +2486,22 @@ module mci_tb;
     window_sol_at_open = -1;
     windows_checked = 0;
     wait_checks = 0;
-    vec_ready_sampled = 1'b0;
-    vec_valid_sampled = 1'b0;
-    vec_gap_checks = 0;
+    vec_ready_last = -1;
+    vec_ready_gap = 0;
+    vec_free_run = 0;
+    vec_base_row = 0;
+    vec_freed_rows = 0;
+    vec_free_row = -1;
+    vec_free_sample = 0;
+    vec_sol_seen = -1;
+    vec_read_line = -1;
+    vec_read_from = -1;
+    vec_read_until = -2;
+    vec_early_frame = -1;
+    vec_early_sample = 0;
+    vec_start_sample = -1;
+    for (int i = 0; i < 5; i++) vec_misses[i] = 0;
+    vec_port_checks = 0;
   endtask
 
   // Main sequence
@@ -1943,6 +2525,10 @@ module mci_tb;
       "reset": run_index = 8;
       "stalls": run_index = 9;
       "regs": run_index = 10;
+      "ref_tail": run_index = 11;
+      "carry_late": run_index = 12;
+      "carry_start": run_index = 13;
+      "vec_late_row": run_index = 14;
       default: run_index = -1;
     endcase
     $display("[0] %s: period %0.3f ns", test_name, period_ns);
@@ -1955,6 +2541,8 @@ module mci_tb;
     if (run_index == 1) watchdog_limit = 130000;
     if (run_index == 4) watchdog_limit = 120000;
     if (run_index == 2) watchdog_limit = 30000;
+    if (run_index == 11 || run_index == 12) watchdog_limit = 110000;
+    if (run_index == 13 || run_index == 14) watchdog_limit = 130000;
 
     // Hold reset, then release it between edges
     wait_cycles(2);
@@ -1967,6 +2555,12 @@ module mci_tb;
     if (!finished) begin
       order_checks = run_index == 0 || run_index == 3 || run_index == 4 || run_index == 5 || run_index == 6;
       valid_gaps = run_index != 0 && run_index != 2;
+
+      // Keep the sources of the tail, carry and late-row runs free of gaps
+      if (run_index >= 11 && run_index <= 14) begin
+        order_checks = 1'b1;
+        valid_gaps = 1'b0;
+      end
       case (run_index)
         0: run_workload();
         1: run_bist_test(1'b0);
@@ -1979,6 +2573,10 @@ module mci_tb;
         8: run_reset();
         9: run_stalls();
         10: run_regs();
+        11: run_ref_tail();
+        12: run_carry_late();
+        13: run_carry_start();
+        14: run_vec_late_row();
         default: ;
       endcase
       if (lane_offset_known[1] && lane_offset_known[2] && lane_offset_known[3]) begin
@@ -1986,8 +2584,19 @@ module mci_tb;
                        lane_offset[3]));
       end
       note($sformatf("%0d search-window bus words checked", swb_words));
-      note($sformatf("%0d lines checked against the window table, %0d waiting cycles, %0d vector gaps, %0d reset checks",
-                     windows_checked, wait_checks, vec_gap_checks, reset_checks));
+      note($sformatf("%0d lines checked against the window table, %0d waiting cycles, %0d vector port cycles, %0d reset checks",
+                     windows_checked, wait_checks, vec_port_checks, reset_checks));
+      if (vec_early_frame >= 0) begin
+        fail($sformatf("vec_ready 1 after block row 0 of frame %0d, which never started", vec_early_frame));
+      end
+      if (vec_misses[0] > 1) note($sformatf("vec_ready came sooner than %0d cycles after the last time %0d times",
+                                            VEC_SPACING, vec_misses[0]));
+      if (vec_misses[1] > 1) note($sformatf("vec_ready stayed 0 for four cycles with a buffer free %0d times",
+                                            vec_misses[1]));
+      if (vec_misses[2] > 1) note($sformatf("vec_ready rose before the frame start %0d times", vec_misses[2]));
+      if (vec_misses[3] > 1) note($sformatf("vec_ready was 1 during the read of a late row in %0d cycles",
+                                            vec_misses[3]));
+      if (vec_misses[4] > 1) note($sformatf("vec_ready was 1 with four block rows held in %0d cycles", vec_misses[4]));
     end
     finish_run();
   end

@@ -150,6 +150,31 @@ def edge_field(rng, frame, block_rows):
     return rows
 
 
+def still_field(rng, frame, block_rows):
+    """Every vector 0, so each output pixel reads the two frames at its own place."""
+    rows = []
+    for _ in range(block_rows):
+        rows.append([block(seed=rng.choice((0, 64, 200, 255)), fg_occ=rng.randint(0, 3), bg_occ=rng.randint(0, 3))
+                     for _ in range(BLOCKS)])
+    return rows
+
+
+def seam_field(rng, frame, block_rows):
+    """Seeds that change along the row, so each lane's carry-in differs from row to row."""
+    rows = []
+    for _ in range(block_rows):
+        words = []
+        level = rng.randint(0, 255)
+        for b in range(BLOCKS):
+            if rng.random() < 0.2:
+                level = rng.randint(0, 255)
+            fg = (rng.randint(-60, 60), rng.randint(-16, 16))
+            bg = (rng.randint(-60, 60), rng.randint(-16, 16))
+            words.append(block(fg, bg, level, rng.randint(0, 3), rng.randint(0, 3)))
+        rows.append(words)
+    return rows
+
+
 # Spec check
 #
 # A second, plain reading of the pixel equations and the gather procedure.
@@ -258,11 +283,11 @@ def spec_line(prev, nxt, words, y, phase, shift, active_lines, depth, carry=None
     return pixels, standin
 
 
-def spec_check(name, frame, blocks, phase, shift, depth):
-    for y in (0, 5, ACTIVE_LINES - 1):
+def spec_check(name, frame, blocks, phase, shift, depth, active_lines=ACTIVE_LINES):
+    for y in (0, 5, active_lines - 1):
         words = blocks[y // 8]
-        model = mci_model.render_line(picture(frame), picture(frame + 1), words, y, phase, shift, ACTIVE_LINES, depth)
-        plain = spec_line(picture(frame), picture(frame + 1), words, y, phase, shift, ACTIVE_LINES, depth)
+        model = mci_model.render_line(picture(frame), picture(frame + 1), words, y, phase, shift, active_lines, depth)
+        plain = spec_line(picture(frame), picture(frame + 1), words, y, phase, shift, active_lines, depth)
         if model[1] != plain[1]:
             raise SystemExit(f"gen_cases: {name} frame {frame} line {y}: model stand-ins {model[1]}, "
                              f"spec check {plain[1]}")
@@ -284,15 +309,42 @@ RUNS = {
     "reset": (8, [(0x90, 4)] * 2, smooth_field),
     "stalls": (9, [(0x80, 2)], smooth_field),
     "regs": (10, [(0x80, 2), (0x41, 2)], jump_field),
+    "ref_tail": (11, [(0x80, 2), (0x80, 2)], still_field),
+    "carry_late": (12, [(0x80, 4)] * 3, seam_field),
+    "carry_start": (13, [(0x80, 4)] * 2, seam_field),
+    "vec_late_row": (14, [(0x80, 0)] * 3, jump_field),
 }
+
+# Runs with another ACTIVE_LINES and FRAME_LINES than the default
+GEOMETRY = {
+    "ref_tail": (24, 28),
+    "vec_late_row": (16, 24),
+}
+
+# Lines written out pixel by pixel: run, then (frame, line) of each
+#
+# The bench compares a late line only over the blocks that were in place
+# when it started, so it needs the on-time line pixel by pixel. The other
+# entries let a failing line name its first wrong pixels.
+PIXEL_LINES = {
+    "matte": [(2, 8), (2, 9)],
+    "ref_tail": [(0, 16)],
+    "carry_late": [(1, 8), (1, 9), (1, 10), (2, 8), (2, 9)],
+    "vec_late_row": [(frame, line) for frame in range(3) for line in (8, 9, 10)],
+}
+
+# Runs whose carry-ins must differ from those of the row four rows back
+SEAM_RUNS = ("carry_late", "carry_start")
 
 # Late block rows: run, then (frame, block row, seed of the row's first word)
 #
 # The bench sends the first word of the row early and holds the rest until
-# the row's first line has been read. That line is late, so it takes the
-# carry-ins that the buffer still holds from its previous row. The row
-# repeats the previous row's words apart from the first seed, so only the
-# carry-in differs from an on-time line.
+# the row's first line has been read. That line is late. The row repeats
+# the previous row's words apart from the first seed, so only the carry-in
+# differs from an on-time line. The expected file keeps that line as
+# rendered from the carry-ins that the buffer still holds from its previous
+# row. The bench now compares the late line only over the blocks in place,
+# against the on-time line in the pixel file.
 LATE_ROWS = {
     "matte": (2, 1, 50),
 }
@@ -342,6 +394,19 @@ def late_line(name, frame, words, stale_words, y, phase, shift, depth):
     return pixels
 
 
+def check_seams(name, sent, shift):
+    """Stop if a block row's carry-ins repeat those that its buffer held before."""
+    seeds = [[mci_model.unpack_block(word)["seed"] for word in words] for words, _, _ in sent]
+    for position in range(len(seeds)):
+        carry = mci_model.carry_ins(seeds[position], shift)
+        stale = mci_model.carry_ins(seeds[position - VECTOR_BUFFERS], shift) if position >= VECTOR_BUFFERS \
+            else [0] * LANES
+        for lane in range(1, LANES):
+            if abs(carry[lane] - stale[lane]) < 8 << 8:
+                raise SystemExit(f"gen_cases: {name} block row {position}: lane {lane} carry-in 0x{carry[lane]:04x} "
+                                 f"is close to the buffer's old one 0x{stale[lane]:04x}")
+
+
 def rtl_depth():
     path = ROOT / "rtl" / "lane" / "mci_lane.sv"
     if not path.exists():
@@ -355,21 +420,29 @@ def rtl_depth():
 def generate(name, depth, out_root):
     index, settings, field = RUNS[name]
     rng = random.Random(f"mci-{name}")
-    block_rows = ACTIVE_LINES // 8
+    active_lines, frame_lines = GEOMETRY.get(name, (ACTIVE_LINES, FRAME_LINES))
+    block_rows = active_lines // 8
     frames = len(settings)
-    expected = [CASE_MAGIC, index, ACTIVE_LINES, FRAME_LINES, frames, depth]
+    expected = [CASE_MAGIC, index, active_lines, frame_lines, frames, depth]
     comments = {0: "magic, run index, ACTIVE_LINES, FRAME_LINES, frames, GATHER_DEPTH"}
     vector_lines = []
     sent = []
     late = LATE_ROWS.get(name)
+    pixel_lines = PIXEL_LINES.get(name, [])
+    pixel_words = [len(pixel_lines)]
 
     for frame, (phase, shift) in enumerate(settings):
         blocks = field(rng, frame, block_rows)
         if late and late[0] == frame:
             blocks[late[1]], stale_words = late_row(sent, frame, late[1], late[2], phase, shift)
-        spec_check(name, frame, blocks, phase, shift, depth)
+        spec_check(name, frame, blocks, phase, shift, depth, active_lines)
         rows, standin = mci_model.render_frame(picture(frame), picture(frame + 1), blocks, phase, shift,
-                                               ACTIVE_LINES, depth)
+                                               active_lines, depth)
+
+        # Keep the on-time pixels of the listed lines
+        for listed_frame, y in pixel_lines:
+            if listed_frame == frame:
+                pixel_words += [(frame << 16) | y] + rows[y]
 
         # Replace the first line of a late row, whose stand-ins stay those of an on-time line
         if late and late[0] == frame:
@@ -381,6 +454,8 @@ def generate(name, depth, out_root):
             print(f"gen_cases: {name} frame {frame}: line {y} starts late from the carry-ins of the buffer's "
                   "previous row")
         sent += [(words, phase, shift) for words in blocks]
+        if name in SEAM_RUNS:
+            check_seams(name, sent, shift)
         comments[len(expected)] = (f"frame {frame}: PHASE, MATTE_SHIFT, CRC-32 of each line for lanes 0 to 3, "
                                    "STANDIN_COUNT of lanes 0 to 3")
         expected += [phase, shift]
@@ -407,6 +482,15 @@ def generate(name, depth, out_root):
         lines.append(f"{word:08x}")
     (folder / "expected.hex").write_text("\n".join(lines) + "\n")
     (folder / "vectors.hex").write_text("\n".join([title] + vector_lines) + "\n")
+
+    # Write the pixel file, each line after a word that holds its frame and line number
+    if pixel_lines:
+        if len(pixel_words) != 1 + len(pixel_lines) * (1 + mci_model.WIDTH):
+            raise SystemExit(f"gen_cases: {name} lists a line outside its frames")
+        lines = [title, "// number of lines, then each line's frame and line number and its 1920 pixels"]
+        lines += [f"{word:08x}" if word > 0xFFFF or position % (1 + mci_model.WIDTH) == 1 else f"{word:04x}"
+                  for position, word in enumerate(pixel_words)]
+        (folder / "pixels.hex").write_text("\n".join(lines) + "\n")
 
 
 def main():

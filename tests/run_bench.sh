@@ -21,6 +21,10 @@ runs=(
   "+test=reset"
   "+test=stalls"
   "+test=regs"
+  "+test=ref_tail"
+  "+test=carry_late"
+  "+test=carry_start"
+  "+test=vec_late_row"
 )
 
 all_runs=("${runs[@]}")
