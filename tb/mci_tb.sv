@@ -35,10 +35,9 @@ module mci_tb;
   localparam int WRITE_OPEN = 1010;
   localparam int WRITE_CLOSE = 1490;
   localparam int LINE_DECISION = 1494;
-  localparam int READ_START = 1495;
-  localparam int READ_END = 940;
-  localparam int READ_RESUME = 1000;
-  localparam int VEC_SPACING = 4;
+  localparam int READ_START = 1497;
+  localparam int READ_END = 959;
+  localparam int VEC_SPACING = 8;
 
   // Bench limits
   localparam longint DRAIN_CYCLES = 16;
@@ -243,6 +242,7 @@ module mci_tb;
   bit late_tracking;
   int vec_lead_rows;
   bit vec_row_from_line;
+  int vec_hold_lead_lines;
   int vec_hold_frame;
   int vec_hold_row;
   int vec_hold_block;
@@ -1146,12 +1146,15 @@ module mci_tb;
   // Hold a block row until the line that the run lets it start in
   function automatic bit vec_row_released();
     int global_row;
+    int from_line;
     global_row = first_block_row(vec_frame) + vec_row;
     if (vec_lead_rows >= 0 && global_row - vec_lead_rows >= start_line / 8
         && seen_line() < 8 * (global_row - vec_lead_rows)) begin
       return 1'b0;
     end
-    return !(vec_row_from_line && vec_row > 0 && seen_line() < 8 * global_row);
+    from_line = 8 * global_row;
+    if (vec_frame == vec_hold_frame && vec_row == vec_hold_row) from_line -= vec_hold_lead_lines;
+    return !(vec_row_from_line && vec_row > 0 && seen_line() < from_line);
   endfunction
 
   task automatic restart_sources(input int frame);
@@ -1488,11 +1491,11 @@ module mci_tb;
                             vec_rows_done - 1));
     end
 
-    // Offer a ready cycle in every four while a buffer is free
+    // Offer a ready cycle in every eight while a buffer is free
     freed = vec_freed_rows > vec_base_row ? vec_freed_rows : vec_base_row;
     outstanding = vec_rows_done - freed;
     if (outstanding < VECTOR_BUFFERS && !ahead
-        && !(window_sample >= vec_read_from - 5 && window_sample <= vec_read_until + longint'(READ_RESUME) - longint'(READ_END))
+        && !(window_sample >= vec_read_from && window_sample <= vec_read_until)
         && (window_locked || sol_global[0] < first_line(wait_frame))) begin
       vec_free_run++;
       if (vec_free_run >= VEC_SETTLE + VEC_SPACING && vec_ready_gap >= VEC_SPACING) begin
@@ -1752,7 +1755,7 @@ module mci_tb;
     return frame + 1;
   endfunction
 
-  // The vector ready comes in one cycle of four, so look at four cycles
+  // The vector ready comes in one cycle of eight, so look at eight cycles
   task automatic check_readies_open();
     bit vec_seen;
     wait_cycles(16);
@@ -2414,10 +2417,15 @@ module mci_tb;
   // cycle 500 of line 9. Line 9 must render its 100 blocks in place exactly,
   // which is all of lane 0 and the first 40 blocks of lane 1. The row's
   // buffer held frame 0's block row 1 before, with the same settings.
+  //
+  // That row starts at line 7 instead. The port takes one word in eight
+  // cycles and is shut while line 8 reads the late row, so a row begun at
+  // line 8 has only about 67 words in place when line 9 starts.
   task automatic run_vec_late_row();
     int slot;
     late_tracking = 1'b1;
     vec_row_from_line = 1'b1;
+    vec_hold_lead_lines = 1;
     hold_block_word(2, 1, 100);
     configure(0);
     start_traffic(0, case_frames - 1);
@@ -2767,6 +2775,7 @@ module mci_tb;
     late_tracking = 1'b0;
     vec_lead_rows = -1;
     vec_row_from_line = 1'b0;
+    vec_hold_lead_lines = 0;
     vec_hold_frame = -1;
     vec_hold_row = -1;
     vec_hold_block = -1;
@@ -3020,8 +3029,8 @@ module mci_tb;
       end
       if (vec_misses[0] > 1) note($sformatf("vec_ready came sooner than %0d cycles after the last time %0d times",
                                             VEC_SPACING, vec_misses[0]));
-      if (vec_misses[1] > 1) note($sformatf("vec_ready stayed 0 for four cycles with a buffer free %0d times",
-                                            vec_misses[1]));
+      if (vec_misses[1] > 1) note($sformatf("vec_ready stayed 0 for %0d cycles with a buffer free %0d times",
+                                            VEC_SPACING, vec_misses[1]));
       if (vec_misses[2] > 1) note($sformatf("vec_ready rose before the frame start %0d times", vec_misses[2]));
       if (vec_misses[3] > 1) note($sformatf("vec_ready was 1 during the read of a late row in %0d cycles",
                                             vec_misses[3]));
