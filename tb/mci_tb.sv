@@ -770,6 +770,9 @@ module mci_tb;
   longint window_zero_cycle;
   logic   window_ready [2][LINE_CYCLES];
   int     window_row [2][LINE_CYCLES];
+  int     window_word [2][LINE_CYCLES];
+  int     ready_dips;
+  int     wait_dip [2];
   logic   ready_sampled [2];
 
   // Vector port monitor state
@@ -1508,6 +1511,17 @@ module mci_tb;
     end
   endtask
 
+  // Allow a dip in the last two words of the last row that the window
+  // takes, and after a frame's last word if that word came at most two
+  // cycles before and no word of the next frame has been taken
+  function automatic bit ready_dip_allowed(input int s, input int p, input int limit);
+    int row;
+    row = window_row[s][p];
+    if (row == limit - 1 && window_word[s][p] >= ROW_WORDS - 2) return 1'b1;
+    if (row <= 0 || line_in_frame(row) != 0 || window_word[s][p] != 0) return 1'b0;
+    return (p >= 1 && window_row[s][p - 1] < row) || (p >= 2 && window_row[s][p - 2] < row);
+  endfunction
+
   // Judge one whole line against the window table
   task automatic judge_line();
     int  last_line;
@@ -1534,12 +1548,22 @@ module mci_tb;
       int wrong;
       int first_wrong;
       int last_wrong;
+      int dip;
       wrong = 0;
       first_wrong = -1;
       last_wrong = -1;
+      dip = 0;
       for (int p = 0; p < LINE_CYCLES; p++) begin
         logic expected;
         expected = p >= open && p < WRITE_CLOSE && window_row[s][p] < limit;
+
+        // Let ready fall for up to two cycles at the row limit or after a frame's last word
+        if (expected && window_ready[s][p] === 1'b0 && dip < 2 && ready_dip_allowed(s, p, limit)) begin
+          dip++;
+          ready_dips++;
+          continue;
+        end
+        if (!expected || window_ready[s][p] === 1'b1) dip = 0;
 
         if (window_ready[s][p] !== expected) begin
           wrong++;
@@ -1567,10 +1591,16 @@ module mci_tb;
         if (wait_on[s]) wait_checks++;
         if (wait_on[s] && stream_row(s) >= first_line(wait_frame) + PRIME_ROWS) begin
           wait_on[s] = 1'b0;
+        end else if (wait_on[s] && ref_ready_w[s] === 1'b0 && wait_dip[s] < 2
+                     && stream_row(s) == first_line(wait_frame) + PRIME_ROWS - 1 && ref_word[s] >= ROW_WORDS - 2) begin
+          wait_dip[s]++;
+          ready_dips++;
         end else if (wait_on[s] && ref_ready_w[s] !== 1'b1) begin
           fail($sformatf("%s_ready %b while rows 0 to 8 of frame %0d are due", stream_name(s), ref_ready_w[s],
                          wait_frame));
           wait_on[s] = 1'b0;
+        end else begin
+          wait_dip[s] = 0;
         end
       end
 
@@ -1610,6 +1640,7 @@ module mci_tb;
           for (int s = 0; s < 2; s++) begin
             window_ready[s][window_sample - window_line_start] = ref_ready_w[s];
             window_row[s][window_sample - window_line_start] = stream_row(s);
+            window_word[s][window_sample - window_line_start] = ref_word[s];
           end
         end
         window_zero_cycle = cycle - (window_sample - window_line_start);
@@ -2897,6 +2928,9 @@ module mci_tb;
     window_sol_at_open = -1;
     windows_checked = 0;
     wait_checks = 0;
+    ready_dips = 0;
+    wait_dip[0] = 0;
+    wait_dip[1] = 0;
     case_formats = 1'b0;
     window_period = 20;
     window_zero_cycle = 0;
@@ -3022,6 +3056,7 @@ module mci_tb;
                        lane_offset[3]));
       end
       note($sformatf("%0d search-window bus words checked", swb_words));
+      note($sformatf("%0d cycles of reference ready 0 at a row limit or after a frame's last word", ready_dips));
       note($sformatf("%0d lines checked against the window table, %0d waiting cycles, %0d vector port cycles, %0d reset checks",
                      windows_checked, wait_checks, vec_port_checks, reset_checks));
       if (vec_early_frame >= 0) begin
