@@ -28,20 +28,32 @@ misjudged. Later commits change records and documents only. Release 1.0
 (commit `044ff14`, runs lane-r13 and top-r11) failed flat timing across
 the hierarchy.
 
-## ECO 1 (release 1.2, in progress)
+## Release 1.2 (in progress)
 
-ECO 1 lets `ACTIVE_LINES` and `FRAME_LINES` be written while the streams
-run: the new values apply whole from the first frame that the timer
-starts after the write. The RTL change is `eco/rtl.patch`, which
-`make eco1-src` applies to a copy in `build/eco1/src`, so `make signoff`
-still rebuilds release 1.1. The bench passes on the patched copy, and CI
-runs sign-off's lock, design, bench, coverage and mutants on it
-(`make eco1-signoff-rtl`). A second review of the patch found cases
-in which a write while the vector stream runs ahead still shifts the
-vector rows (ECO1-6 to ECO1-8 in the design review), so the patch does not
-yet meet the requirement. Those fixes, the failing runs on release 1.1,
-the database ECO, its sign-off and release 1.2 are open (`runs/eco1.rst`). Release 1.1
-was rebuilt at commit `14a22ec` on a new machine with the same figures.
+Release 1.2 mends seven functional failures of release 1.1 at the input
+streams, the vector buffer, the BIST restart and a format change while the
+streams run (rows ECO1-1 to ECO1-8 and ST-1 to ST-4 of the design review).
+Each has a bench run that fails on release 1.1 and passes now
+(`runs/streams.rst`). The interface specification states the new rules:
+
+* `ACTIVE_LINES` and `FRAME_LINES` apply whole from the first frame that
+  the timer starts after the write.
+* The vector port takes at most one word in eight cycles, of a frame that
+  the timer has not started only block row 0, and no word of a late block
+  row while it is read out. The carry-ins are then ready when a block row
+  completes.
+* A reference stream takes nothing after its frame's last row until the
+  first blanking line.
+* Frame counts are four bits.
+
+The lane is unchanged, and its flow gives release 1.1's DEF, LEF and
+Liberty byte for byte. The top is laid out again from synthesis.
+
+The ECO 1 patch of release 1.1 (`eco/rtl.patch`), its sign-off
+configuration (`signoff/mci_top_eco1.toml`) and `flow/eco1/design_json.py`
+stay in the tree for the record, outside the build and CI. They run at
+commit `4548506` (`make eco1-signoff-rtl`), since release 1.2 carries the
+change in its RTL.
 
 ## Targets
 
@@ -122,12 +134,12 @@ Open (also in `runs/README.rst`):
 * The top's clock slew at typ rose from 98.1 to 117.8 ps (limit 150 ps).
 * `tests/checks/bad_inputs.sh` repeats six lines of its first flat-timing
   case in the second (a shape that `duplicates` lists).
-* ECO 1: the failing bench runs, a second review of the patch, the
-  database ECO, its sign-off and release 1.2. The patched top has a new
-  mutant survivor (99) that needs a bench run.
+* Release 1.2: the top's layout run, both levels' sign-off and the own
+  checks on it (see above).
 
 **RTL freeze** is declared at commit `992237d`. Later RTL changes need a
-reason from a report, a review or a failing test. None was made since.
+reason from a report, a review or a failing test. The changes of release
+1.2 each have a design-review row and a bench run that failed before.
 
 ## Tools
 
@@ -153,9 +165,7 @@ simulation, `signoff run --only lock,design,bench,coverage,mutants` on
 `mci_top` and `--only lock,design,bench` on `mci_lane`, the lane flow
 through placement, the floorplan and scan target check, the scan shift
 simulation of the placed lane, and `signoff run --early` on the placed
-lane and on the synthesized top. It also runs `--only
-lock,design,bench,coverage,mutants` on the patched top of ECO 1
-(`signoff/mci_top_eco1.toml`).
+lane and on the synthesized top.
 
 `make signoff` rebuilds both levels from a clean checkout. It builds the
 lane to GDS and views, then runs the lane's sign-off and release runs
