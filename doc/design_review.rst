@@ -330,3 +330,19 @@ for the reason given here.
      - The same branch clears ``dist_active``, and ``dist_tick`` is read
        only while ``dist_active`` is set. Only ``dist_arm`` sets
        ``dist_active`` again, and it clears ``dist_tick`` in the same cycle.
+   * - ``frame_word`` inverted as the condition of the frame-position
+       branch of ``mci_vec_buffer``, in the logic of ``target`` only
+     - ``target`` matters only for the next first word, which is taken
+       only while ``taking`` is 0, and ``frame_count`` holds while a frame
+       is taken. The port takes one word in eight cycles, so before a
+       frame's last word is accepted the stream spends at least seven
+       cycles without a word at block 239 of the last block row, where the
+       mutant loads the same ``frame_count + 1`` that the last word loads.
+   * - ``running && (cycle == CYCLE_PLAN)`` in ``mci_ref_dist`` stuck at 1,
+       in the logic of ``next_line`` only
+     - ``next_line`` is read only in line cycle 1,499. It follows from
+       ``line`` and the frame copy of ``FRAME_LINES``, and while the timer
+       runs neither changes between the plan at cycle 1,494 and cycle
+       1,499: ``line`` changes only at cycle 1,499, and the copy only when
+       a frame starts, in that same cycle. The value planned every cycle
+       is therefore the value planned at cycle 1,494.
