@@ -61,14 +61,7 @@
       "+test=reset",
       "+test=stalls",
       "+test=regs",
-      "+test=ref_tail",
-      "+test=carry_late",
-      "+test=carry_start",
-      "+test=vec_late_row",
-      "+test=fmt_lower",
-      "+test=fmt_wait",
-      "+test=fmt_late",
-      "+test=bist_apart"
+      "+test=streams"
     ]
   },
   "spec": "doc/interface.rst",

@@ -189,14 +189,18 @@ module mci_tb;
   assign pix_eol[3] = pix3_eol;
 
   // Run state
+  string  run_name;
   string  test_name;
   string  case_root;
   real    period_ns;
   bit     finished;
+  bit     more_scenarios;
   bit     judge;
   longint cycle;
+  longint watchdog_start;
   longint watchdog_limit;
   int     errors;
+  int     errors_before;
 
   // Case contents
   logic [31:0] expected_words [EXPECTED_MAX];
@@ -261,8 +265,8 @@ module mci_tb;
     if (!finished) begin
       errors++;
       $display("[%0d] ERROR %s", cycle, message);
-      if (errors >= ERROR_LIMIT) begin
-        $display("[%0d] stopping after %0d errors", cycle, errors);
+      if (errors - errors_before >= ERROR_LIMIT) begin
+        $display("[%0d] stopping after %0d errors", cycle, errors - errors_before);
         finish_run();
       end
     end
@@ -274,20 +278,21 @@ module mci_tb;
 
   // Clock and verdict
   // The loop looks at finished only after the first half period, when the
-  // main sequence has set it, and the verdict is printed after the last edge
+  // main sequence has set it, and the verdict is printed after the last edge.
+  // A run of several scenarios keeps the clock going between them.
   initial begin
     real half_period;
     if (!$value$plusargs("period_ns=%f", half_period)) half_period = 9.876;
     half_period = half_period / 2.0;
     clk = 1'b0;
     #(half_period * 1ns);
-    while (!finished) begin
+    while (!finished || more_scenarios) begin
       clk = 1'b1;
       #(half_period * 1ns);
       clk = 1'b0;
       #(half_period * 1ns);
     end
-    $display("[%0d] %s: %0d cycles simulated in %0.3f us, %0d errors", cycle, test_name, cycle, $realtime / 1000.0,
+    $display("[%0d] %s: %0d cycles simulated in %0.3f us, %0d errors", cycle, run_name, cycle, $realtime / 1000.0,
              errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -296,8 +301,8 @@ module mci_tb;
   // Cycle count and watchdog
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (!finished && cycle >= watchdog_limit) begin
-      fail($sformatf("watchdog: run did not finish within %0d cycles", watchdog_limit));
+    if (!finished && cycle - watchdog_start >= watchdog_limit) begin
+      fail($sformatf("watchdog: %s did not finish within %0d cycles", test_name, watchdog_limit));
       finish_run();
     end
   end
@@ -535,6 +540,7 @@ module mci_tb;
   // and random-start runs begin with the reset synchronizer's output at
   // random, and in simulation a clear that sees no edge waits for a clock.
   initial begin
+    rst_n = 1'b1;
     test_mode = 1'b1;
     scan_en = 1'b0;
     scan_in = '0;
@@ -1328,7 +1334,7 @@ module mci_tb;
   // Write each frame's PHASE and MATTE_SHIFT once the previous frame's
   // first block word is taken and, if asked, once that frame has reached
   // a given line, then release the frame's first block word
-  initial begin
+  task automatic write_settings();
     forever begin
       @(posedge clk);
       if (sources_on && case_loaded && !finished && settings_frame < vec_last_frame && vec_begun == settings_frame
@@ -1346,7 +1352,7 @@ module mci_tb;
         settings_frame = next_frame;
       end
     end
-  end
+  endtask
 
   // Halt monitor for BIST
 
@@ -2764,20 +2770,21 @@ module mci_tb;
     check_quiet_counters();
   endtask
 
-  // Set every bench variable, because gate-level runs start them at random
+  // Set every bench variable, because gate-level runs start them at random.
+  // Each scenario of a run calls this again, so the cycle count and the
+  // errors carry over and the watchdog and the error limit start afresh.
   task automatic init_state();
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 9.876;
-    rst_n = 1'b1;
     reg_req = 1'b0;
     reg_we = 1'b0;
     reg_addr = '0;
     reg_wdata = '0;
     swb_in_data = '0;
     swb_in_valid = 1'b0;
-    cycle = 0;
-    errors = 0;
+    errors_before = errors;
     finished = 1'b0;
     judge = 1'b0;
+    watchdog_start = cycle;
     watchdog_limit = 90000;
     request_cycle = 0;
     case_loaded = 1'b0;
@@ -2786,6 +2793,15 @@ module mci_tb;
     case_frames = 0;
     case_depth = 0;
     block_rows = 2;
+    case_formats = 1'b0;
+    for (int f = 0; f < FRAME_MAX; f++) begin
+      case_active[f] = 0;
+      case_period[f] = 0;
+    end
+    for (int f = 0; f <= FRAME_MAX; f++) begin
+      case_base[f] = 0;
+      case_first_line[f] = 0;
+    end
     order_checks = 1'b0;
     compare_stop_line = 1 << 30;
     settings_wait_line = -1;
@@ -2858,6 +2874,7 @@ module mci_tb;
       lane_offset[l] = 0;
       lane_offset_known[l] = 1'b0;
       lines_partial[l] = 0;
+      for (int n = 0; n < LANE_PIXELS; n++) line_data[l][n] = '0;
     end
     for (int i = 0; i < 2; i++) begin
       lane0_sol_cycle[i] = 0;
@@ -2931,7 +2948,13 @@ module mci_tb;
     ready_dips = 0;
     wait_dip[0] = 0;
     wait_dip[1] = 0;
-    case_formats = 1'b0;
+    for (int s = 0; s < 2; s++) begin
+      for (int p = 0; p < LINE_CYCLES; p++) begin
+        window_ready[s][p] = 1'b0;
+        window_row[s][p] = -1;
+        window_word[s][p] = 0;
+      end
+    end
     window_period = 20;
     window_zero_cycle = 0;
     vec_pace_rows = -1;
@@ -2964,38 +2987,64 @@ module mci_tb;
     vec_port_checks = 0;
   endtask
 
-  // Main sequence
-  initial begin
+  // Scenarios
+
+  function automatic int run_index_of(input string name);
+    case (name)
+      "workload": return 0;
+      "bist": return 1;
+      "bist_fault": return 2;
+      "jumps": return 3;
+      "matte": return 4;
+      "edges": return 5;
+      "ahead": return 6;
+      "bist_midline": return 7;
+      "reset": return 8;
+      "stalls": return 9;
+      "regs": return 10;
+      "ref_tail": return 11;
+      "carry_late": return 12;
+      "carry_start": return 13;
+      "vec_late_row": return 14;
+      "fmt_lower": return 21;
+      "fmt_wait": return 22;
+      "fmt_late": return 23;
+      "bist_apart": return 24;
+      default: return -1;
+    endcase
+  endfunction
+
+  task automatic run_steps(input int run_index);
+    case (run_index)
+      0: run_workload();
+      1: run_bist_test(1'b0);
+      2: run_bist_test(1'b1);
+      3: run_jumps();
+      4: run_matte();
+      5: run_frames(case_frames);
+      6: run_ahead();
+      7: run_bist_midline();
+      8: run_reset();
+      9: run_stalls();
+      10: run_regs();
+      11: run_ref_tail();
+      12: run_carry_late();
+      13: run_carry_start();
+      14: run_vec_late_row();
+      21: run_fmt_lower();
+      22: run_fmt_wait();
+      23: run_fmt_late();
+      24: run_bist_apart();
+      default: ;
+    endcase
+  endtask
+
+  // Run the scenario named by test_name from an asserted reset to its end
+  task automatic run_scenario();
     int run_index;
 
-    // Power up with reset asserted and every input defined
-    init_state();
-
-    if (!$value$plusargs("test=%s", test_name)) test_name = "";
-    if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
-    case (test_name)
-      "workload": run_index = 0;
-      "bist": run_index = 1;
-      "bist_fault": run_index = 2;
-      "jumps": run_index = 3;
-      "matte": run_index = 4;
-      "edges": run_index = 5;
-      "ahead": run_index = 6;
-      "bist_midline": run_index = 7;
-      "reset": run_index = 8;
-      "stalls": run_index = 9;
-      "regs": run_index = 10;
-      "ref_tail": run_index = 11;
-      "carry_late": run_index = 12;
-      "carry_start": run_index = 13;
-      "vec_late_row": run_index = 14;
-      "fmt_lower": run_index = 21;
-      "fmt_wait": run_index = 22;
-      "fmt_late": run_index = 23;
-      "bist_apart": run_index = 24;
-      default: run_index = -1;
-    endcase
-    $display("[0] %s: period %0.3f ns", test_name, period_ns);
+    // Load the case and set the watchdog
+    run_index = run_index_of(test_name);
     if (run_index < 0) begin
       fail({"unknown run '", test_name, "', give +test=NAME"});
       finish_run();
@@ -3029,28 +3078,18 @@ module mci_tb;
         order_checks = 1'b1;
         valid_gaps = 1'b0;
       end
-      case (run_index)
-        0: run_workload();
-        1: run_bist_test(1'b0);
-        2: run_bist_test(1'b1);
-        3: run_jumps();
-        4: run_matte();
-        5: run_frames(case_frames);
-        6: run_ahead();
-        7: run_bist_midline();
-        8: run_reset();
-        9: run_stalls();
-        10: run_regs();
-        11: run_ref_tail();
-        12: run_carry_late();
-        13: run_carry_start();
-        14: run_vec_late_row();
-        21: run_fmt_lower();
-        22: run_fmt_wait();
-        23: run_fmt_late();
-        24: run_bist_apart();
-        default: ;
-      endcase
+
+      // Stop the steps and the settings writer when the steps end or the
+      // scenario is finished early, so that a hung step cannot hold up the
+      // next scenario. Both may be inside a register access, and init_state
+      // clears the bus and its lock.
+      fork
+        run_steps(run_index);
+        write_settings();
+        wait (finished);
+      join_any
+      disable fork;
+
       if (lane_offset_known[1] && lane_offset_known[2] && lane_offset_known[3]) begin
         note($sformatf("lanes 1 to 3 start %0d, %0d and %0d cycles after lane 0", lane_offset[1], lane_offset[2],
                        lane_offset[3]));
@@ -3072,6 +3111,43 @@ module mci_tb;
       if (vec_misses[4] > 1) note($sformatf("vec_ready was 1 with four block rows held in %0d cycles", vec_misses[4]));
     end
     finish_run();
+  endtask
+
+  // Main sequence
+  initial begin
+    string scenarios [8];
+
+    // Power up with reset asserted and every input defined
+    cycle = 0;
+    errors = 0;
+    more_scenarios = 1'b0;
+    init_state();
+
+    if (!$value$plusargs("test=%s", run_name)) run_name = "";
+    if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
+    $display("[0] %s: period %0.3f ns", run_name, period_ns);
+    if (run_name != "streams") begin
+      test_name = run_name;
+      run_scenario();
+    end else begin
+
+      // Run the stream scenarios one after another, each from its own reset
+      scenarios = '{"ref_tail", "carry_late", "carry_start", "vec_late_row", "fmt_lower", "fmt_wait", "fmt_late",
+                    "bist_apart"};
+      foreach (scenarios[i]) begin
+        if (i > 0) begin
+          @(posedge clk);
+          #(period_ns * 1ns / 4.0);
+          init_state();
+          rst_n = 1'b0;
+        end
+        more_scenarios = i < $size(scenarios) - 1;
+        test_name = scenarios[i];
+        $display("[%0d] %s: scenario %0d of %0d starts from reset", cycle, test_name, i + 1, $size(scenarios));
+        run_scenario();
+        $display("[%0d] %s: %0d errors", cycle, test_name, errors - errors_before);
+      end
+    end
   end
 
 endmodule

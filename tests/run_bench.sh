@@ -21,14 +21,7 @@ runs=(
   "+test=reset"
   "+test=stalls"
   "+test=regs"
-  "+test=ref_tail"
-  "+test=carry_late"
-  "+test=carry_start"
-  "+test=vec_late_row"
-  "+test=fmt_lower"
-  "+test=fmt_wait"
-  "+test=fmt_late"
-  "+test=bist_apart"
+  "+test=streams"
 )
 
 all_runs=("${runs[@]}")
@@ -44,6 +37,11 @@ if [ $# -gt 0 ]; then
         found=1
       fi
     done
+    # A scenario of the streams run can also run alone
+    if [ $found -eq 0 ] && [ -f "tests/cases/$name/expected.hex" ]; then
+      selected+=("+test=$name")
+      found=1
+    fi
     if [ $found -eq 0 ]; then
       echo "run_bench: unknown run $name"
       exit 2
@@ -124,6 +122,7 @@ for entry in "${runs[@]}"; do
     grep -E 'ERROR|%Error|Assertion|%Fatal' "$log" | head -5 | sed 's/^/    /'
   fi
   grep -E '^FIGURE|WARNING' "$log" | sed 's/^/    /'
+  grep -E '^\[[0-9]+\] [a-z_]+: [0-9]+ errors$' "$log" | sed 's/^\[[0-9]*\] /    /'
 done
 printf 'run_bench: %.1f s of simulation in all\n' "$total_time"
 echo "$passed passed, $failed failed"
