@@ -1003,6 +1003,20 @@ The runs are selected with ``+test=NAME``.
    * - ``regs``
      - every register, clear on write, and the per-frame latch of
        ``PHASE`` and ``MATTE_SHIFT``
+   * - ``streams``
+     - the eight scenarios below in sequence, each from its own reset and
+       with its own case folder. Each prints its name and its error
+       count, and the run passes only if all eight do.
+
+The scenarios of ``streams`` can also be run alone with ``+test=NAME``
+while you debug one of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Scenario
+     - What it checks
    * - ``ref_tail``
      - a previous-frame source that completes a 24-line frame in its last
        active lines, with the ready held at 0 until blanking

@@ -293,14 +293,17 @@ by scan.
 Bench and netlist runs
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Three bench runs exercise BIST. ``bist`` checks three runs with every fail
-bit clear: one from idle, one during priming with an ignored second start,
-and one during the vector distribution. ``bist_fault`` plants bit 37 stuck
-at 1 at every address in ``u_lane2`` bank ``ne`` and in ``u_vrow0``
-through the SRAM simulation models (``+fault_macro``, ``+fault_bit``,
-``+fault_value``) and expects exactly bits 10 and 16. ``bist_midline``
-starts BIST in the read phase of a line and checks the restart of the
-streams.
+Three bench runs and the ``bist_apart`` scenario of the run ``streams``
+exercise BIST. ``bist`` checks three runs with every fail bit clear: one
+from idle, one during priming with an ignored second start, and one during
+the vector distribution. ``bist_fault`` plants bit 37 stuck at 1 at every
+address in ``u_lane2`` bank ``ne`` and in ``u_vrow0`` through the SRAM
+simulation models (``+fault_macro``, ``+fault_bit``, ``+fault_value``) and
+expects exactly bits 10 and 16. ``bist_midline`` starts BIST in the read
+phase of a line and checks the restart of the streams. ``bist_apart``
+starts BIST four times with the streams apart, two of them while the
+previous-frame source sends nothing, and checks the restart at the first
+frame that no stream has begun.
 
 .. list-table::
    :header-rows: 1
@@ -318,6 +321,9 @@ streams.
    * - ``bist_fault``
      - RTL
      - pass, ``BIST_FAIL`` 0x10400
+   * - ``streams``, scenario ``bist_apart``
+     - RTL
+     - pass, four restarts at the first frame that no stream has begun
    * - all three
      - synthesized and final netlist of ``mci_top`` (lanes in RTL)
      - pass from three random starts and from all ones, 10,298 cycles
@@ -340,7 +346,8 @@ The netlist runs use cells without delay. Note the following gaps:
   checked in simulation.
 
 You can repeat the RTL runs with ``bash tests/run_bench.sh bist bist_fault
-bist_midline``.
+bist_midline bist_apart``, where ``bist_apart`` runs alone, outside
+``streams``.
 
 Scan
 ----
