@@ -199,7 +199,7 @@ with the model, apart from the late lines that the interface names.
        a frame starts and in every cycle in which the timer waits for a
        first frame. The line decision, the tick, the link's ``LAST`` and
        the three streams' frame ends and row limits read the copy.
-     - bench run ``fmt_lower``
+     - bench run ``streams`` (scenario ``fmt_lower``)
    * - ECO1-2
      - ``ACTIVE_LINES`` is written from 720 to 1,080 in line 800 of a
        1,125-line frame. ``rendering`` is still 1, so lines 801 to 1,079
@@ -207,14 +207,14 @@ with the model, apart from the late lines that the interface names.
        block rows of the next frame. ``LATE_COUNT`` stays 0.
      - critical
      - The frame copy of ECO1-1.
-     - bench run ``fmt_lower`` (higher value in blanking)
+     - bench run ``streams`` (scenario ``fmt_lower``) (higher value in blanking)
    * - ECO1-3
      - A lower value is visible in cycle 1,496 of line 790. Line 791 was
        decided active with the old value, but ``LAST`` takes the new one,
        so line 791 is clamped to row 719, whose window slot holds row 799.
      - moderate
      - ``LAST`` comes from the frame copy.
-     - bench run ``fmt_lower`` (writes around line cycle 1,494)
+     - bench run ``streams`` (scenario ``fmt_lower``) (writes around line cycle 1,494)
    * - ECO1-5
      - ``ACTIVE_LINES`` is 24 and is written to 16 in frame 4. The vector
        source delivers block rows of frame 5 during the blanking of frame
@@ -225,7 +225,7 @@ with the model, apart from the late lines that the interface names.
      - Of a frame that the timer has not started, the vector stream takes
        only block row 0, which is never a frame's last. Every frame end is
        therefore decided on the copy of its own frame.
-     - bench run ``fmt_lower``
+     - bench run ``streams`` (scenario ``fmt_lower``)
    * - ECO1-6
      - ``ACTIVE_LINES`` is 16 and the vector stream has ended frame N+1
        before its tick. A write of 24 then gives the timer 3 block rows for
@@ -233,21 +233,21 @@ with the model, apart from the late lines that the interface names.
        frame after a reset or BIST.
      - critical
      - The block row 0 limit of ECO1-5.
-     - bench runs ``fmt_lower`` and ``fmt_wait``
+     - bench run ``streams`` (scenarios ``fmt_lower`` and ``fmt_wait``)
    * - ECO1-7
      - ``ACTIVE_LINES`` is 1,080 and the vector stream has taken block
        rows 0 to 2 of frame N+1 in the blanking of frame N. A write of 16
        at line 1,100 ends N+1 after 4 block rows, while the timer reads 2.
      - critical
      - The block row 0 limit of ECO1-5.
-     - bench run ``fmt_lower``
+     - bench run ``streams`` (scenario ``fmt_lower``)
    * - ECO1-8
      - The copy loads at a tick that starts no frame because a source is
        late. A stream still in its frame then ends it with the new value,
        and the streams stay shifted until BIST.
      - major
      - The copy loads only when a frame starts and while the timer waits.
-     - bench run ``fmt_late``
+     - bench run ``streams`` (scenario ``fmt_late``)
    * - ST-1
      - ``ACTIVE_LINES`` 24. The previous-frame source completes row 23 in
        line 15. In an active line the row limit is the line's need row,
@@ -255,7 +255,7 @@ with the model, apart from the late lines that the interface names.
        lets two words of the next frame in, over row 16's window slot.
      - major
      - The active-line row limit is at most ``ACTIVE_LINES - 1``.
-     - bench run ``ref_tail``
+     - bench run ``streams`` (scenario ``ref_tail``)
    * - ST-2
      - The carry-in pass starts when a block row is complete and takes
        about 3,600 cycles. A line whose block row completes shortly before
@@ -267,7 +267,7 @@ with the model, apart from the late lines that the interface names.
        matte step a cycle, and the vector port takes at most one word in
        eight cycles, so the carry-ins are ready when the block row is
        complete. A block row is in place as soon as it is complete.
-     - bench runs ``carry_late`` and ``carry_start``
+     - bench run ``streams`` (scenarios ``carry_late`` and ``carry_start``)
    * - ST-3
      - A late block row's word is written into the bank that the
        distributor reads in the same cycle. The write takes the bank, the
@@ -276,7 +276,7 @@ with the model, apart from the late lines that the interface names.
      - major
      - ``vec_ready`` is 0 while the distributor reads a late block row's
        bank, so no read and no write is lost.
-     - bench run ``vec_late_row``
+     - bench run ``streams`` (scenario ``vec_late_row``)
    * - ST-4
      - The vector stream runs three frames ahead of the reference streams
        through its buffers, and a BIST run starts. The two-bit frame
@@ -288,7 +288,7 @@ with the model, apart from the late lines that the interface names.
        frame ahead of the timer (ECO1-5), so streams drift apart only in
        BIST runs while a source sends nothing, by one frame per run. A gap
        of up to seven frames is read correctly.
-     - bench run ``bist_apart``
+     - bench run ``streams`` (scenario ``bist_apart``)
 
 Equivalent mutants
 ------------------

@@ -11,7 +11,9 @@ counts read a vector stream three frames ahead as one behind (ST-4), and
 the vector rows or a late stream (ECO1-1 to ECO1-8). Eight bench runs show
 them. Each compares every pixel of its frames with the model, apart from
 the late lines that the interface names, and checks ``LATE_COUNT`` and
-``FIRST_ERRORS``.
+``FIRST_ERRORS``. Since the sign-off command allows twelve bench runs, the
+eight are scenarios of one run, ``streams``, each from its own reset and
+with its own case; alone or in ``streams`` they give the same lines.
 
 Cause and fix
 -------------
@@ -44,8 +46,8 @@ and after a frame's last word that the interface states.
 Results
 -------
 
-The 19 runs of the bench on the release 1.2 RTL and on release 1.1's RTL
-(commit ``4548506``), with the same bench. On release 1.1 every run but
+The bench on the release 1.2 RTL and on release 1.1's RTL (commit
+``4548506``), with the same bench. On release 1.1 every run but
 ``bist_fault`` first fails the new pacing check
 (``[12] ERROR vec_ready 1 again 1 cycles after the last time, at most
 once in 8 cycles expected``). The first error of its own case, on
@@ -55,7 +57,7 @@ release 1.1:
    :header-rows: 1
    :widths: 16 10 74
 
-   * - Run
+   * - Scenario
      - 1.2
      - Release 1.1
    * - ``ref_tail``
@@ -98,8 +100,11 @@ With the ECO 1 patch on release 1.1, ``fmt_lower`` gives ``FIRST_ERRORS
 frame 1 against 24 rows; the other runs fail as on release 1.1.
 
 On release 1.2 ``carry_start`` measures line 0 ten cycles after the word
-that completes block row 0, the figure that the interface gives. The 19
-runs simulate 1,534,606 cycles (15.2 ms) in 21 s.
+that completes block row 0, the figure that the interface gives. On
+release 1.1 the scenarios report 6, 13, 4 and 6 errors, and the four
+format and BIST scenarios stop at the limit of 20. The 12 runs take 27 to
+35 s together (sign-off measured 26.6 s for the top and 34.6 s for the
+lane on a loaded machine), against the command's 40 s.
 
 Not covered
 -----------
