@@ -207,14 +207,14 @@ with the model, apart from the late lines that the interface names.
        block rows of the next frame. ``LATE_COUNT`` stays 0.
      - critical
      - The frame copy of ECO1-1.
-     - bench run ``streams`` (scenario ``fmt_lower``) (higher value in blanking)
+     - bench run ``streams`` (scenario ``fmt_lower``, higher value in blanking)
    * - ECO1-3
      - A lower value is visible in cycle 1,496 of line 790. Line 791 was
        decided active with the old value, but ``LAST`` takes the new one,
        so line 791 is clamped to row 719, whose window slot holds row 799.
      - moderate
      - ``LAST`` comes from the frame copy.
-     - bench run ``streams`` (scenario ``fmt_lower``) (writes around line cycle 1,494)
+     - bench run ``streams`` (scenario ``fmt_lower``, writes at line cycles 1,493 to 1,495)
    * - ECO1-5
      - ``ACTIVE_LINES`` is 24 and is written to 16 in frame 4. The vector
        source delivers block rows of frame 5 during the blanking of frame
