@@ -344,10 +344,28 @@ tool on extracted parasitics.
      - 0 after 7 rounds
      - clean (590 rules)
      - 288,689
+   * - lane-r17
+     - lane
+     - release 1.2's lane (``8d10bbc``), same layout as lane-r15, SIGNOFF PASS, also with ``--release``
+     - +0.530
+     - 0
+     - +0.078 (fast)
+     - 0
+     - clean (density not checked)
+     - 512,189
+   * - top-r15
+     - top
+     - release 1.2's RTL (``8c2aa02``), routed with both ECO rounds and the antenna ECO; sign-off passed up to DRC and LVS when recorded; flat timing passed
+     - +0.076
+     - 0
+     - +0.101 (fast); flat +0.096
+     - 0 at global route
+     - not recorded
+     - not recorded
 
 Layout pictures: ``mci_lane_placed.png`` (lane-r4), ``mci_lane_routed.png``
 (lane-r10), ``mci_top_placed.png`` (top-p1), ``mci_top_cts.png`` (top-r1,
-after the clock tree) and ``mci_top_routed.png`` (top-r13).
+after the clock tree) and ``mci_top_routed.png`` (top-r15).
 
 Records:
 
@@ -384,35 +402,31 @@ Records:
 * :doc:`checks` the project's own checks on planted faults
 * :doc:`eco1` ECO 1's patched RTL, and release 1.1 rebuilt on a new
   machine at ``14a22ec`` with the same figures
+* :doc:`streams` the bench runs of release 1.2's stream, carry-in,
+  BIST-restart and format-change mends, failing on release 1.1
+* :doc:`top-r15` release 1.2 laid out (lane-r17, top-r15)
 
 Open items
 ----------
 
-Release 1.1 is the closing run top-r14 with lane-r16 (commit ``afc2228``),
-the same layout as top-r13 with lane-r15 (commit ``fb1e69a``). Both levels
-give SIGNOFF PASS, plain and with ``--release``, every own check passes,
-and the strict antenna count finds 0 markers on both GDS.
+Release 1.1 is the closing run top-r14 with lane-r16 (commit ``afc2228``).
+Release 1.2 is laid out (lane-r17, top-r15); the lane gives SIGNOFF PASS,
+plain and with ``--release``, and the top's verdict, its release run, the
+bad-input checks and the hand-off views are open (:doc:`top-r15`).
 
-* SRAM outputs with a heavy load are buffered by the ECO (15 in top-r13),
-  not in the floorplan.
-* 57 input buffers on the north pins drive 227 to 415 fF on the routed
-  base and are resized by the ECO; the placement does not foresee their
-  detours through the column's north end.
-* The antenna ECO's mapping of markers to lane inputs is kept, though it
-  found nothing in top-r13.
+* SRAM outputs with a heavy load are buffered by the ECO, not in the
+  floorplan.
+* Input buffers on the north pins are resized by the ECO; the placement
+  does not foresee their detours through the column's north end.
+* The antenna ECO's mapping of markers to lane inputs is kept.
 * Each bus register gets a tie cell of its own for its unused reset pin.
 * Mutant survivors that the top cannot reach are listed with their
-  reasons in the design review: the halt's clear of ``rec_valid`` in the
-  lane, a ``lane_id_q`` bit stuck at its strap, and ``dist_tick`` and
-  ``carry_step`` changed during a halt in ``mci_vec_buffer``.
-* The top's sign-off runs DRC with the main rule set only (590 rules); a
-  release of over 10,000 cells leaves the extra sets out. They passed on
-  top-r6 (all 862 rules).
-* The top's clock slew at typ rose from 98.1 ps (top-r11) to 117.8 ps
-  (top-r13), against 150 ps.
+  reasons in the design review. Lane survivor 8 (``u_link.fwd_out[256]``
+  stuck at 1) is not yet analysed.
+* The top's sign-off runs DRC with the main rule set only (590 rules). The
+  extra sets passed on top-r6 (all 862 rules) and were not run since.
+* The top's setup margin at slow is +0.076 ns (top-r13: +0.199 ns).
 * ``tests/checks/bad_inputs.sh`` repeats six lines of its first
   flat-timing case in the second (a shape that ``duplicates`` lists).
-* ECO 1 (release 1.2) has its patched RTL only: the failing bench runs,
-  a second review, the database ECO, its sign-off and the release are
-  open, and survivor 99 of the patched top needs a bench run (see
-  :doc:`eco1`).
+* No bench scenario writes the format registers in line cycles 1,494 to
+  1,499 of a frame's last line.

@@ -11,7 +11,7 @@ and 16 scan chains.
 
 ![Routed top](runs/mci_top_routed.png)
 
-The routed top of release 1.1 (7,335.84 x 1,294.02 um, run top-r13): the
+The routed top of release 1.2 (7,335.84 x 1,294.02 um, run top-r15): the
 west column with the four vector SRAMs, then the four lanes with a 40 um
 channel before each.
 
@@ -46,8 +46,13 @@ Each has a bench run that fails on release 1.1 and passes now
   first blanking line.
 * Frame counts are four bits.
 
-The lane is unchanged, and its flow gives release 1.1's DEF, LEF and
-Liberty byte for byte. The top is laid out again from synthesis.
+The lane is unchanged, and its flow (lane-r17) gives release 1.1's DEF,
+LEF and Liberty byte for byte. The top is laid out again from synthesis
+(top-r15, RTL of commit `8c2aa02`, `runs/top-r15.rst`). The lane gives
+SIGNOFF PASS, plain and with `--release`, and the project's own checks
+that have run pass on both levels (below). The figures in the tables below
+are release 1.1's (top-r13) where the row does not name top-r15 or
+lane-r17.
 
 The ECO 1 patch of release 1.1 (`eco/rtl.patch`), its sign-off
 configuration (`signoff/mci_top_eco1.toml`) and `flow/eco1/design_json.py`
@@ -61,55 +66,64 @@ change in its RTL.
 |---|---|---|---|
 | Line throughput (`bench_line_cycles`) | exactly 1,500 cycles | 1,500 | bench run `workload` |
 | BIST time (`bench_bist_cycles`) | at most 20,000 cycles | 10,298 | bench run `bist` |
-| Bench runs | all pass | 11 of 11, on RTL and both netlists of each level | sign-off `bench`, `gatesim` |
+| Bench runs | all pass, at most 12 (sign-off command) | 12 of 12, on RTL and both netlists of each level | sign-off `bench`, `gatesim`, lane-r17 and top-r15 |
 | Coverage, lines and branches | 90% | top 99.2% and 98.9%, lane 99.6% and 99.1% | sign-off `coverage`, in CI |
-| Mutants, lane | 85% all, 70% control | 96.7% and 100%, one survivor that the top cannot reach | lane sign-off, lane-r15 |
-| Mutants, top | 85% all, 70% control | 96.7% and 90.0%, survivors listed in the design review | top sign-off, top-r13 |
+| Mutants, lane | 85% all, 70% control | 93.3% and 100%, survivors listed in the design review and below | lane sign-off, lane-r17 |
+| Mutants, top | 85% all, 70% control | passed, survivors 17, 96, 97 and 100 listed in the design review | top sign-off, top-r15 |
 | Outline, lane | at most 1,950,000 um2 | 1,598.88 x 1,213.38 um, 1,940,049 um2 | lane sign-off, lane-r15 |
 | Outline, top | at most 9,540,000 um2 | 7,335.84 x 1,294.02 um, 9,492,724 um2 | top sign-off, top-r13 |
-| Lane cells | 17,000 planned, 34,000 ceiling | 21,176 logic cells at synthesis, 30,469 placed, 512,189 um2 | lane-r15 |
-| Top's own cells | 12,000 planned, 24,000 ceiling | 7,418 cells at synthesis, 14,167 placed, 288,689 um2 of cells | top-r13 |
-| Lane setup, func and bist, slow / typ / fast | no negative slack | +0.530 / +2.835 / +3.487 ns | lane sign-off, lane-r15 |
-| Lane hold, all modes, slow / typ / fast | no negative slack | +0.344 / +0.171 / +0.078 ns | lane sign-off, lane-r15 |
-| Top setup, func and bist, slow / typ / fast | no negative slack | +0.199 / +2.589 / +3.229 ns | top sign-off, top-r13 |
-| Top hold, all modes, slow / typ / fast | no negative slack | +0.327 / +0.213 / +0.100 ns | top sign-off, top-r13 |
-| Flat timing, both levels, every mode (own check) | no negative slack | setup +0.199 slow / +3.271 fast, hold +0.347 slow / +0.061 fast | `scripts/flat_timing.sh`, top-r13 |
-| Lane clock arrival against the top's mean (own check) | 0.3 ns | -0.027 to -0.064 ns at slow, -0.039 to -0.056 ns at fast | `scripts/flat_timing.sh`, top-r13 |
+| Lane cells | 17,000 planned, 34,000 ceiling | 21,176 logic cells at synthesis, 30,469 placed, 512,189 um2 | lane-r17 (same as lane-r15) |
+| Top's own cells | 12,000 planned, 24,000 ceiling | 7,453 cells at synthesis (2,301 flops) | top-r15 |
+| Lane setup, func and bist, slow / typ / fast | no negative slack | +0.530 / +2.835 / +3.487 ns | lane sign-off, lane-r17 |
+| Lane hold, all modes, slow / typ / fast | no negative slack | +0.344 / +0.171 / +0.078 ns | lane sign-off, lane-r17 |
+| Top setup, func and bist, slow / typ / fast | no negative slack | +0.076 / +2.666 / +3.245 ns | top sign-off's timing, top-r15 |
+| Top hold, all modes, slow / typ / fast | no negative slack | +0.397 / +0.215 / +0.101 ns | top sign-off's timing, top-r15 |
+| Flat timing, both levels, every mode (own check) | no negative slack | setup +0.076 slow / +3.237 fast, hold +0.347 slow / +0.096 fast | `scripts/flat_timing.sh`, top-r15 |
+| Lane clock arrival against the top's mean (own check) | 0.3 ns | +0.060 to +0.101 ns at slow, -0.001 to +0.019 ns at fast | `scripts/flat_timing.sh`, top-r15 |
 | Port skew at the top (slow) | 0.5 ns | 0.201 ns | top sign-off, top-r13 |
 | Clock slew (typ) | 150 ps | lane 38.7 ps, top 117.8 ps | sign-off, lane-r15 and top-r13 |
-| Macro margin, functional paths | 0.5 ns setup | lane 0.530 ns, top 1.858 ns, timed on sign-off's layout, parasitics and constraints | `scripts/macro_margin.sh`, lane-r15 and top-r13 |
+| Macro margin, functional paths | 0.5 ns setup | lane 0.530 ns, top 2.752 ns, timed on sign-off's layout, parasitics and constraints | `scripts/macro_margin.sh`, lane-r17 and top-r15 |
 | Static IR drop | 1.5% per level | lane 0.04% (0.5 mV) at 46.1 mW; top 0.112% (1.34 mV, VDD) at 215.7 mW | sign-off, lane-r15 and top-r13 |
 | DRC, LVS, antennas | clean | lane 0 (density not checked), LVS clean, 0; top 0 (590 rules of the main set), LVS clean (220,981 instances compared), antennas 0 | sign-off, lane-r15 and top-r13 |
-| Strict antenna count (own check) | ratio 200 | 0 markers on both GDS | `scripts/strict_antenna.sh`, lane-r15 and top-r13 |
-| Lane input diodes joined below Metal4 (own check) | every input | 408 of 408 | `flow/lane/diode_joins.py`, lane-r15 |
-| Vector SRAM inputs on the routed base (own figure) | 0.45 ns, 75% of the SRAM's limit | 0 of 864 over, worst 0.211 ns; the ECO's guard buffered none | top ECO log, top-r13 |
-| Station clock trees (own check) | 50 um from their loads | gate 13.6 um from its registers' centre, farthest buffer 14.6 um | `scripts/station_trees.py`, top-r13 |
-| Minimum metal area at the lanes' edges (own check) | M1.d to M5.d | 0 shapes below | `scripts/edge_min_area.py`, top-r13 |
-| Scan chains | 16, within 10% | 1,099 to 1,102 flops (142 to 144 top, 957 to 958 lane), all shift | `scripts/check_floorplan.py --level top`, `scripts/scan_shift_sim.py top`, top-r13 |
-| Sign-off verdict | SIGNOFF PASS | lane PASS and top PASS, both also with `--release` | lane-r15 and top-r13, lane-r16 and top-r14 |
+| Strict antenna count (own check) | ratio 200 | 0 markers on both GDS | `scripts/strict_antenna.sh`, lane-r17 and top-r15 |
+| Lane input diodes joined below Metal4 (own check) | every input | 408 of 408 | `flow/lane/diode_joins.py`, lane-r17 |
+| Vector SRAM inputs on the routed base (own figure) | 0.45 ns, 75% of the SRAM's limit | 0 of 864 over, worst 0.177 ns | top ECO log, top-r15 |
+| Station clock trees (own check) | 50 um from their loads | gate 13.6 um from its registers' centre, farthest buffer 22.9 um | `scripts/station_trees.py`, top-r15 |
+| Minimum metal area at the lanes' edges (own check) | M1.d to M5.d | 0 shapes below | `scripts/edge_min_area.py`, top-r15 |
+| Scan chains | 16, within 10% | 1,101 to 1,104 flops (144 to 146 top, 957 to 958 lane), all shift | `scripts/check_floorplan.py --level top`, `scripts/scan_shift_sim.py top`, top-r15 |
+| Sign-off verdict | SIGNOFF PASS | lane PASS, also with `--release` (lane-r17); top: see Status | lane-r17 and top-r15 |
 
 ## Status
 
-Both levels are signed off by the sign-off command, plain and with
-`--release`, and every own check passes, in one clean `make signoff`
-(runs lane-r16 and top-r14 at commit `afc2228`).
+Release 1.1 (runs lane-r16 and top-r14, commit `afc2228`) is signed off at
+both levels. For release 1.2, lane-r17 gives SIGNOFF PASS, plain and with
+`--release`, and top-r15's sign-off passed every check up to its DRC and
+LVS, which were still running when this was written (`runs/top-r15.rst`
+gives the verdict when it is recorded). On top-r15 and lane-r17 these own
+checks passed: four-state reset simulation, both floorplan and scan
+checks, scan shift on both levels, both macro margins, edge area, station
+trees, flat timing, and the strict antenna count and diode joins. The
+bad-input checks and the hand-off were not run on release 1.2.
 
-Closed in this release:
+Closed in release 1.2:
+
+* The seven stream failures of release 1.1 (design review ECO1-1 to ECO1-8
+  and ST-1 to ST-4), each with a bench scenario that fails on release 1.1
+  and passes now (`runs/streams.rst`).
+* The interface states the rules that the RTL now meets, and fourteen
+  statements of the interface, the specification and the test
+  description that were open or wrong are settled.
+
+Closed in release 1.1:
 
 * The lanes' clock is balanced at both corners. The channel trunk is a
   tree with the same cells and wire to each channel, along the south
-  strip, and its arrivals are estimated with Metal4's wire values. In flat
-  timing each lane's registers lie 0.027 to 0.064 ns ahead of the top's
-  mean at slow and 0.039 to 0.056 ns at fast (top-r11: +0.204 to -0.425
-  ns). Flat timing passes, and fails any lane over 0.3 ns
-  (`runs/top-p5.rst`, `runs/clock-arrival.rst`).
-* The top's margins: setup +0.199 ns at slow, hold +0.100 ns at fast
-  (top-r11: +0.060 and +0.001 ns). The ECO resizes weak drivers of long
-  wires instead of buffering them, and runs a second round on the
-  extracted layout of the first, since the nets that it reroutes keep the
-  base's parasitics while it repairs.
-* The bad-input checks show 11 of 11 planted faults, among them a lane's
-  clock made late at its clock buffer.
+  strip, and its arrivals are estimated with Metal4's wire values. Flat
+  timing fails any lane over 0.3 ns (`runs/top-p5.rst`,
+  `runs/clock-arrival.rst`).
+* The ECO resizes weak drivers of long wires instead of buffering them,
+  and runs a second round on the extracted layout of the first, since the
+  nets that it reroutes keep the base's parasitics while it repairs.
 * Earlier in release 1.0: no top diodes beside the lanes' pins, 0 strict
   antenna markers on both GDS, the vector SRAM inputs driven from their
   own SRAM channels, the station clock trees at their registers, lane
@@ -134,8 +148,18 @@ Open (also in `runs/README.rst`):
 * The top's clock slew at typ rose from 98.1 to 117.8 ps (limit 150 ps).
 * `tests/checks/bad_inputs.sh` repeats six lines of its first flat-timing
   case in the second (a shape that `duplicates` lists).
-* Release 1.2: the top's layout run, both levels' sign-off and the own
-  checks on it (see above).
+* Release 1.2: the top's sign-off verdict (DRC and LVS of top-r15), the
+  `--release` run of the top, the bad-input checks, the hand-off views,
+  one clean `make signoff` from a new clone, and the tag.
+* The top's setup margin at slow fell from +0.199 to +0.076 ns, on
+  `u_ref_dist.next_active` from the frame copy of `FRAME_LINES` (the line
+  decision).
+* Lane mutant survivor 8 (`u_link.fwd_out[256]` stuck at 1) is not yet
+  analysed. The bit carries a fraction bit of lane 0's start matte that
+  the top always drives 0, and the lanes after lane 0 do not read it.
+* No bench scenario writes the format registers in line cycles 1,494 to
+  1,499 of a frame's last line, and none reaches a gap of more than three
+  frames between streams.
 
 **RTL freeze** is declared at commit `992237d`. Later RTL changes need a
 reason from a report, a review or a failing test. The changes of release
