@@ -1,5 +1,6 @@
 name,figure,value
 mci_lane,bench_bist_cycles,10298
+mci_lane,bench_first_line_cycles,10
 mci_lane,bench_line_cycles,1500
 mci_lane,cell_area_um2,512189
 mci_lane,core_area_um2,1.91639e+06
@@ -8,7 +9,7 @@ mci_lane,excepted_endpoints,0
 mci_lane,exceptions,7
 mci_lane,hold_slack_ns,0.077805
 mci_lane,period_ns,9.876
-mci_lane,power_mw,46.116
+mci_lane,power_mw,46.118
 mci_lane,setup_slack_ns,0.530139
 mci_lane,synth_cells,22522
 mci_lane,timed_endpoints,28470
