@@ -45,7 +45,12 @@ Sign-off and own checks
 
    SIGNOFF PASS mci_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS mci_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   mci_top: every check up to drc and lvs passed (plain and --release), drc and lvs still running when recorded
+   mci_top --release: SIGNOFF FAIL mci_top (not signed off): 27 passed; failed: drc, lvs, levels, record
+   ERROR drc: klayout exited with -9 (out of memory)
+   ERROR lvs: inside/mci_lane: nothing shows that this macro is clean
+   FAIL levels: mci_lane: no run of its own has judged this GDS
+   FAIL record: power_mw 31.301, recorded as 215.73; bench_first_line_cycles not in runs/signoff.csv
+   mci_top (plain, --record): every check up to drc and lvs passed; drc and lvs were still running when recorded
    FLAT_TIMING PASS (func slow setup +0.076, fast hold +0.096)
    RESET_SIM PASS, SCAN_SHIFT_SIM PASS (both levels), MACRO_MARGIN PASS (both levels)
    EDGE_MIN_AREA PASS, STATION_TREES PASS
@@ -92,7 +97,17 @@ Open
   to ``u_ref_dist.next_active`` (+0.076 ns), the line decision on the frame
   copy, and the next is ``u_ref_dist.line[2]`` to ``next_limit_row[9]``
   (+0.123 ns).
-* The top's sign-off verdict, its ``--release`` run, the bad-input checks
-  and the hand-off views of release 1.2 are not recorded here.
+* The top's ``--release`` run was started beside the plain run and the
+  lane's sign-off. Its ``levels`` and ``lvs`` failures follow from that
+  order: the lane's run had not yet written the report that judges the
+  lane's GDS when the top's run read it. Its DRC was killed for memory,
+  with two top DRC runs of up to 16 GB each side by side, and the kernel
+  also killed two DRC processes of the plain run. Its ``record`` failure
+  compares with release 1.1's figures, which only the plain run's
+  ``--record`` replaces. The fall of ``power_mw`` from 215.73 to 31.301 mW
+  is not yet understood. These runs must be repeated one after the other,
+  after the lane's, as ``make signoff`` orders them.
+* The top's sign-off verdict, the bad-input checks and the hand-off views
+  of release 1.2 are not recorded here.
 * Lane mutant survivor 8 (``u_link.fwd_out[256]`` stuck at 1) is not yet
   analysed.

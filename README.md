@@ -97,9 +97,11 @@ change in its RTL.
 
 Release 1.1 (runs lane-r16 and top-r14, commit `afc2228`) is signed off at
 both levels. For release 1.2, lane-r17 gives SIGNOFF PASS, plain and with
-`--release`, and top-r15's sign-off passed every check up to its DRC and
-LVS, which were still running when this was written (`runs/top-r15.rst`
-gives the verdict when it is recorded). On top-r15 and lane-r17 these own
+`--release`. top-r15 is not signed off: its sign-off passed every check up
+to DRC and LVS, and its `--release` run failed DRC (out of memory, beside
+a second DRC run), LVS and levels (started before the lane's report was
+written) and record (`runs/top-r15.rst`). Both top runs must be repeated
+one after the other, after the lane's. On top-r15 and lane-r17 these own
 checks passed: four-state reset simulation, both floorplan and scan
 checks, scan shift on both levels, both macro margins, edge area, station
 trees, flat timing, and the strict antenna count and diode joins. The
@@ -148,9 +150,11 @@ Open (also in `runs/README.rst`):
 * The top's clock slew at typ rose from 98.1 to 117.8 ps (limit 150 ps).
 * `tests/checks/bad_inputs.sh` repeats six lines of its first flat-timing
   case in the second (a shape that `duplicates` lists).
-* Release 1.2: the top's sign-off verdict (DRC and LVS of top-r15), the
-  `--release` run of the top, the bad-input checks, the hand-off views,
-  one clean `make signoff` from a new clone, and the tag.
+* Release 1.2: the top's sign-off verdicts (plain and `--release`,
+  repeated in `make signoff`'s order), the bad-input checks, the hand-off
+  views, one clean `make signoff` from a new clone, and the tag.
+* The top's sign-off power figure fell from 215.73 to 31.301 mW, which is
+  not yet understood.
 * The top's setup margin at slow fell from +0.199 to +0.076 ns, on
   `u_ref_dist.next_active` from the frame copy of `FRAME_LINES` (the line
   decision).
