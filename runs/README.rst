@@ -355,7 +355,7 @@ tool on extracted parasitics.
      - 512,189
    * - top-r15
      - top
-     - release 1.2's RTL (``8c2aa02``), routed with both ECO rounds and the antenna ECO; sign-off passed up to DRC and LVS when recorded; flat timing passed
+     - release 1.2's RTL (``8c2aa02``), routed with both ECO rounds and the antenna ECO; sign-off passed up to DRC and LVS when recorded, the release run failed DRC (memory), LVS, levels and record (run order); flat timing passed
      - +0.076
      - 0
      - +0.101 (fast); flat +0.096
