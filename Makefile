@@ -250,10 +250,16 @@ antenna-checks:
 	$(MAKE) -j 1 --no-print-directory -k lane-antenna lane-diodes top-antenna
 
 # Every level from a clean checkout. The lane's sign-off and release runs go
-# beside the top's flow, which needs only the lane's views. Then the top's
-# release run, the own checks and the antenna checks go side by side, and
-# each of them runs even if another fails.
+# beside the top's flow, which needs only the lane's views. The top's
+# sign-off reads the lane's report, and a top DRC run takes up to 16 GB, so
+# the top's two runs follow the lane's and each other. The own checks go
+# beside the release run, and the antenna checks run last, each even if
+# another fails.
 signoff:
 	$(MAKE) --no-print-directory lane-views
-	$(MAKE) --no-print-directory -j 2 -o lane-views lane-closing top-signoff
-	$(MAKE) --no-print-directory -k -j 3 top-release own-checks antenna-checks
+	$(MAKE) --no-print-directory -j 2 -o lane-views lane-closing top-antenna-eco
+	$(MAKE) --no-print-directory -o top-antenna-eco top-signoff
+	status=0; \
+	$(MAKE) --no-print-directory -k -j 2 top-release own-checks || status=1; \
+	$(MAKE) --no-print-directory antenna-checks || status=1; \
+	exit $$status

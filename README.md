@@ -198,13 +198,16 @@ lane and on the synthesized top.
 `make signoff` rebuilds both levels from a clean checkout. It builds the
 lane to GDS and views, then runs the lane's sign-off and release runs
 beside the top's flow, which needs only the lane's views. The top goes
-through the routed base, the ECO (`make top-eco`), the antenna ECO
-(`make top-antenna-eco`) and its sign-off. Last, the top's release run,
-the project's own checks with the hand-off views (`make own-checks`) and
-the antenna checks (`make antenna-checks`: the strict count on both
-levels' GDS and the lane's diode joins) run side by side, each to its end
-even if another fails. It runs outside CI. The closing run top-r14 took 1 h 33 min. Thread counts are pinned, so a
-rebuild repeats: the lane's databases come out byte for byte, and the
+through the routed base, the ECO (`make top-eco`) and the antenna ECO
+(`make top-antenna-eco`). Its sign-off then runs, and after it the top's
+release run beside the project's own checks with the hand-off views
+(`make own-checks`). The antenna checks (`make antenna-checks`: the strict
+count on both levels' GDS and the lane's diode joins) run last. The top's
+two sign-off runs wait for the lane's, whose report they read, and for
+each other, since a top DRC run takes up to 16 GB. The release run, the
+own checks and the antenna checks each run to their end even if another
+fails. It runs outside CI. Thread counts are pinned, so a rebuild
+repeats: the lane's databases come out byte for byte, and the
 top's DEF at every stage that was compared.
 
 ## Hand-off views
