@@ -325,6 +325,19 @@ for the reason given here.
        The clock runs during reset, so the register holds the strap before
        reset is released, and a bit stuck at the strap's own value never
        differs from it afterwards.
+   * - Bit 256 of ``fwd_out`` in ``mci_lane_link`` stuck at 1 (bit 1 of
+       lane 0's start matte in the line settings)
+     - Lane 0's start matte is ``{first_seed, 8'h00}``, and
+       ``first_seed`` is written in the cycle that block 0 of the same
+       buffer is written, so it equals block 0's seed ``S`` in any buffer
+       that a line reads. The mutant starts the state at ``256 S + 2``.
+       The first step toward ``256 S`` adds ``-2 >>> shift`` (-2 or -1)
+       and the second adds -1 where needed, so the state is ``256 S`` from
+       the second pixel on at every ``MATTE_SHIFT``. Neither ``+2`` nor
+       ``+1`` crosses the rounding to 8 bits, so every alpha is the same.
+       The lanes after lane 0 do not read the bit. The two differ only
+       where no word of the block row has been written since reset or
+       BIST, and the interface leaves such a late line's pixels open.
    * - ``dist_tick`` in ``mci_vec_buffer`` changed while ``halt`` or
        ``restart`` is high
      - The same branch clears ``dist_active``, and ``dist_tick`` is read
