@@ -355,13 +355,13 @@ tool on extracted parasitics.
      - 512,189
    * - top-r15
      - top
-     - release 1.2's RTL (``8c2aa02``), routed with both ECO rounds and the antenna ECO; sign-off passed up to DRC and LVS when recorded, the release run failed DRC (memory), LVS, levels and record (run order); flat timing passed
+     - release 1.2's RTL (``8c2aa02``), routed with both ECO rounds and the antenna ECO; SIGNOFF PASS, also with ``--release``, run after the lane's and one after the other; every own check passed
      - +0.076
      - 0
      - +0.101 (fast); flat +0.096
      - 0 at global route
-     - not recorded
-     - not recorded
+     - clean (590 rules)
+     - 291,736
 
 Layout pictures: ``mci_lane_placed.png`` (lane-r4), ``mci_lane_routed.png``
 (lane-r10), ``mci_top_placed.png`` (top-p1), ``mci_top_cts.png`` (top-r1,
@@ -404,15 +404,17 @@ Records:
   machine at ``14a22ec`` with the same figures
 * :doc:`streams` the bench runs of release 1.2's stream, carry-in,
   BIST-restart and format-change mends, failing on release 1.1
-* :doc:`top-r15` release 1.2 laid out (lane-r17, top-r15)
+* :doc:`top-r15` release 1.2 laid out and signed off (lane-r17, top-r15)
+* :doc:`streams-probe` format writes at the tick and a seven-frame gap,
+  probed outside the bench
 
 Open items
 ----------
 
 Release 1.1 is the closing run top-r14 with lane-r16 (commit ``afc2228``).
-Release 1.2 is laid out (lane-r17, top-r15); the lane gives SIGNOFF PASS,
-plain and with ``--release``, and the top's verdict, its release run, the
-bad-input checks and the hand-off views are open (:doc:`top-r15`).
+Release 1.2 is lane-r17 and top-r15 (RTL of ``8c2aa02``): both levels give
+SIGNOFF PASS, plain and with ``--release``, and every own check passes
+(:doc:`top-r15`).
 
 * SRAM outputs with a heavy load are buffered by the ECO, not in the
   floorplan.
@@ -421,12 +423,13 @@ bad-input checks and the hand-off views are open (:doc:`top-r15`).
 * The antenna ECO's mapping of markers to lane inputs is kept.
 * Each bus register gets a tie cell of its own for its unused reset pin.
 * Mutant survivors that the top cannot reach are listed with their
-  reasons in the design review. Lane survivor 8 (``u_link.fwd_out[256]``
-  stuck at 1) is not yet analysed.
+  reasons in the design review.
 * The top's sign-off runs DRC with the main rule set only (590 rules). The
   extra sets passed on top-r6 (all 862 rules) and were not run since.
 * The top's setup margin at slow is +0.076 ns (top-r13: +0.199 ns).
 * ``tests/checks/bad_inputs.sh`` repeats six lines of its first
   flat-timing case in the second (a shape that ``duplicates`` lists).
-* No bench scenario writes the format registers in line cycles 1,494 to
-  1,499 of a frame's last line.
+* Format writes in line cycles 1,494 to 1,499 of a frame's last line and
+  stream gaps of four to seven frames are covered only by a probe outside
+  the signed-off bench, which passes (:doc:`streams-probe`).
+* ``make signoff`` was not run whole on release 1.2 (:doc:`top-r15`).

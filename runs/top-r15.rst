@@ -41,20 +41,29 @@ for sign-off.
 Sign-off and own checks
 -----------------------
 
+The first top runs were started beside the lane's sign-off and each other.
+The release run then failed ``levels`` and ``lvs``, since the lane's report
+that judges its GDS did not yet exist, its DRC was killed for memory with
+two top DRC runs of up to 16 GB side by side, and its power counted the
+lanes at nothing. The top counts each lane with the power of the lane's
+own sign-off (46.12 mW), so that run gave 31.301 mW in place of 215.77.
+Run again one after the other, after the lane's, both pass. ``make
+signoff`` now orders them so.
+
 .. code-block:: text
 
    SIGNOFF PASS mci_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS mci_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   mci_top --release: SIGNOFF FAIL mci_top (not signed off): 27 passed; failed: drc, lvs, levels, record
-   ERROR drc: klayout exited with -9 (out of memory)
-   ERROR lvs: inside/mci_lane: nothing shows that this macro is clean
-   FAIL levels: mci_lane: no run of its own has judged this GDS
-   FAIL record: power_mw 31.301, recorded as 215.73; bench_first_line_cycles not in runs/signoff.csv
-   mci_top (plain, --record): every check up to drc and lvs passed; drc and lvs were still running when recorded
+   SIGNOFF PASS mci_top: 30 passed; not applicable: frozen, rebuilt, faults, record   (plain, --record, 35 min)
+   SIGNOFF PASS mci_top: 31 passed; not applicable: frozen, rebuilt, faults           (--release)
+   power: each mci_lane counts with the 46.12 mW of its own run; power_mw=215.77
+   lvs top/mci_top: compared 220235 instances, 16522 nets and 890 ports
+   drc deck: ran 590 KLayout rules, 0 markers
    FLAT_TIMING PASS (func slow setup +0.076, fast hold +0.096)
    RESET_SIM PASS, SCAN_SHIFT_SIM PASS (both levels), MACRO_MARGIN PASS (both levels)
-   EDGE_MIN_AREA PASS, STATION_TREES PASS
+   EDGE_MIN_AREA PASS, STATION_TREES PASS, HANDOFF PASS
    STRICT_ANTENNA PASS (top, 31 rules, 0 markers; lane), DIODE_JOINS PASS (408 of 408)
+   bad_inputs: 11 of 11 checks failed on their bad inputs; BAD_INPUTS PASS
 
 .. list-table::
    :header-rows: 1
@@ -84,6 +93,18 @@ Sign-off and own checks
    * - Scan chains
      - 1,099 to 1,102 flops
      - 1,101 to 1,104 flops
+   * - Power, lanes at their own 46.1 mW each
+     - 215.7 mW
+     - 215.8 mW
+   * - Static IR drop
+     - 0.112% (1.34 mV)
+     - 0.111% (1.33 mV)
+   * - Port skew (slow) and clock slew (typ)
+     - 0.201 ns and 117.8 ps
+     - 0.284 ns and 118.9 ps
+   * - LVS instances compared
+     - 220,981
+     - 220,235
 
 Flat timing puts each lane's registers 0.060 to 0.101 ns after the mean of
 the top's own at slow and -0.001 to +0.019 ns at fast (top-r13: 0.027 to
@@ -97,17 +118,5 @@ Open
   to ``u_ref_dist.next_active`` (+0.076 ns), the line decision on the frame
   copy, and the next is ``u_ref_dist.line[2]`` to ``next_limit_row[9]``
   (+0.123 ns).
-* The top's ``--release`` run was started beside the plain run and the
-  lane's sign-off. Its ``levels`` and ``lvs`` failures follow from that
-  order: the lane's run had not yet written the report that judges the
-  lane's GDS when the top's run read it. Its DRC was killed for memory,
-  with two top DRC runs of up to 16 GB each side by side, and the kernel
-  also killed two DRC processes of the plain run. Its ``record`` failure
-  compares with release 1.1's figures, which only the plain run's
-  ``--record`` replaces. The fall of ``power_mw`` from 215.73 to 31.301 mW
-  is not yet understood. These runs must be repeated one after the other,
-  after the lane's, as ``make signoff`` orders them.
-* The top's sign-off verdict, the bad-input checks and the hand-off views
-  of release 1.2 are not recorded here.
-* Lane mutant survivor 8 (``u_link.fwd_out[256]`` stuck at 1) is not yet
-  analysed.
+* The top's port skew at slow is 0.284 ns and its clock slew at typ
+  118.9 ps (top-r13: 0.201 ns and 117.8 ps), against 0.5 ns and 150 ps.

@@ -28,7 +28,7 @@ misjudged. Later commits change records and documents only. Release 1.0
 (commit `044ff14`, runs lane-r13 and top-r11) failed flat timing across
 the hierarchy.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
 Release 1.2 mends seven functional failures of release 1.1 at the input
 streams, the vector buffer, the BIST restart and a format change while the
@@ -48,11 +48,13 @@ Each has a bench run that fails on release 1.1 and passes now
 
 The lane is unchanged, and its flow (lane-r17) gives release 1.1's DEF,
 LEF and Liberty byte for byte. The top is laid out again from synthesis
-(top-r15, RTL of commit `8c2aa02`, `runs/top-r15.rst`). The lane gives
-SIGNOFF PASS, plain and with `--release`, and the project's own checks
-that have run pass on both levels (below). The figures in the tables below
-are release 1.1's (top-r13) where the row does not name top-r15 or
-lane-r17.
+(top-r15, RTL of commit `8c2aa02`, `runs/top-r15.rst`). Both levels give
+SIGNOFF PASS, plain and with `signoff run --release`, and every own check
+passes on both (below). A rebuild from a new clone of commit `b866035`
+with an empty build folder and an empty `HOME` gave the lane's DEF, LEF
+and Liberty views byte for byte (`runs/top-r15.rst`). The figures in the
+tables below are those of lane-r17 and top-r15 where the row names them,
+and release 1.1's (lane-r15, top-r13) where the level did not change.
 
 The ECO 1 patch of release 1.1 (`eco/rtl.patch`), its sign-off
 configuration (`signoff/mci_top_eco1.toml`) and `flow/eco1/design_json.py`
@@ -67,45 +69,44 @@ change in its RTL.
 | Line throughput (`bench_line_cycles`) | exactly 1,500 cycles | 1,500 | bench run `workload` |
 | BIST time (`bench_bist_cycles`) | at most 20,000 cycles | 10,298 | bench run `bist` |
 | Bench runs | all pass, at most 12 (sign-off command) | 12 of 12, on RTL and both netlists of each level | sign-off `bench`, `gatesim`, lane-r17 and top-r15 |
-| Coverage, lines and branches | 90% | top 99.2% and 98.9%, lane 99.6% and 99.1% | sign-off `coverage`, in CI |
-| Mutants, lane | 85% all, 70% control | 93.3% and 100%, survivors listed in the design review and below | lane sign-off, lane-r17 |
-| Mutants, top | 85% all, 70% control | passed, survivors 17, 96, 97 and 100 listed in the design review | top sign-off, top-r15 |
+| Coverage, lines and branches | 90% | top 99.6% and 99.1%, lane 99.6% and 99.1% | sign-off `coverage` (also in CI), lane-r17 and top-r15 |
+| Mutants, lane | 85% all, 70% control | 93.3% and 100%, survivors 8 and 14 listed in the design review | lane sign-off, lane-r17 |
+| Mutants, top | 85% all, 70% control | 96.7% and 85.0%, survivors 17, 96, 97 and 100 listed in the design review | top sign-off, top-r15 |
 | Outline, lane | at most 1,950,000 um2 | 1,598.88 x 1,213.38 um, 1,940,049 um2 | lane sign-off, lane-r15 |
-| Outline, top | at most 9,540,000 um2 | 7,335.84 x 1,294.02 um, 9,492,724 um2 | top sign-off, top-r13 |
+| Outline, top | at most 9,540,000 um2 | 7,335.84 x 1,294.02 um, 9,492,724 um2 | top sign-off, top-r15 |
 | Lane cells | 17,000 planned, 34,000 ceiling | 21,176 logic cells at synthesis, 30,469 placed, 512,189 um2 | lane-r17 (same as lane-r15) |
 | Top's own cells | 12,000 planned, 24,000 ceiling | 7,453 cells at synthesis (2,301 flops) | top-r15 |
 | Lane setup, func and bist, slow / typ / fast | no negative slack | +0.530 / +2.835 / +3.487 ns | lane sign-off, lane-r17 |
 | Lane hold, all modes, slow / typ / fast | no negative slack | +0.344 / +0.171 / +0.078 ns | lane sign-off, lane-r17 |
-| Top setup, func and bist, slow / typ / fast | no negative slack | +0.076 / +2.666 / +3.245 ns | top sign-off's timing, top-r15 |
-| Top hold, all modes, slow / typ / fast | no negative slack | +0.397 / +0.215 / +0.101 ns | top sign-off's timing, top-r15 |
+| Top setup, func and bist, slow / typ / fast | no negative slack | +0.076 / +2.666 / +3.245 ns | top sign-off, top-r15 |
+| Top hold, all modes, slow / typ / fast | no negative slack | +0.397 / +0.215 / +0.101 ns | top sign-off, top-r15 |
 | Flat timing, both levels, every mode (own check) | no negative slack | setup +0.076 slow / +3.237 fast, hold +0.347 slow / +0.096 fast | `scripts/flat_timing.sh`, top-r15 |
 | Lane clock arrival against the top's mean (own check) | 0.3 ns | +0.060 to +0.101 ns at slow, -0.001 to +0.019 ns at fast | `scripts/flat_timing.sh`, top-r15 |
-| Port skew at the top (slow) | 0.5 ns | 0.201 ns | top sign-off, top-r13 |
-| Clock slew (typ) | 150 ps | lane 38.7 ps, top 117.8 ps | sign-off, lane-r15 and top-r13 |
+| Port skew at the top (slow) | 0.5 ns | 0.284 ns | top sign-off, top-r15 |
+| Clock slew (typ) | 150 ps | lane 38.7 ps, top 118.9 ps | sign-off, lane-r17 and top-r15 |
 | Macro margin, functional paths | 0.5 ns setup | lane 0.530 ns, top 2.752 ns, timed on sign-off's layout, parasitics and constraints | `scripts/macro_margin.sh`, lane-r17 and top-r15 |
-| Static IR drop | 1.5% per level | lane 0.04% (0.5 mV) at 46.1 mW; top 0.112% (1.34 mV, VDD) at 215.7 mW | sign-off, lane-r15 and top-r13 |
-| DRC, LVS, antennas | clean | lane 0 (density not checked), LVS clean, 0; top 0 (590 rules of the main set), LVS clean (220,981 instances compared), antennas 0 | sign-off, lane-r15 and top-r13 |
+| Static IR drop | 1.5% per level | lane 0.04% (0.5 mV) at 46.1 mW; top 0.111% (1.33 mV) at 215.8 mW, each lane counted at its own 46.1 mW | sign-off, lane-r17 and top-r15 |
+| DRC, LVS, antennas | clean | lane 0 (862 rules, density not checked), LVS clean (117,229 instances compared), antennas 0; top 0 (590 rules of the main set), LVS clean (220,235 instances compared), antennas 0 | sign-off, lane-r17 and top-r15 |
 | Strict antenna count (own check) | ratio 200 | 0 markers on both GDS | `scripts/strict_antenna.sh`, lane-r17 and top-r15 |
 | Lane input diodes joined below Metal4 (own check) | every input | 408 of 408 | `flow/lane/diode_joins.py`, lane-r17 |
 | Vector SRAM inputs on the routed base (own figure) | 0.45 ns, 75% of the SRAM's limit | 0 of 864 over, worst 0.177 ns | top ECO log, top-r15 |
 | Station clock trees (own check) | 50 um from their loads | gate 13.6 um from its registers' centre, farthest buffer 22.9 um | `scripts/station_trees.py`, top-r15 |
 | Minimum metal area at the lanes' edges (own check) | M1.d to M5.d | 0 shapes below | `scripts/edge_min_area.py`, top-r15 |
 | Scan chains | 16, within 10% | 1,101 to 1,104 flops (144 to 146 top, 957 to 958 lane), all shift | `scripts/check_floorplan.py --level top`, `scripts/scan_shift_sim.py top`, top-r15 |
-| Sign-off verdict | SIGNOFF PASS | lane PASS, also with `--release` (lane-r17); top: see Status | lane-r17 and top-r15 |
+| Sign-off verdict | SIGNOFF PASS | lane and top PASS, each also with `--release` | lane-r17 and top-r15 |
 
 ## Status
 
-Release 1.1 (runs lane-r16 and top-r14, commit `afc2228`) is signed off at
-both levels. For release 1.2, lane-r17 gives SIGNOFF PASS, plain and with
-`--release`. top-r15 is not signed off: its sign-off passed every check up
-to DRC and LVS, and its `--release` run failed DRC (out of memory, beside
-a second DRC run), LVS and levels (started before the lane's report was
-written) and record (`runs/top-r15.rst`). Both top runs must be repeated
-one after the other, after the lane's. On top-r15 and lane-r17 these own
-checks passed: four-state reset simulation, both floorplan and scan
-checks, scan shift on both levels, both macro margins, edge area, station
-trees, flat timing, and the strict antenna count and diode joins. The
-bad-input checks and the hand-off were not run on release 1.2.
+Release 1.2 (runs lane-r17 and top-r15, RTL of commit `8c2aa02`) is
+signed off at both levels: SIGNOFF PASS for `mci_lane` and `mci_top`,
+plain and with `--release`, the top's runs after the lane's and one after
+the other. Every own check passes on it: four-state reset simulation, both
+floorplan and scan checks, scan shift on both levels, both macro margins,
+edge area, station trees, flat timing, the strict antenna count and diode
+joins, the hand-off (`HANDOFF PASS`) and the bad-input checks (11 of 11
+checks fail on their bad inputs). The figures in this file come from
+those runs, recorded at commit `d5313c2`. Release 1.1 (runs lane-r16 and
+top-r14, commit `afc2228`) was signed off in the same way.
 
 Closed in release 1.2:
 
@@ -115,6 +116,11 @@ Closed in release 1.2:
 * The interface states the rules that the RTL now meets, and fourteen
   statements of the interface, the specification and the test
   description that were open or wrong are settled.
+* The top's power counts each lane with its own sign-off's 46.12 mW
+  (215.77 mW in all). A top run started before the lane's report exists
+  counts the lanes at nothing (31.30 mW), so `make signoff` runs the top's
+  sign-off after the lane's.
+* Lane mutant survivor 8 has its reason in the design review.
 
 Closed in release 1.1:
 
@@ -147,23 +153,20 @@ Open (also in `runs/README.rst`):
   reasons in the design review.
 * The top's sign-off runs DRC with the main rule set only (590 rules). The
   extra sets passed on top-r6 (all 862 rules) and were not run since.
-* The top's clock slew at typ rose from 98.1 to 117.8 ps (limit 150 ps).
 * `tests/checks/bad_inputs.sh` repeats six lines of its first flat-timing
   case in the second (a shape that `duplicates` lists).
-* Release 1.2: the top's sign-off verdicts (plain and `--release`,
-  repeated in `make signoff`'s order), the bad-input checks, the hand-off
-  views, one clean `make signoff` from a new clone, and the tag.
-* The top's sign-off power figure fell from 215.73 to 31.301 mW, which is
-  not yet understood.
+* `make signoff` was not run whole on release 1.2. Its pieces ran on one
+  build folder, and a new clone rebuilt the flows for comparison
+  (`runs/top-r15.rst`).
+* The top's clock slew at typ is 118.9 ps and its port skew 0.284 ns
+  (top-r13: 117.8 ps and 0.201 ns).
 * The top's setup margin at slow fell from +0.199 to +0.076 ns, on
   `u_ref_dist.next_active` from the frame copy of `FRAME_LINES` (the line
   decision).
-* Lane mutant survivor 8 (`u_link.fwd_out[256]` stuck at 1) is not yet
-  analysed. The bit carries a fraction bit of lane 0's start matte that
-  the top always drives 0, and the lanes after lane 0 do not read it.
-* No bench scenario writes the format registers in line cycles 1,494 to
-  1,499 of a frame's last line, and none reaches a gap of more than three
-  frames between streams.
+* Format writes acknowledged in line cycles 1,494 to 1,499 of a frame's
+  last line, and stream gaps of four to seven frames, are covered only by
+  a probe outside the signed-off bench (`runs/streams-probe.rst`), which
+  passes. The probe also lists what the interface leaves unsaid there.
 
 **RTL freeze** is declared at commit `992237d`. Later RTL changes need a
 reason from a report, a review or a failing test. The changes of release
@@ -232,8 +235,8 @@ shift.
 `build/handoff/MANIFEST` gives the commit, the runs (`make handoff
 HANDOFF_RUN="..."`), both sign-off verdicts and the SHA-256 of every file;
 check it with `grep -v '^#' MANIFEST | sha256sum -c`. The hand-off views
-of release 1.1 were written by the closing run's `make signoff` (lane-r16
-and top-r14, commit `afc2228`). doc/integration.rst
+of release 1.2 were written by `make handoff` on lane-r17 and top-r15 at
+commit `d5313c2`. doc/integration.rst
 describes the views and derives the lane's budgets.
 
 ## Layout of the repository
@@ -243,7 +246,7 @@ describes the views and derives the lane's budgets.
 | `rtl/` | SystemVerilog, one module per file (`common/`, `lane/`, `top/`) |
 | `model/` | Python reference model |
 | `tb/` | self-checking testbench and SRAM simulation models |
-| `tests/` | case generator and generated cases, model tests, lane harness, reset and scan benches |
+| `tests/` | case generator and generated cases, model tests, lane harness, reset and scan benches, and a bench probe kept as a patch (`tests/probe/`) |
 | `constraints/` | SDC by level and mode (`func`, `bist`, `shift`) and the flows' SDC |
 | `flow/` | ORFS configurations and hooks by level |
 | `scripts/` | the project's own checks |
