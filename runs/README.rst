@@ -432,4 +432,6 @@ SIGNOFF PASS, plain and with ``--release``, and every own check passes
 * Format writes in line cycles 1,494 to 1,499 of a frame's last line and
   stream gaps of four to seven frames are covered only by a probe outside
   the signed-off bench, which passes (:doc:`streams-probe`).
-* ``make signoff`` was not run whole on release 1.2 (:doc:`top-r15`).
+* ``make signoff`` was not run whole on release 1.2. A new clone rebuilt
+  both flows with the same DEF and passed the lane's sign-off, without the
+  top's (:doc:`top-r15`).

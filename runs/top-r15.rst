@@ -111,8 +111,26 @@ the top's own at slow and -0.001 to +0.019 ns at fast (top-r13: 0.027 to
 0.064 ns ahead at slow), against the check's 0.3 ns. The scan chains hold
 1,101 to 1,104 flops (144 to 146 in the top), spread 0.3%.
 
+Rebuild from a new clone
+------------------------
+
+A new clone of ``b866035`` with an empty build folder and an empty
+``HOME`` ran ``make lane-views``, the top's flow through the antenna ECO
+and the lane's sign-off and release runs. Every DEF that was compared is
+the same byte for byte. The GDS files differ in their time stamps only.
+The top's sign-off was not repeated on that clone.
+
+.. code-block:: text
+
+   mci_lane 6_final.def, mci_lane.lef, mci_lane_{slow,typ,fast}.lib   equal
+   mci_top base, eco, eco2 and antenna 6_final.def                     equal
+   mci_top 1_2_yosys.v                                                 equal but for the clone's path
+   SIGNOFF PASS mci_lane: 29 passed (plain), 30 passed (--release)
+
 Open
 ----
+
+* ``make signoff`` was not run whole on release 1.2.
 
 * The top's worst setup path at slow is now ``u_ref_dist.frame_frame_lines[0]``
   to ``u_ref_dist.next_active`` (+0.076 ns), the line decision on the frame

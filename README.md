@@ -52,7 +52,9 @@ LEF and Liberty byte for byte. The top is laid out again from synthesis
 SIGNOFF PASS, plain and with `signoff run --release`, and every own check
 passes on both (below). A rebuild from a new clone of commit `b866035`
 with an empty build folder and an empty `HOME` gave the lane's DEF, LEF
-and Liberty views byte for byte (`runs/top-r15.rst`). The figures in the
+and Liberty views and the top's DEF after routing, after each ECO round and
+after the antenna ECO byte for byte, and the lane's sign-off passed there
+too, plain and with `--release` (`runs/top-r15.rst`). The figures in the
 tables below are those of lane-r17 and top-r15 where the row names them,
 and release 1.1's (lane-r15, top-r13) where the level did not change.
 
@@ -156,8 +158,9 @@ Open (also in `runs/README.rst`):
 * `tests/checks/bad_inputs.sh` repeats six lines of its first flat-timing
   case in the second (a shape that `duplicates` lists).
 * `make signoff` was not run whole on release 1.2. Its pieces ran on one
-  build folder, and a new clone rebuilt the flows for comparison
-  (`runs/top-r15.rst`).
+  build folder, and a new clone rebuilt both flows and the lane's sign-off
+  with the same results. The top's sign-off was not repeated on that
+  clone (`runs/top-r15.rst`).
 * The top's clock slew at typ is 118.9 ps and its port skew 0.284 ns
   (top-r13: 117.8 ps and 0.201 ns).
 * The top's setup margin at slow fell from +0.199 to +0.076 ns, on
