@@ -274,8 +274,9 @@ with the model, apart from the late lines that the interface names.
        read is lost, and blocks already in place render with a wrong
        vector.
      - major
-     - ``vec_ready`` is 0 while the distributor reads a late block row's
-       bank, so no read and no write is lost.
+     - ``vec_ready`` is 0 while the distributor reads the bank of a late
+       block row that the stream is still in, so no read and no write is
+       lost.
      - bench run ``streams`` (scenario ``vec_late_row``)
    * - ST-4
      - The vector stream runs three frames ahead of the reference streams

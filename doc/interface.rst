@@ -411,9 +411,9 @@ after a frame's last word.
 Once row ``ACTIVE_LINES - 1`` of a frame is accepted, that stream's ready
 stays 0 until the first blanking line. The next frame's rows 0 to 8 are
 then taken in the blanking lines, starting with the ``_first`` word. A
-frame starts on a frame-timer tick only if rows 0 to 8 of both streams and
-block row 0 are complete at line cycle 1,494 of the frame's last line,
-when the timer decides the next line. Otherwise the frame timer runs on,
+frame starts on a frame-timer tick only if the last words of rows 0 to 8
+of both streams and of block row 0 are accepted by line cycle 1,492 of the
+frame's last line. Otherwise the frame timer runs on,
 no pixel is output, and the check is made again at the next tick.
 
 If a source is slow, a line still starts on its tick. Each line that
@@ -435,7 +435,9 @@ four block rows are complete and not yet freed, with two exceptions:
 * Of a frame that the line timer has not started, only block row 0 is
   taken. ``vec_ready`` then stays 0 until the frame starts.
 * While a late block row is read out to the lanes, from line cycle 1,497
-  of the line before to line cycle 959, ``vec_ready`` is 0.
+  of the line before to line cycle 959, ``vec_ready`` is 0 unless the
+  stream is still in an earlier block row, whose words are discarded
+  because its last line has been read.
 
 The source can therefore run up to three block rows ahead within a frame,
 and block row 0 of the next frame ahead of its tick. A buffer is freed
@@ -497,7 +499,8 @@ which ``reg_ack`` is 1. The master holds ``reg_we``, ``reg_addr`` and
 next transfer in the following cycle. ``reg_ack`` is 1 for one cycle per
 transfer and never while ``reg_req`` is 0. It is 1 in cycle ``t + 2`` for a
 request that is first 1 in cycle ``t``. ``reg_rdata`` is valid with
-``reg_ack`` and 0 otherwise. An address that is not listed reads as 0 and
+``reg_ack`` and 0 otherwise. A write takes effect in the cycle in which
+``reg_ack`` is 1. An address that is not listed reads as 0 and
 ignores writes.
 
 .. list-table::

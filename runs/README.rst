@@ -432,6 +432,10 @@ SIGNOFF PASS, plain and with ``--release``, and every own check passes
 * Format writes in line cycles 1,494 to 1,499 of a frame's last line and
   stream gaps of four to seven frames are covered only by a probe outside
   the signed-off bench, which passes (:doc:`streams-probe`).
+* The bench's vector-ready rule for a late block row's read-out fails a
+  ``vec_ready`` of 1 while the stream is still in an earlier block row,
+  which the interface allows. No bench run has the stream that far
+  behind, so the rule has not fired.
 * ``make signoff`` was not run whole on release 1.2. A new clone rebuilt
   both flows with the same DEF and passed the lane's sign-off, without the
   top's (:doc:`top-r15`).

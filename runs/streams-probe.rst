@@ -73,9 +73,6 @@ changes in place of twelve would save about 3.5 s.
 Open
 ----
 
-* The interface does not say in which cycle a register write takes
-  effect. The register changes on the edge that raises ``reg_ack``, so a
-  write acknowledged in line cycle 1,499 applies at that tick.
 * The interface does not say whether a discarded ``vec_first`` word
   during a restart loads ``PHASE`` and ``MATTE_SHIFT``. No scenario tests
   it.

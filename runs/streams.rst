@@ -29,7 +29,8 @@ Cause and fix
   to match, so the carry-ins are ready when the row completes. A block
   row is in place as soon as it is complete.
 * ST-3: ``vec_ready`` is 0 from line cycle 1,497 of the line before to
-  line cycle 959 while a late block row is read, so no write meets a read.
+  line cycle 959 while a late block row that the stream is still in is
+  read, so no write meets a read.
   The row's ``PHASE`` and ``MATTE_SHIFT`` tags are now written with its
   first word, so a late row's blocks in place use their own frame's
   settings.

@@ -17,7 +17,7 @@ channel before each.
 
 ## Release 1.1
 
-Release 1.1 is commit `afc2228` (tag `v1.1`). In its closing run, lane-r16
+Release 1.1 is commit `afc2228`. In its closing run, lane-r16
 and top-r14, `make signoff` rebuilt both levels from a new clone of that
 commit with an empty build folder and an empty `HOME`. Both levels give
 SIGNOFF PASS, plain and with `signoff run --release`, and every own check
@@ -170,6 +170,10 @@ Open (also in `runs/README.rst`):
   last line, and stream gaps of four to seven frames, are covered only by
   a probe outside the signed-off bench (`runs/streams-probe.rst`), which
   passes. The probe also lists what the interface leaves unsaid there.
+* The bench's vector-ready rule for a late block row's read-out fails a
+  `vec_ready` of 1 while the stream is still in an earlier block row,
+  which the interface allows (those words are discarded). No bench run
+  has the stream that far behind, so the rule has not fired.
 
 **RTL freeze** is declared at commit `992237d`. Later RTL changes need a
 reason from a report, a review or a failing test. The changes of release
