@@ -360,6 +360,15 @@ tool on extracted parasitics.
      - 0
      - +0.101 (fast); flat +0.096
      - 0 at global route
+     - clean (590 rules); extra sets clean (862 rules)
+     - 291,736
+   * - lane-r18, top-r16
+     - both
+     - ``make signoff`` on a new clone of ``476230f``, empty build folder and ``HOME``: DEF, LEF and Liberty equal lane-r17's and top-r15's; SIGNOFF PASS at both levels, also with ``--release``; every own check passed
+     - +0.076 (top)
+     - 0
+     - +0.101 (fast); flat +0.096
+     - 0 at global route
      - clean (590 rules)
      - 291,736
 
@@ -407,6 +416,9 @@ Records:
 * :doc:`top-r15` release 1.2 laid out and signed off (lane-r17, top-r15)
 * :doc:`streams-probe` format writes at the tick and a seven-frame gap,
   probed outside the bench
+* :doc:`rel12-make` release 1.2 rebuilt and signed off whole by ``make
+  signoff`` on a new clone (lane-r18, top-r16), and the extra DRC sets on
+  top-r15
 
 Open items
 ----------
@@ -414,7 +426,8 @@ Open items
 Release 1.1 is the closing run top-r14 with lane-r16 (commit ``afc2228``).
 Release 1.2 is lane-r17 and top-r15 (RTL of ``8c2aa02``): both levels give
 SIGNOFF PASS, plain and with ``--release``, and every own check passes
-(:doc:`top-r15`).
+(:doc:`top-r15`). ``make signoff`` on a new clone of ``476230f`` rebuilt
+the same layout and passed the same way (:doc:`rel12-make`).
 
 * SRAM outputs with a heavy load are buffered by the ECO, not in the
   floorplan.
@@ -424,8 +437,9 @@ SIGNOFF PASS, plain and with ``--release``, and every own check passes
 * Each bus register gets a tie cell of its own for its unused reset pin.
 * Mutant survivors that the top cannot reach are listed with their
   reasons in the design review.
-* The top's sign-off runs DRC with the main rule set only (590 rules). The
-  extra sets passed on top-r6 (all 862 rules) and were not run since.
+* The top's sign-off runs DRC with the main rule set only (590 rules).
+  The extra sets run outside it, once a release: clean on top-r15 (all 862
+  rules, 4 h, :doc:`rel12-make`).
 * The top's setup margin at slow is +0.076 ns (top-r13: +0.199 ns).
 * ``tests/checks/bad_inputs.sh`` repeats six lines of its first
   flat-timing case in the second (a shape that ``duplicates`` lists).
@@ -436,6 +450,3 @@ SIGNOFF PASS, plain and with ``--release``, and every own check passes
   ``vec_ready`` of 1 while the stream is still in an earlier block row,
   which the interface allows. No bench run has the stream that far
   behind, so the rule has not fired.
-* ``make signoff`` was not run whole on release 1.2. A new clone rebuilt
-  both flows with the same DEF and passed the lane's sign-off, without the
-  top's (:doc:`top-r15`).

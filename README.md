@@ -54,7 +54,12 @@ passes on both (below). A rebuild from a new clone of commit `b866035`
 with an empty build folder and an empty `HOME` gave the lane's DEF, LEF
 and Liberty views and the top's DEF after routing, after each ECO round and
 after the antenna ECO byte for byte, and the lane's sign-off passed there
-too, plain and with `--release` (`runs/top-r15.rst`). The figures in the
+too, plain and with `--release` (`runs/top-r15.rst`). `make signoff` on a
+new clone of commit `476230f` (documents changed since), with an empty
+build folder and an empty `HOME`, rebuilt the same DEF, LEF and Liberty
+at both levels and passed the sign-off of both, plain and `--release`, and
+every own check, in 4 h 20 min (lane-r18 and top-r16,
+`runs/rel12-make.rst`). The figures in the
 tables below are those of lane-r17 and top-r15 where the row names them,
 and release 1.1's (lane-r15, top-r13) where the level did not change.
 
@@ -107,7 +112,8 @@ floorplan and scan checks, scan shift on both levels, both macro margins,
 edge area, station trees, flat timing, the strict antenna count and diode
 joins, the hand-off (`HANDOFF PASS`) and the bad-input checks (11 of 11
 checks fail on their bad inputs). The figures in this file come from
-those runs, recorded at commit `d5313c2`. Release 1.1 (runs lane-r16 and
+those runs, recorded at commit `d5313c2`; `make signoff` at commit
+`476230f` (lane-r18, top-r16) gave the same layout and figures. Release 1.1 (runs lane-r16 and
 top-r14, commit `afc2228`) was signed off in the same way.
 
 Closed in release 1.2:
@@ -153,14 +159,11 @@ Open (also in `runs/README.rst`):
 * Each bus register gets a tie cell of its own for its unused reset pin.
 * Mutant survivors that the top cannot reach are listed with their
   reasons in the design review.
-* The top's sign-off runs DRC with the main rule set only (590 rules). The
-  extra sets passed on top-r6 (all 862 rules) and were not run since.
+* The top's sign-off runs DRC with the main rule set only (590 rules).
+  The extra sets run outside it: clean on top-r15 (all 862 rules, 4 h,
+  `runs/rel12-make.rst`).
 * `tests/checks/bad_inputs.sh` repeats six lines of its first flat-timing
   case in the second (a shape that `duplicates` lists).
-* `make signoff` was not run whole on release 1.2. Its pieces ran on one
-  build folder, and a new clone rebuilt both flows and the lane's sign-off
-  with the same results. The top's sign-off was not repeated on that
-  clone (`runs/top-r15.rst`).
 * The top's clock slew at typ is 118.9 ps and its port skew 0.284 ns
   (top-r13: 117.8 ps and 0.201 ns).
 * The top's setup margin at slow fell from +0.199 to +0.076 ns, on
