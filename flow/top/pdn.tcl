@@ -47,15 +47,20 @@ set channel_centre [expr {[lindex $lane_x0 0] - $channel_width / 2.0 - $core_x0}
 set offset_tm1 [expr {round(fmod($channel_centre - $pair_tm1 / 2.0, $pitch_tm1) * 100) / 100.0}]
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -spacing 4.0 -pitch $pitch_tm1 -offset $offset_tm1
 
-# Run TopMetal2 pairs over the whole die, the first and last over the strips
+# Run TopMetal2 pairs over the whole die, the first and last over the strips.
+# The two 8 um straps of a pair are 5 um apart: the kit's recommended rule
+# TM2.bR asks for 5 um beside a TopMetal2 line wider than 5 um over a
+# parallel run of more than 50 um, and the straps run the die's width.
 set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
 set core_y1 [expr {[[$block getCoreArea] yMax] / double($dbu)}]
-set pair_tm2 [expr {2 * 8.0 + 2.0}]
+set width_tm2 8.0
+set spacing_tm2 5.0
+set pair_tm2 [expr {2 * $width_tm2 + $spacing_tm2}]
 set first_tm2 [expr {($lane_y0 - $core_y0 - $pair_tm2) / 2.0}]
 set last_tm2 [expr {$lane_y1 - $core_y0 + ($core_y1 - $lane_y1 - $pair_tm2) / 2.0}]
 set first_tm2 [expr {round($first_tm2 * 100) / 100.0}]
 set pitch_tm2 [expr {round(($last_tm2 - $first_tm2) / round(($last_tm2 - $first_tm2) / 100.0) * 100) / 100.0}]
-add_pdn_stripe -grid core_grid -layer TopMetal2 -width 8.0 -spacing 2.0 -pitch $pitch_tm2 -offset $first_tm2 \
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width $width_tm2 -spacing $spacing_tm2 -pitch $pitch_tm2 -offset $first_tm2 \
   -extend_to_boundary
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
