@@ -19,17 +19,17 @@ ORFS_TOP = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP
 TOP_ROUTE_CORES = 8
 ORFS_TOP_ROUTE = $(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_CORES)
 
-.PHONY: ci test model-test checks-test checks-bad reset-sim bench bench-signoff lane-signoff-rtl \
+.PHONY: ci test model-test checks-test checks-bad reset-sim bench fault-runs bench-signoff lane-signoff-rtl \
         lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-views-placed \
         lane-check lane-scan lane-early lane-margin lane-antenna lane-diodes lane-signoff lane-picture lane-clocks lane-routed-picture \
         top-synth top-floorplan top-place top-cts top-route top-final top-eco top-antenna-eco \
-        top-check top-early top-scan top-margin top-edge-area top-stations top-antenna top-signoff flat-timing top-picture top-routed-picture handoff lane-release top-release release-signoff lane-closing own-checks antenna-checks signoff
+        top-check top-early top-scan top-margin top-edge-area top-recommended-drc top-stations top-antenna top-signoff flat-timing top-picture top-routed-picture handoff lane-release top-release release-signoff lane-closing own-checks antenna-checks signoff
 
 # Continuous integration
 ci: test lane-place lane-check lane-scan lane-early lane-views-placed top-early
 
 # Tests of the RTL and the model
-test: model-test checks-test reset-sim bench-signoff lane-signoff-rtl
+test: model-test checks-test reset-sim bench-signoff lane-signoff-rtl fault-runs
 
 model-test:
 	@echo "make: model tests"
@@ -51,6 +51,11 @@ reset-sim:
 
 bench:
 	bash tests/run_bench.sh
+
+# The bench on copies of the RTL with planted faults, each of which must fail
+fault-runs:
+	@echo "make: bench runs on planted RTL faults"
+	bash tests/faults/run_faults.sh
 
 bench-signoff:
 	@echo "make: sign-off lock, design, bench, coverage and mutants of mci_top"
@@ -213,6 +218,11 @@ flat-timing:
 top-edge-area:
 	python3 scripts/edge_min_area.py --gds $(TOP_FINAL)/6_final.gds
 
+# The kit's recommended TopMetal2 spacing (TM2.bR) on the top's GDS, which
+# sign-off runs without the recommended rules
+top-recommended-drc:
+	bash scripts/recommended_drc.sh $(TOP_FINAL)/6_final.gds
+
 # Antenna ratios of the top's GDS with each diode counted only where the net
 # reaches it, since sign-off cannot see the lanes' input gates
 top-antenna:
@@ -243,7 +253,7 @@ release-signoff: lane-release top-release
 
 # The project's own checks on both signed-off levels, then the hand-off views
 own-checks:
-	$(MAKE) -j 1 --no-print-directory reset-sim lane-check lane-scan lane-margin top-check top-scan top-margin top-edge-area top-stations flat-timing handoff checks-bad
+	$(MAKE) -j 1 --no-print-directory reset-sim lane-check lane-scan lane-margin top-check top-scan top-margin top-edge-area top-recommended-drc top-stations flat-timing handoff checks-bad
 
 # Antenna checks of the GDS beyond sign-off's
 antenna-checks:

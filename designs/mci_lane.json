@@ -52,7 +52,7 @@
     "plusargs": [
       "+test=workload",
       "+test=bist",
-      "+test=bist_fault +fault_macro=u_lane2.u_bank_ne.u_sram.u_macro,u_vrow0.u_sram.u_macro +fault_bit=37 +fault_value=1",
+      "+test=bist_fault +fault_macro=u_lane2.u_bank_ne.u_sram.u_macro,u_vrow0.u_sram.u_macro +fault_bit=37 +fault_value=1 +fault_runs=1",
       "+test=jumps",
       "+test=matte",
       "+test=edges",

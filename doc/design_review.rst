@@ -291,6 +291,56 @@ with the model, apart from the late lines that the interface names.
        of up to seven frames is read correctly.
      - bench run ``streams`` (scenario ``bist_apart``)
 
+Findings on release 1.2
+-----------------------
+
+These were reported against release 1.2 (commit ``0e79839``). The first
+is a layout fault that sign-off does not show, because its DRC runs
+without the kit's recommended rules. The other two are one-line RTL
+faults that passed every bench run, so each row names the check that now
+reports it. The RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - R12-1
+     - The top's TopMetal2 supply pairs are two 8 um straps 2 um apart
+       across the die. The kit's recommended rule TM2.bR asks for 5 um
+       beside a line wider than 5 um over a parallel run of more than
+       50 um, and marks all 13 pairs.
+     - major
+     - The straps of a pair are 5 um apart (``flow/top/pdn.tcl``).
+     - ``make top-recommended-drc`` (``scripts/recommended_drc.sh``) on
+       the final GDS, and its tests in ``tests/checks``
+   * - R12-2
+     - In ``mci_regs``, the mask of a cleared ``STANDIN_COUNTN`` ends in
+       the cycle after the write (condition ``mask_count != 15``
+       inverted). A read at once after the clear returns the lane's old
+       count, because the cleared count is still on the return link.
+     - minor
+     - none needed, the RTL is right. The bench now reads each count at
+       once after its clear.
+     - bench run ``regs``, and ``tests/faults/run_faults.sh``
+       (``regs_mask_count``)
+   * - R12-3
+     - In ``mci_bist_seq``, ``wait_count`` counts down instead of up. The
+       halt still lasts 16 cycles, but the clear pulse of the fail bits
+       never comes, the fail bits are taken 8 cycles into the collect
+       phase instead of 24, and the run ends 30 cycles later. A BIST run after a
+       failing one reports the old fail bits again.
+     - major
+     - none needed, the RTL is right. ``bist_fault`` now runs BIST a
+       second time with the planted fault gone and expects every fail
+       bit clear.
+     - bench run ``bist_fault``, and ``tests/faults/run_faults.sh``
+       (``bist_wait_count``)
+
 Equivalent mutants
 ------------------
 

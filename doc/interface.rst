@@ -486,7 +486,8 @@ backgrounds). The start is a halt:
    begun, so the streams stay matched.
 
 ``BIST_STATUS.done`` is set at the end of the run and ``BIST_FAIL`` then
-holds one sticky bit for each SRAM. A run takes about 10,300 cycles, well
+holds one sticky bit for each SRAM. The fail bits are cleared as each run
+starts, so ``BIST_FAIL`` shows only the faults that the last run found. A run takes about 10,300 cycles, well
 inside 20,000. A start whose acknowledge comes while ``BIST_STATUS`` busy
 is 1 is ignored.
 
@@ -613,7 +614,9 @@ Where requests meet
    * - A counter is cleared in the cycle in which it increments
      - The clear wins and the increment is lost.
    * - ``STANDIN_COUNTN`` read
-     - Returns the lane's count of a few cycles earlier.
+     - Returns the lane's count of a few cycles earlier. After a write,
+       the register reads 0 until 16 cycles after the last write to any
+       ``STANDIN_COUNTN``, by which time the lane's cleared count is back.
    * - BIST start during traffic or priming
      - The halt described above. No pixel of the abandoned line is
        repeated.

@@ -572,7 +572,10 @@ and TopMetal1 straps, which are also the lane's supply pins. Metal5 straps
 are laid over the SRAMs only, where they cross the SRAMs' Metal4 supply
 pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and the band keeps Metal5 for
 signals. The top adds TopMetal2 straps, joins the lanes' TopMetal1 pins
-through them, and is fed over its TopMetal2 pins.
+through them, and is fed over its TopMetal2 pins. The straps are pairs of
+8 um lines (``VDD`` and ``VSS``) across the whole die, 5 um apart, because
+the kit's recommended rule TM2.bR asks for 5 um beside a line wider than
+5 um over a parallel run of more than 50 um.
 
 The static drop limit of 3% per rail is split between the levels, because
 the lane's drop adds to the drop of the top grid that feeds its pins:
@@ -980,7 +983,8 @@ The runs are selected with ``+test=NAME``.
        20,000.
    * - ``bist_fault``
      - a stuck bit planted in one lane bank and one vector SRAM flags
-       only those two macros
+       only those two macros, and a second run with the fault gone
+       clears both bits
    * - ``jumps``
      - a vector jump at every block boundary, pixels and stand-in count
        equal to the model at the chosen depth
@@ -1001,8 +1005,9 @@ The runs are selected with ``+test=NAME``.
    * - ``stalls``
      - slow and stalling sources, ``LATE_COUNT`` and late lines
    * - ``regs``
-     - every register, clear on write, and the per-frame latch of
-       ``PHASE`` and ``MATTE_SHIFT``
+     - every register, clear on write (``STANDIN_COUNTN`` also read at
+       once after its clear), and the per-frame latch of ``PHASE`` and
+       ``MATTE_SHIFT``
    * - ``streams``
      - the eight scenarios below in sequence, each from its own reset and
        with its own case folder. Each prints its name and its error

@@ -299,7 +299,10 @@ from idle, one during priming with an ignored second start, and one during
 the vector distribution. ``bist_fault`` plants bit 37 stuck at 1 at every
 address in ``u_lane2`` bank ``ne`` and in ``u_vrow0`` through the SRAM
 simulation models (``+fault_macro``, ``+fault_bit``, ``+fault_value``) and
-expects exactly bits 10 and 16. ``bist_midline`` starts BIST in the read
+expects exactly bits 10 and 16. With ``+fault_runs=1`` the fault is gone
+from the second BIST run on, and a second BIST run must then end with
+``BIST_FAIL`` at 0, which shows that each run starts with its fail bits
+clear. ``bist_midline`` starts BIST in the read
 phase of a line and checks the restart of the streams. ``bist_apart``
 starts BIST four times with the streams apart, two of them while the
 previous-frame source sends nothing, and checks the restart at the first
@@ -348,6 +351,31 @@ The netlist runs use cells without delay. Note the following gaps:
 You can repeat the RTL runs with ``bash tests/run_bench.sh bist bist_fault
 bist_midline bist_apart``, where ``bist_apart`` runs alone, outside
 ``streams``.
+
+Planted RTL faults
+~~~~~~~~~~~~~~~~~~
+
+``tests/faults`` holds one-line RTL faults that once passed every bench
+run, each as a patch with the bench run and the check that must now
+report it (design review, findings on release 1.2).
+``bash tests/faults/run_faults.sh`` (``make fault-runs``, part of
+``make test``) applies each patch to a copy of the sources, builds the
+bench there and runs it. It prints ``FAULT_RUNS PASS`` only if every
+patched copy builds and fails at its named check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Fault
+     - Change
+     - Reported by
+   * - ``regs_mask_count``
+     - the stand-in read mask of ``mci_regs`` ends at once
+     - ``regs``, the read at once after a clear
+   * - ``bist_wait_count``
+     - ``wait_count`` of ``mci_bist_seq`` counts down
+     - ``bist_fault``, the clean run after a failing one
 
 Scan
 ----

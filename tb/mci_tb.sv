@@ -1857,6 +1857,7 @@ module mci_tb;
     string       name;
     logic [31:0] expected_fail;
     int          restart;
+    int          fault_runs;
     expected_fail = '0;
     if (with_fault) begin
       if (!$value$plusargs("fault_macro=%s", macros)) begin
@@ -1887,6 +1888,17 @@ module mci_tb;
     if (with_fault) begin
       if (data !== expected_fail) fail($sformatf("BIST_FAIL 0x%08h, expected 0x%08h", data, expected_fail));
       reg_expect(ADDR_BIST_STATUS, 32'h6, "BIST_STATUS with a fault");
+
+      // Run again once the fault has gone, so that a fail bit left over from
+      // the first run shows
+      if (!$value$plusargs("fault_runs=%d", fault_runs) || fault_runs != 1) begin
+        fail("bist_fault needs +fault_runs=1, so that the second run is clean");
+        return;
+      end
+      note("second BIST run, the planted fault gone");
+      run_bist(1'b0, cycles_again);
+      reg_expect(ADDR_BIST_FAIL, 32'd0, "BIST_FAIL after a clean run that follows a failing one");
+      reg_expect(ADDR_BIST_STATUS, 32'h2, "BIST_STATUS after a clean run that follows a failing one");
       return;
     end
     $display("FIGURE bist_cycles %0d", cycles);
@@ -2182,8 +2194,12 @@ module mci_tb;
     reg_expect(ADDR_LATE_COUNT, 32'd0, "LATE_COUNT after frame 0");
     check_standin(0, 0);
 
-    // The lanes return their counts over the link, so give the clear time to come back
-    for (int l = 0; l < LANES; l++) reg_write(ADDR_STANDIN + 10'(l), 32'hFFFF_FFFF);
+    // Read each count at once after its clear, while the lane's old count
+    // is still on the return link, then again once the clear is back
+    for (int l = 0; l < LANES; l++) begin
+      reg_write(ADDR_STANDIN + 10'(l), 32'hFFFF_FFFF);
+      reg_expect(ADDR_STANDIN + 10'(l), 32'd0, "STANDIN_COUNT read at once after a write");
+    end
     wait_cycles(STANDIN_DELAY);
     for (int l = 0; l < LANES; l++) reg_expect(ADDR_STANDIN + 10'(l), 32'd0, "STANDIN_COUNT after a write");
     if (expected_standin(0, 0) + expected_standin(0, 1) + expected_standin(0, 2) + expected_standin(0, 3) == 0) begin

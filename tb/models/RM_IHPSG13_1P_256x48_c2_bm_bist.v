@@ -50,6 +50,9 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
   reg             fault_value;
   integer         fault_bit;
   integer         fault_addr;
+  integer         fault_runs;
+  integer         bist_runs;
+  reg             bist_seen;
   integer         list_length;
   integer         i;
 
@@ -59,6 +62,9 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
     fault_value = 1'b0;
     fault_bit = 0;
     fault_addr = 0;
+    fault_runs = 0;
+    bist_runs = 0;
+    bist_seen = 1'b0;
     fault_list = 0;
     fault_name = 0;
     if ($value$plusargs("fault_macro=%s", fault_list)) begin
@@ -84,6 +90,7 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
       if (!$value$plusargs("fault_bit=%d", fault_bit)) fault_bit = 0;
       if (!$value$plusargs("fault_value=%d", fault_value)) fault_value = 1'b0;
       if ($value$plusargs("fault_addr=%d", fault_addr)) fault_all = 1'b0;
+      if (!$value$plusargs("fault_runs=%d", fault_runs)) fault_runs = 0;
       if (fault_on && !fault_all && (fault_addr < 0 || fault_addr >= DEPTH)) begin
         $fatal(1, "SRAM FAULT %m: address %0d is outside 0 to %0d", fault_addr, DEPTH - 1);
       end
@@ -93,6 +100,7 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
         end
         if (fault_all) $display("SRAM FAULT %m: bit %0d stuck at %0d at every address", fault_bit, fault_value);
         else $display("SRAM FAULT %m: bit %0d stuck at %0d at address %0d", fault_bit, fault_value, fault_addr);
+        if (fault_runs > 0) $display("SRAM FAULT %m: gone from BIST run %0d on", fault_runs + 1);
       end
     end
   end
@@ -168,12 +176,21 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
     end
   endfunction
 
+  // Count BIST runs by the rise of A_BIST_EN. With +fault_runs=N the fault
+  // is gone from run N + 1 on, which shows whether a run starts with its
+  // fail bits clear.
+  always @(posedge clock) begin
+    if (A_BIST_EN && !bist_seen) bist_runs <= bist_runs + 1;
+    bist_seen <= A_BIST_EN;
+  end
+
   function [WIDTH-1:0] cell_value;
     input [WIDTH-1:0] word;
     input [7:0]       word_address;
     begin
       cell_value = word;
-      if (fault_on && (fault_all || word_address == fault_addr[ADDR_W-1:0])) cell_value[fault_bit] = fault_value;
+      if (fault_on && (fault_runs == 0 || bist_runs <= fault_runs) && (fault_all || word_address == fault_addr[ADDR_W-1:0]))
+        cell_value[fault_bit] = fault_value;
     end
   endfunction
 
