@@ -371,10 +371,19 @@ tool on extracted parasitics.
      - 0 at global route
      - clean (590 rules)
      - 291,736
+   * - lane-r19, top-r17
+     - both
+     - ``make signoff`` on a new machine at ``e57579d`` (TopMetal2 pairs 5 um apart), empty build folder and ``HOME``: lane DEF, LEF and Liberty equal lane-r17's; SIGNOFF PASS at both levels, also with ``--release`` (the lane's release run repeated with the bench of ``604c31a``); every own check passed, TM2.bR 0 markers
+     - +0.075 (top)
+     - 0
+     - +0.101 (fast); flat +0.096
+     - 0 at global route
+     - clean (590 rules); TM2.bR 0
+     - 291,736
 
 Layout pictures: ``mci_lane_placed.png`` (lane-r4), ``mci_lane_routed.png``
 (lane-r10), ``mci_top_placed.png`` (top-p1), ``mci_top_cts.png`` (top-r1,
-after the clock tree) and ``mci_top_routed.png`` (top-r15).
+after the clock tree) and ``mci_top_routed.png`` (top-r17).
 
 Records:
 
@@ -419,6 +428,9 @@ Records:
 * :doc:`rel12-make` release 1.2 rebuilt and signed off whole by ``make
   signoff`` on a new clone (lane-r18, top-r16), and the extra DRC sets on
   top-r15
+* :doc:`top-r17` release 1.3: the top's TopMetal2 pairs 5 um apart for
+  TM2.bR, its own check, and the bench faults of ``regs`` and
+  ``bist_fault`` (lane-r19, top-r17)
 
 Open items
 ----------
@@ -427,7 +439,11 @@ Release 1.1 is the closing run top-r14 with lane-r16 (commit ``afc2228``).
 Release 1.2 is lane-r17 and top-r15 (RTL of ``8c2aa02``): both levels give
 SIGNOFF PASS, plain and with ``--release``, and every own check passes
 (:doc:`top-r15`). ``make signoff`` on a new clone of ``476230f`` rebuilt
-the same layout and passed the same way (:doc:`rel12-make`).
+the same layout and passed the same way (:doc:`rel12-make`). Release 1.3
+is lane-r19 (lane-r17's layout) and top-r17, with the TopMetal2 pairs
+5 um apart: both levels give SIGNOFF PASS, plain and with ``--release``,
+every own check passes, and the kit's TM2.bR gives 0 markers
+(:doc:`top-r17`).
 
 * SRAM outputs with a heavy load are buffered by the ECO, not in the
   floorplan.
@@ -438,9 +454,15 @@ the same layout and passed the same way (:doc:`rel12-make`).
 * Mutant survivors that the top cannot reach are listed with their
   reasons in the design review.
 * The top's sign-off runs DRC with the main rule set only (590 rules).
-  The extra sets run outside it, once a release: clean on top-r15 (all 862
-  rules, 4 h, :doc:`rel12-make`).
-* The top's setup margin at slow is +0.076 ns (top-r13: +0.199 ns).
+  The extra sets run outside it: clean on top-r15 (all 862 rules, 4 h,
+  :doc:`rel12-make`), not yet run on top-r17, whose layout differs in
+  the TopMetal2 straps and their vias.
+* The recommended rules of the kit are checked by an own script for
+  TopMetal2 only (TM2.bR). The kit's other recommended rules concern MIM
+  capacitors and bipolar devices, which the design does not use. The
+  kit's TM2.bR, as written, misses two wide lines side by side, because
+  its check is shielded, so the script runs a copy with shielding off.
+* The top's setup margin at slow is +0.075 ns (top-r13: +0.199 ns).
 * ``tests/checks/bad_inputs.sh`` repeats six lines of its first
   flat-timing case in the second (a shape that ``duplicates`` lists).
 * Format writes in line cycles 1,494 to 1,499 of a frame's last line and
@@ -450,3 +472,9 @@ the same layout and passed the same way (:doc:`rel12-make`).
   ``vec_ready`` of 1 while the stream is still in an earlier block row,
   which the interface allows. No bench run has the stream that far
   behind, so the rule has not fired.
+* The lane's plain sign-off run of lane-r19 ran the bench of
+  ``e57579d``. Its release run was repeated with the bench of ``604c31a``
+  and passed. The plain run was not repeated.
+* ``scripts/strict_antenna.sh`` counts the rules in its report with every
+  ``category`` element, so the total that it prints is too high when
+  markers are present. Its verdict counts markers and is not affected.

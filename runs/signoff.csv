@@ -22,10 +22,10 @@ mci_top,core_area_um2,9.2915e+06
 mci_top,die_area_um2,9.49272e+06
 mci_top,excepted_endpoints,0
 mci_top,exceptions,7
-mci_top,hold_slack_ns,0.100728
+mci_top,hold_slack_ns,0.100651
 mci_top,period_ns,9.876
 mci_top,power_mw,215.773
-mci_top,setup_slack_ns,0.076065
+mci_top,setup_slack_ns,0.075142
 mci_top,synth_cells,7505
 mci_top,timed_endpoints,25248
 mci_top,wire_length_um,1.87273e+06

@@ -11,7 +11,7 @@ and 16 scan chains.
 
 ![Routed top](runs/mci_top_routed.png)
 
-The routed top of release 1.2 (7,335.84 x 1,294.02 um, run top-r15): the
+The routed top of release 1.3 (7,335.84 x 1,294.02 um, run top-r17): the
 west column with the four vector SRAMs, then the four lanes with a 40 um
 channel before each.
 
@@ -69,52 +69,92 @@ stay in the tree for the record, outside the build and CI. They run at
 commit `4548506` (`make eco1-signoff-rtl`), since release 1.2 carries the
 change in its RTL.
 
+## Release 1.3
+
+Release 1.3 sets the two 8 um straps of each TopMetal2 supply pair of the
+top 5 um apart (they were 2 um), as the kit's recommended rule TM2.bR asks
+beside a line wider than 5 um over a parallel run of more than 50 um. The
+sign-off command runs the kit's DRC without the recommended rules, so the
+own check `scripts/recommended_drc.sh` runs the kit's TopMetal2 table with
+them on the final GDS: 0 markers on top-r17. The bench now reports two
+one-line RTL faults that passed every bench run of release 1.2 (design
+review rows R12-2 and R12-3, `tests/faults`). The RTL is unchanged.
+
+`make signoff` rebuilt both levels on a new machine with an empty build
+folder and an empty `HOME` (lane-r19 and top-r17, `runs/top-r17.rst`).
+The lane is lane-r17's layout (same SHA-256 of DEF, LEF and Liberty). The
+top's figures are those of top-r15 within 0.001 ns and 0.01 mV.
+
 ## Targets
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Line throughput (`bench_line_cycles`) | exactly 1,500 cycles | 1,500 | bench run `workload` |
 | BIST time (`bench_bist_cycles`) | at most 20,000 cycles | 10,298 | bench run `bist` |
-| Bench runs | all pass, at most 12 (sign-off command) | 12 of 12, on RTL and both netlists of each level | sign-off `bench`, `gatesim`, lane-r17 and top-r15 |
-| Coverage, lines and branches | 90% | top 99.6% and 99.1%, lane 99.6% and 99.1% | sign-off `coverage` (also in CI), lane-r17 and top-r15 |
+| Bench runs | all pass, at most 12 (sign-off command) | 12 of 12, on RTL and both netlists of each level | sign-off `bench`, `gatesim`, lane-r19 (release run) and top-r17 |
+| Coverage, lines and branches | 90% | top 99.6% and 99.1%, lane 99.6% and 99.1% | sign-off `coverage` (also in CI), lane-r17 and top-r17 |
+| Planted RTL faults (own check) | each reported by its named bench check | 2 of 2 | `tests/faults/run_faults.sh` (also in CI), commit `604c31a` |
 | Mutants, lane | 85% all, 70% control | 93.3% and 100%, survivors 8 and 14 listed in the design review | lane sign-off, lane-r17 |
-| Mutants, top | 85% all, 70% control | 96.7% and 85.0%, survivors 17, 96, 97 and 100 listed in the design review | top sign-off, top-r15 |
+| Mutants, top | 85% all, 70% control | 96.7% and 85.0%, survivors 17, 96, 97 and 100 listed in the design review | top sign-off, top-r17 |
 | Outline, lane | at most 1,950,000 um2 | 1,598.88 x 1,213.38 um, 1,940,049 um2 | lane sign-off, lane-r15 |
-| Outline, top | at most 9,540,000 um2 | 7,335.84 x 1,294.02 um, 9,492,724 um2 | top sign-off, top-r15 |
+| Outline, top | at most 9,540,000 um2 | 7,335.84 x 1,294.02 um, 9,492,724 um2 | top sign-off, top-r17 |
 | Lane cells | 17,000 planned, 34,000 ceiling | 21,176 logic cells at synthesis, 30,469 placed, 512,189 um2 | lane-r17 (same as lane-r15) |
 | Top's own cells | 12,000 planned, 24,000 ceiling | 7,453 cells at synthesis (2,301 flops) | top-r15 |
 | Lane setup, func and bist, slow / typ / fast | no negative slack | +0.530 / +2.835 / +3.487 ns | lane sign-off, lane-r17 |
 | Lane hold, all modes, slow / typ / fast | no negative slack | +0.344 / +0.171 / +0.078 ns | lane sign-off, lane-r17 |
-| Top setup, func and bist, slow / typ / fast | no negative slack | +0.076 / +2.666 / +3.245 ns | top sign-off, top-r15 |
-| Top hold, all modes, slow / typ / fast | no negative slack | +0.397 / +0.215 / +0.101 ns | top sign-off, top-r15 |
-| Flat timing, both levels, every mode (own check) | no negative slack | setup +0.076 slow / +3.237 fast, hold +0.347 slow / +0.096 fast | `scripts/flat_timing.sh`, top-r15 |
-| Lane clock arrival against the top's mean (own check) | 0.3 ns | +0.060 to +0.101 ns at slow, -0.001 to +0.019 ns at fast | `scripts/flat_timing.sh`, top-r15 |
-| Port skew at the top (slow) | 0.5 ns | 0.284 ns | top sign-off, top-r15 |
-| Clock slew (typ) | 150 ps | lane 38.7 ps, top 118.9 ps | sign-off, lane-r17 and top-r15 |
-| Macro margin, functional paths | 0.5 ns setup | lane 0.530 ns, top 2.752 ns, timed on sign-off's layout, parasitics and constraints | `scripts/macro_margin.sh`, lane-r17 and top-r15 |
-| Static IR drop | 1.5% per level | lane 0.04% (0.5 mV) at 46.1 mW; top 0.111% (1.33 mV) at 215.8 mW, each lane counted at its own 46.1 mW | sign-off, lane-r17 and top-r15 |
-| DRC, LVS, antennas | clean | lane 0 (862 rules, density not checked), LVS clean (117,229 instances compared), antennas 0; top 0 (590 rules of the main set), LVS clean (220,235 instances compared), antennas 0 | sign-off, lane-r17 and top-r15 |
-| Strict antenna count (own check) | ratio 200 | 0 markers on both GDS | `scripts/strict_antenna.sh`, lane-r17 and top-r15 |
-| Lane input diodes joined below Metal4 (own check) | every input | 408 of 408 | `flow/lane/diode_joins.py`, lane-r17 |
-| Vector SRAM inputs on the routed base (own figure) | 0.45 ns, 75% of the SRAM's limit | 0 of 864 over, worst 0.177 ns | top ECO log, top-r15 |
-| Station clock trees (own check) | 50 um from their loads | gate 13.6 um from its registers' centre, farthest buffer 22.9 um | `scripts/station_trees.py`, top-r15 |
-| Minimum metal area at the lanes' edges (own check) | M1.d to M5.d | 0 shapes below | `scripts/edge_min_area.py`, top-r15 |
-| Scan chains | 16, within 10% | 1,101 to 1,104 flops (144 to 146 top, 957 to 958 lane), all shift | `scripts/check_floorplan.py --level top`, `scripts/scan_shift_sim.py top`, top-r15 |
-| Sign-off verdict | SIGNOFF PASS | lane and top PASS, each also with `--release` | lane-r17 and top-r15 |
+| Top setup, func and bist, slow / typ / fast | no negative slack | +0.075 / +2.665 / +3.246 ns | top sign-off, top-r17 |
+| Top hold, all modes, slow / typ / fast | no negative slack | +0.397 / +0.215 / +0.101 ns | top sign-off, top-r17 |
+| Flat timing, both levels, every mode (own check) | no negative slack | setup +0.075 slow / +3.237 fast, hold +0.347 slow / +0.096 fast | `scripts/flat_timing.sh`, top-r17 |
+| Lane clock arrival against the top's mean (own check) | 0.3 ns | +0.060 to +0.101 ns at slow, -0.000 to +0.019 ns at fast | `scripts/flat_timing.sh`, top-r17 |
+| Port skew at the top (slow) | 0.5 ns | 0.284 ns | top sign-off, top-r17 |
+| Clock slew (typ) | 150 ps | lane 38.7 ps, top 118.9 ps | sign-off, lane-r17 and top-r17 |
+| Macro margin, functional paths | 0.5 ns setup | lane 0.530 ns, top 2.753 ns, timed on sign-off's layout, parasitics and constraints | `scripts/macro_margin.sh`, lane-r19 and top-r17 |
+| Static IR drop | 1.5% per level | lane 0.04% (0.5 mV) at 46.1 mW; top 0.110% (1.32 mV) at 215.8 mW, each lane counted at its own 46.1 mW | sign-off, lane-r17 and top-r17 |
+| DRC, LVS, antennas | clean | lane 0 (862 rules, density not checked), LVS clean (117,229 instances compared), antennas 0; top 0 (590 rules of the main set), LVS clean (220,235 instances compared), antennas 0 | sign-off, lane-r17 and top-r17 |
+| Recommended TopMetal2 spacing TM2.bR (own check) | 5 um beside a line over 5 um wide, run over 50 um | 0 markers on the full GDS, lanes included | `scripts/recommended_drc.sh`, top-r17 |
+| Strict antenna count (own check) | ratio 200 | 0 markers on both GDS | `scripts/strict_antenna.sh`, lane-r19 and top-r17 |
+| Lane input diodes joined below Metal4 (own check) | every input | 408 of 408 | `flow/lane/diode_joins.py`, lane-r19 |
+| Vector SRAM inputs on the routed base (own figure) | 0.45 ns, 75% of the SRAM's limit | 0 of 864 over, worst 0.177 ns | top ECO log, top-r17 |
+| Station clock trees (own check) | 50 um from their loads | gate 13.6 um from its registers' centre, farthest buffer 22.9 um | `scripts/station_trees.py`, top-r17 |
+| Minimum metal area at the lanes' edges (own check) | M1.d to M5.d | 0 shapes below | `scripts/edge_min_area.py`, top-r17 |
+| Scan chains | 16, within 10% | 1,101 to 1,104 flops (144 to 146 top, 957 to 958 lane), all shift | `scripts/check_floorplan.py --level top`, `scripts/scan_shift_sim.py top`, top-r17 |
+| Sign-off verdict | SIGNOFF PASS | lane and top PASS, each also with `--release` | lane-r19 and top-r17 |
 
 ## Status
 
-Release 1.2 (runs lane-r17 and top-r15, RTL of commit `8c2aa02`) is
+Release 1.3 (runs lane-r19 and top-r17, commit `e57579d` for the layout
+and `604c31a` for the bench) is signed off at both levels: SIGNOFF PASS
+for `mci_lane` and `mci_top`, plain and with `--release`. The lane's
+release run was repeated with the bench of `604c31a`, and its plain run
+used the bench before it. Every own check passes on it, the reset
+simulation, scan shift, macro margins, flat timing, hand-off
+(`HANDOFF PASS`) and bad-input checks (11 of 11) among them, and the new
+recommended-rule check gives 0 TM2.bR markers. The figures in this file
+that name lane-r19 or top-r17 come from that run (`runs/top-r17.rst`),
+recorded at the commit that adds the record. The lane's other figures are
+lane-r17's, whose layout lane-r19 repeats.
+
+Release 1.2 (runs lane-r17 and top-r15, RTL of commit `8c2aa02`) was
 signed off at both levels: SIGNOFF PASS for `mci_lane` and `mci_top`,
 plain and with `--release`, the top's runs after the lane's and one after
 the other. Every own check passes on it: four-state reset simulation, both
 floorplan and scan checks, scan shift on both levels, both macro margins,
 edge area, station trees, flat timing, the strict antenna count and diode
 joins, the hand-off (`HANDOFF PASS`) and the bad-input checks (11 of 11
-checks fail on their bad inputs). The figures in this file come from
-those runs, recorded at commit `d5313c2`; `make signoff` at commit
-`476230f` (lane-r18, top-r16) gave the same layout and figures. Release 1.1 (runs lane-r16 and
+checks fail on their bad inputs). Its figures were recorded at commit
+`d5313c2`, and `make signoff` at commit `476230f` (lane-r18, top-r16)
+gave the same layout and figures. The rows of the table above that name
+lane-r17 or top-r15 come from those runs. Release 1.1 (runs lane-r16 and
 top-r14, commit `afc2228`) was signed off in the same way.
+
+Closed in release 1.3:
+
+* `mci_top:drc:rule/TM2.bR` (13 markers reported on release 1.2): the
+  top's TopMetal2 pairs now meet the kit's TM2.bR (5 um beside a line
+  wider than 5 um), checked by `make top-recommended-drc` with 0 markers
+  on top-r17.
+* The bench reports the two RTL faults of design review rows R12-2 and
+  R12-3, and `make fault-runs` (in CI) shows it on each patched copy.
 
 Closed in release 1.2:
 
@@ -161,12 +201,20 @@ Open (also in `runs/README.rst`):
   reasons in the design review.
 * The top's sign-off runs DRC with the main rule set only (590 rules).
   The extra sets run outside it: clean on top-r15 (all 862 rules, 4 h,
-  `runs/rel12-make.rst`).
+  `runs/rel12-make.rst`), not yet run on top-r17.
+* The kit's recommended rules are checked for TopMetal2 only (the others
+  concern MIM capacitors and bipolar devices, which the design does not
+  use). The check runs the kit's TM2.bR with its shielding off, since the
+  rule as written misses two wide lines side by side.
+* The lane's plain sign-off run of lane-r19 used the bench before
+  `604c31a`; its release run was repeated with the new bench and passed.
+* `scripts/strict_antenna.sh` prints too high a rule total when markers
+  are present (its verdict is not affected).
 * `tests/checks/bad_inputs.sh` repeats six lines of its first flat-timing
   case in the second (a shape that `duplicates` lists).
 * The top's clock slew at typ is 118.9 ps and its port skew 0.284 ns
   (top-r13: 117.8 ps and 0.201 ns).
-* The top's setup margin at slow fell from +0.199 to +0.076 ns, on
+* The top's setup margin at slow fell from +0.199 to +0.075 ns, on
   `u_ref_dist.next_active` from the frame copy of `FRAME_LINES` (the line
   decision).
 * Format writes acknowledged in line cycles 1,494 to 1,499 of a frame's
@@ -245,8 +293,8 @@ shift.
 `build/handoff/MANIFEST` gives the commit, the runs (`make handoff
 HANDOFF_RUN="..."`), both sign-off verdicts and the SHA-256 of every file;
 check it with `grep -v '^#' MANIFEST | sha256sum -c`. The hand-off views
-of release 1.2 were written by `make handoff` on lane-r17 and top-r15 at
-commit `d5313c2`. doc/integration.rst
+of release 1.3 were written by `make handoff`, within `make signoff`, on
+lane-r19 and top-r17. doc/integration.rst
 describes the views and derives the lane's budgets.
 
 ## Layout of the repository
