@@ -373,7 +373,7 @@ tool on extracted parasitics.
      - 291,736
    * - lane-r19, top-r17
      - both
-     - ``make signoff`` on a new machine at ``e57579d`` (TopMetal2 pairs 5 um apart), empty build folder and ``HOME``: lane DEF, LEF and Liberty equal lane-r17's; SIGNOFF PASS at both levels, also with ``--release`` (the lane's release run repeated with the bench of ``604c31a``); every own check passed, TM2.bR 0 markers
+     - ``make signoff`` on a new machine at ``e57579d`` (TopMetal2 pairs 5 um apart), empty build folder and ``HOME``: lane DEF, LEF and Liberty equal lane-r17's; SIGNOFF PASS at both levels, also with ``--release`` (the lane's two runs repeated with the bench of ``604c31a``); every own check passed, TM2.bR 0 markers
      - +0.075 (top)
      - 0
      - +0.101 (fast); flat +0.096
@@ -472,9 +472,6 @@ every own check passes, and the kit's TM2.bR gives 0 markers
   ``vec_ready`` of 1 while the stream is still in an earlier block row,
   which the interface allows. No bench run has the stream that far
   behind, so the rule has not fired.
-* The lane's plain sign-off run of lane-r19 ran the bench of
-  ``e57579d``. Its release run was repeated with the bench of ``604c31a``
-  and passed. The plain run was not repeated.
 * ``scripts/strict_antenna.sh`` counts the rules in its report with every
   ``category`` element, so the total that it prints is too high when
   markers are present. Its verdict counts markers and is not affected.

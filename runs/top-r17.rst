@@ -43,7 +43,7 @@ checks, ``+fault_runs`` in the SRAM models and the design files' bench
 list) were written into the tree while the run went on. The lane's two
 sign-off runs (12:23 to 13:40) ran the bench of ``e57579d``. The top's
 sign-off (from 14:03) and every later step ran the bench of ``604c31a``.
-The lane's release run was then repeated with that bench (below).
+The lane's two runs were then repeated with that bench (below).
 
 The lane (lane-r19) is the layout of lane-r17. Its ``6_final.def``, LEF
 and three Liberty views have the SHA-256 that :doc:`eco1` records.
@@ -65,6 +65,7 @@ and three Liberty views have the SHA-256 that :doc:`eco1` records.
    SIGNOFF PASS mci_top: 31 passed; not applicable: frozen, rebuilt, faults            (--release)
    SIGNOFF PASS mci_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS mci_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults   (--release)
+   SIGNOFF PASS mci_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record   (bench of 604c31a)
    SIGNOFF PASS mci_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults   (--release, bench of 604c31a)
 
 The ECO and antenna ECO counts equal top-r15's.
@@ -116,7 +117,8 @@ mean at slow), HANDOFF PASS and BAD_INPUTS PASS (11 of 11 checks failed
 on their bad inputs). The antenna checks that ``make signoff`` runs last
 passed too: STRICT_ANTENNA on the lane's GDS and on the final top GDS
 (0 markers each, the top's deck in 1,733 s) and DIODE_JOINS (408 of 408
-inputs). ``make signoff`` ended at 15:45 with no failed target in its log (its exit status was not captured).
+inputs). ``make signoff`` ended at 15:45 with no failed target in its
+log (its exit status was not captured).
 
 The setup path is the same as in top-r15 (the line timer's frame copy of
 ``FRAME_LINES`` into ``u_ref_dist.next_active``), 0.001 ns shorter.

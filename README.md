@@ -91,7 +91,7 @@ top's figures are those of top-r15 within 0.001 ns and 0.01 mV.
 |---|---|---|---|
 | Line throughput (`bench_line_cycles`) | exactly 1,500 cycles | 1,500 | bench run `workload` |
 | BIST time (`bench_bist_cycles`) | at most 20,000 cycles | 10,298 | bench run `bist` |
-| Bench runs | all pass, at most 12 (sign-off command) | 12 of 12, on RTL and both netlists of each level | sign-off `bench`, `gatesim`, lane-r19 (release run) and top-r17 |
+| Bench runs | all pass, at most 12 (sign-off command) | 12 of 12, on RTL and both netlists of each level | sign-off `bench`, `gatesim`, lane-r19 and top-r17 |
 | Coverage, lines and branches | 90% | top 99.6% and 99.1%, lane 99.6% and 99.1% | sign-off `coverage` (also in CI), lane-r17 and top-r17 |
 | Planted RTL faults (own check) | each reported by its named bench check | 2 of 2 | `tests/faults/run_faults.sh` (also in CI), commit `604c31a` |
 | Mutants, lane | 85% all, 70% control | 93.3% and 100%, survivors 8 and 14 listed in the design review | lane sign-off, lane-r17 |
@@ -124,9 +124,8 @@ top's figures are those of top-r15 within 0.001 ns and 0.01 mV.
 
 Release 1.3 (runs lane-r19 and top-r17, commit `e57579d` for the layout
 and `604c31a` for the bench) is signed off at both levels: SIGNOFF PASS
-for `mci_lane` and `mci_top`, plain and with `--release`. The lane's
-release run was repeated with the bench of `604c31a`, and its plain run
-used the bench before it. Every own check passes on it, the reset
+for `mci_lane` and `mci_top`, plain and with `--release`. The lane's two
+runs were repeated with the bench of `604c31a` and passed again. Every own check passes on it, the reset
 simulation, scan shift, macro margins, flat timing, hand-off
 (`HANDOFF PASS`) and bad-input checks (11 of 11) among them, and the new
 recommended-rule check gives 0 TM2.bR markers. The figures in this file
@@ -206,8 +205,6 @@ Open (also in `runs/README.rst`):
   concern MIM capacitors and bipolar devices, which the design does not
   use). The check runs the kit's TM2.bR with its shielding off, since the
   rule as written misses two wide lines side by side.
-* The lane's plain sign-off run of lane-r19 used the bench before
-  `604c31a`; its release run was repeated with the new bench and passed.
 * `scripts/strict_antenna.sh` prints too high a rule total when markers
   are present (its verdict is not affected).
 * `tests/checks/bad_inputs.sh` repeats six lines of its first flat-timing
