@@ -125,13 +125,13 @@ top's figures are those of top-r15 within 0.001 ns and 0.01 mV.
 Release 1.3 (runs lane-r19 and top-r17, commit `e57579d` for the layout
 and `604c31a` for the bench) is signed off at both levels: SIGNOFF PASS
 for `mci_lane` and `mci_top`, plain and with `--release`. The lane's two
-runs were repeated with the bench of `604c31a` and passed again. Every own check passes on it, the reset
-simulation, scan shift, macro margins, flat timing, hand-off
-(`HANDOFF PASS`) and bad-input checks (11 of 11) among them, and the new
-recommended-rule check gives 0 TM2.bR markers. The figures in this file
-that name lane-r19 or top-r17 come from that run (`runs/top-r17.rst`),
-recorded at the commit that adds the record. The lane's other figures are
-lane-r17's, whose layout lane-r19 repeats.
+runs were repeated with the bench of `604c31a` and passed again. Every
+own check passes on it, the reset simulation, scan shift, macro margins,
+flat timing, hand-off (`HANDOFF PASS`) and bad-input checks (11 of 11)
+among them, and the new recommended-rule check gives 0 TM2.bR markers.
+The figures in this file that name lane-r19 or top-r17 come from that
+run (`runs/top-r17.rst`), recorded at commit `2830be8`. The lane's other
+figures are lane-r17's, whose layout lane-r19 repeats.
 
 Release 1.2 (runs lane-r17 and top-r15, RTL of commit `8c2aa02`) was
 signed off at both levels: SIGNOFF PASS for `mci_lane` and `mci_top`,
