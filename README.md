@@ -237,7 +237,8 @@ they are installed:
 * OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`,
   KLayout, and the IHP SG13G2 PDK (`$PDK_ROOT`).
 * Verilator (bench), Icarus Verilog 13 (four-state reset simulation),
-  Python 3 with pytest (installed by `.ci/run`).
+  Python 3 with pytest, and `patch` (both installed by `.ci/run` where
+  missing).
 
 ## Test command
 
@@ -248,7 +249,8 @@ make ci
 `.ci/run` installs pytest and calls it. It runs the model tests, the
 tests of the project's own checks (`tests/checks`), the four-state reset
 simulation, `signoff run --only lock,design,bench,coverage,mutants` on
-`mci_top` and `--only lock,design,bench` on `mci_lane`, the lane flow
+`mci_top` and `--only lock,design,bench` on `mci_lane`, the bench on
+each planted RTL fault of `tests/faults` (`make fault-runs`), the lane flow
 through placement, the floorplan and scan target check, the scan shift
 simulation of the placed lane, and `signoff run --early` on the placed
 lane and on the synthesized top.
