@@ -237,8 +237,8 @@ they are installed:
 * OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`,
   KLayout, and the IHP SG13G2 PDK (`$PDK_ROOT`).
 * Verilator (bench), Icarus Verilog 13 (four-state reset simulation),
-  Python 3 with pytest, and `patch` (both installed by `.ci/run` where
-  missing).
+  Python 3 with pytest (installed by `.ci/run`), and `patch` (installed
+  by `.ci/run` if missing).
 
 ## Test command
 
