@@ -486,10 +486,10 @@ backgrounds). The start is a halt:
    begun, so the streams stay matched.
 
 ``BIST_STATUS.done`` is set at the end of the run and ``BIST_FAIL`` then
-holds one sticky bit for each SRAM. The fail bits are cleared as each run
-starts, so ``BIST_FAIL`` shows only the faults that the last run found. A run takes about 10,300 cycles, well
-inside 20,000. A start whose acknowledge comes while ``BIST_STATUS`` busy
-is 1 is ignored.
+holds one sticky bit for each SRAM. Each run starts with the SRAMs' fail
+flags clear, and ``BIST_FAIL`` keeps the last finished run's bits until the
+next run ends. A run takes about 10,300 cycles, well inside 20,000. A
+start whose acknowledge comes while ``BIST_STATUS`` busy is 1 is ignored.
 
 Register port
 -------------
